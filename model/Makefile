@@ -1,0 +1,83 @@
+# Murphi models of the interlock, checked with rumur
+
+MODEL_DIR := $(CURDIR)
+SCRATCH   ?= $(MODEL_DIR)/../build/scratch-model
+THREADS   ?= 4
+LIMIT     ?= 300
+RUMUR     ?= rumur
+CC        ?= cc
+CFLAGS    := -O2 -mcx16
+LDLIBS    := -lpthread
+
+MODELS := qdu_messages qdu_pipeline
+
+# Faults from the design round, each with the message its counterexample must end on
+FAULTS := r3-close-alone id-free-at-decision r1-forward-one r1-forward-two r6-write-before-placement r7-stale-compares
+
+r3-close-alone.model            := qdu_messages
+r3-close-alone.edit             := s/^  CLOSE_OLDER_FIRST : true;/  CLOSE_OLDER_FIRST : false;/
+r3-close-alone.expect           := every quad that arrives is granted
+
+id-free-at-decision.model       := qdu_messages
+id-free-at-decision.edit        := s/^  FREE_ID_AT_PORT : true;/  FREE_ID_AT_PORT : false;/
+id-free-at-decision.expect      := shader array receives a warp ID that it still holds
+
+r1-forward-one.model            := qdu_pipeline
+r1-forward-one.edit             := s/^  FORWARD_STAGES : 3;/  FORWARD_STAGES : 1;/
+r1-forward-one.expect           := forwarded count differs from the quads in flight
+
+r1-forward-two.model            := qdu_pipeline
+r1-forward-two.edit             := s/^  FORWARD_STAGES : 3;/  FORWARD_STAGES : 2;/
+r1-forward-two.expect           := forwarded count differs from the quads in flight
+
+r6-write-before-placement.model := qdu_pipeline
+r6-write-before-placement.edit  := s/^  WRITE_PLACED_ONLY : true;/  WRITE_PLACED_ONLY : false;/
+r6-write-before-placement.expect := forwarded count differs from the quads in flight
+
+r7-stale-compares.model         := qdu_pipeline
+r7-stale-compares.edit          := s/^  CORRECT_COMPARES : true;/  CORRECT_COMPARES : false;/
+r7-stale-compares.expect        := warp holds one entry twice
+
+.PHONY: all model model-faults clean $(MODELS:%=check-%) $(FAULTS:%=fault-%)
+
+all: model
+
+model: $(MODELS:%=check-%)
+
+model-faults: $(FAULTS:%=fault-%)
+
+$(SCRATCH):
+	mkdir -p $@
+
+# Decided rules: the run must end without error inside the time limit
+$(MODELS:%=check-%): check-%: % | $(SCRATCH)
+	@true
+
+$(MODELS): %: $(MODEL_DIR)/%.m | $(SCRATCH)
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $(SCRATCH)/$@.c $<
+	$(CC) $(CFLAGS) -o $(SCRATCH)/$@ $(SCRATCH)/$@.c $(LDLIBS)
+	@status=0; timeout $(LIMIT) $(SCRATCH)/$@ > $(SCRATCH)/$@.log 2>&1 || status=$$?; \
+	grep -E 'states, .* rules fired' $(SCRATCH)/$@.log | sed 's/^[[:space:]]*/$@: /'; \
+	if [ $$status -eq 124 ]; then echo "$@: FAIL, ran past $(LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(SCRATCH)/$@.log; then \
+	  grep -E 'Assertion failed|violated|Invariant|read of undefined|error' $(SCRATCH)/$@.log | head -3; \
+	  echo "$@: FAIL, see $(SCRATCH)/$@.log"; exit 1; fi; \
+	echo "$@: PASS"
+
+# Old rules: the run must fail, and on the expected check. One thread keeps
+# the search breadth first, so the trace is a shortest one and repeatable.
+$(FAULTS:%=fault-%): fault-%: | $(SCRATCH)
+	sed -e '$($*.edit)' $(MODEL_DIR)/$($*.model).m > $(SCRATCH)/$*.m
+	@if cmp -s $(MODEL_DIR)/$($*.model).m $(SCRATCH)/$*.m; then echo "$*: switch not found in $($*.model).m"; exit 1; fi
+	$(RUMUR) --quiet --threads 1 --deadlock-detection off --output $(SCRATCH)/$*.c $(SCRATCH)/$*.m
+	$(CC) $(CFLAGS) -o $(SCRATCH)/$* $(SCRATCH)/$*.c $(LDLIBS)
+	@status=0; timeout $(LIMIT) $(SCRATCH)/$* > $(SCRATCH)/$*.log 2>&1 || status=$$?; \
+	grep -E 'states, .* rules fired' $(SCRATCH)/$*.log | sed 's/^[[:space:]]*/$*: /'; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "$*: FAIL, no counterexample"; exit 1; fi; \
+	if ! grep -qF '$($*.expect)' $(SCRATCH)/$*.log; then \
+	  grep -E 'Assertion failed|violated|read of undefined' $(SCRATCH)/$*.log | head -3; \
+	  echo "$*: FAIL, counterexample on another check"; exit 1; fi; \
+	echo "$*: counterexample found ($($*.expect)), trace in $(SCRATCH)/$*.log"
+
+clean:
+	rm -rf $(SCRATCH)
