@@ -1,0 +1,33 @@
+// Behavioural model of the 256x128 single-port SRAM macro
+module fakeram_256x128 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input clk;
+  input ce_in;
+  input we_in;
+  input [7:0] addr_in;
+  input [127:0] wd_in;
+  output [127:0] rd_out;
+
+  reg [127:0] memory [0:255];
+  reg [127:0] read_data;
+
+  assign rd_out = read_data;
+
+  // Write stores, read registers, a write leaves the read data alone
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      read_data <= memory[addr_in];
+    end
+  end
+
+endmodule
