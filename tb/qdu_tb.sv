@@ -1,0 +1,1625 @@
+`timescale 1ns / 1ps
+// Top-level testbench of the quad dispatcher
+module qdu_tb;
+  import qdu_tb_pkg::*;
+
+  localparam real WATCHDOG_NS = 1.5e5;
+  localparam int IDLE_LIMIT = 20000;
+  localparam int RELEASE_MARGIN = 64;
+
+  // Clocks and resets
+  real core_period = 1.25;
+  real apb_period = 10.0;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  // Ports
+  logic [3:0]   quad_valid;
+  logic [511:0] quad_data;
+  logic         quad_ready;
+  logic         warp_valid;
+  logic         warp_ready;
+  logic [511:0] warp_data;
+  logic [7:0]   warp_id;
+  logic         warp_last;
+  logic [3:0]   warp_qvalid;
+  logic [3:0]   warp_wait;
+  logic         cmpl_valid;
+  logic [7:0]   cmpl_id;
+  logic         cmpl_credit;
+  logic         grant_valid;
+  logic [7:0]   grant_id;
+  logic         grant_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  string test_name = "workload";
+  int unsigned seed_value = 1;
+  int unsigned random_state = 32'h1357_9BDF;
+  int probe_position = 0;
+  int next_primitive = 1;
+  logic [11:0] timeout_setting = TIMEOUT_RESET;
+
+  qdu dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (16'h0000),
+    .scan_out    (scan_out),
+    .quad_valid  (quad_valid),
+    .quad_data   (quad_data),
+    .quad_ready  (quad_ready),
+    .warp_valid  (warp_valid),
+    .warp_ready  (warp_ready),
+    .warp_data   (warp_data),
+    .warp_id     (warp_id),
+    .warp_last   (warp_last),
+    .warp_qvalid (warp_qvalid),
+    .warp_wait   (warp_wait),
+    .cmpl_valid  (cmpl_valid),
+    .cmpl_id     (cmpl_id),
+    .cmpl_credit (cmpl_credit),
+    .grant_valid (grant_valid),
+    .grant_id    (grant_id),
+    .grant_ready (grant_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  qdu_rasterizer rasterizer (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .quad_ready (quad_ready),
+    .quad_valid (quad_valid),
+    .quad_data  (quad_data)
+  );
+
+  qdu_shader_array shader_array (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .warp_valid  (warp_valid),
+    .warp_ready  (warp_ready),
+    .warp_id     (warp_id),
+    .warp_last   (warp_last),
+    .cmpl_valid  (cmpl_valid),
+    .cmpl_id     (cmpl_id),
+    .cmpl_credit (cmpl_credit),
+    .grant_valid (grant_valid),
+    .grant_id    (grant_id),
+    .grant_ready (grant_ready)
+  );
+
+  qdu_reference_model model (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .quad_valid  (quad_valid),
+    .quad_data   (quad_data),
+    .quad_ready  (quad_ready),
+    .warp_valid  (warp_valid),
+    .warp_ready  (warp_ready),
+    .warp_data   (warp_data),
+    .warp_id     (warp_id),
+    .warp_last   (warp_last),
+    .warp_qvalid (warp_qvalid),
+    .warp_wait   (warp_wait),
+    .cmpl_valid  (cmpl_valid),
+    .cmpl_id     (cmpl_id),
+    .cmpl_credit (cmpl_credit),
+    .grant_valid (grant_valid),
+    .grant_id    (grant_id),
+    .grant_ready (grant_ready)
+  );
+
+  qdu_apb_master apb (
+    .clk     (apb_clk),
+    .rst_n   (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .pprot   (apb_pprot),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Clock generators; the APB clock starts at a phase that no core edge meets
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      apb_clk = ~apb_clk;
+      #(apb_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+  end
+
+  // Common steps
+  task automatic fail(input string message);
+    $display("BENCH FAIL test %s time %0t core cycle %0d: %s", test_name, $time, model.cycle, message);
+    $finish;
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(negedge apb_clk);
+  endtask
+
+  function automatic int random_below(input int limit);
+    return qdu_tb_pkg::random_below(random_state, limit);
+  endfunction
+
+  function automatic int new_primitive(input int step);
+    next_primitive += step;
+    return next_primitive;
+  endfunction
+
+  task automatic push(input logic [3:0] valid, input quad_spec_t lane0, input quad_spec_t lane1,
+                      input quad_spec_t lane2, input quad_spec_t lane3, input int spacing);
+    rasterizer.push_group(valid, lane0, lane1, lane2, lane3, spacing);
+  endtask
+
+  task automatic push_single(input int x, input int y, input logic [3:0] coverage, input int primitive_number, output int serial);
+    serial = int'(rasterizer.next_serial);
+    push(4'b0001, quad(x, y, coverage, primitive_number), quad(0, 0, 0, 0), quad(0, 0, 0, 0), quad(0, 0, 0, 0), 1);
+  endtask
+
+  // Four quads in a row, which always fall in four banks
+  task automatic push_row(input int x, input int y, input logic [3:0] coverage, input int primitive_number, input int spacing);
+    push(4'b1111, quad(x, y, coverage, primitive_number), quad(x + 1, y, coverage, primitive_number),
+         quad(x + 2, y, coverage, primitive_number), quad(x + 3, y, coverage, primitive_number), spacing);
+  endtask
+
+  // A 2 x 2 block of quads, which also falls in four banks
+  task automatic push_block(input int x, input int y, input logic [3:0] coverage, input int primitive_number, input int spacing);
+    push(4'b1111, quad(x, y, coverage, primitive_number), quad(x + 1, y, coverage, primitive_number),
+         quad(x, y + 1, coverage, primitive_number), quad(x + 1, y + 1, coverage, primitive_number), spacing);
+  endtask
+
+  // Long waits and register accesses run in one process each, so that
+  // their bodies are not copied into every step of every test.
+  bit sent_pending = 1'b0;
+  int sent_serial = 0;
+  int sent_limit = 0;
+  string sent_what = "";
+
+  initial begin
+    forever begin
+      int waited;
+      wait (sent_pending);
+      waited = 0;
+      while (!model.quad_was_sent(sent_serial)) begin
+        core_cycles(1);
+        waited++;
+        if (waited > sent_limit) begin
+          fail($sformatf("%s: quad %0d not sent within %0d cycles (unsent %0d, warps in flight %0d)",
+                         sent_what, sent_serial, sent_limit, model.unsent_count, model.ungranted_count));
+        end
+      end
+      sent_pending = 1'b0;
+    end
+  end
+
+  task automatic wait_sent(input int serial, input int limit, input string what);
+    sent_serial = serial;
+    sent_limit = limit;
+    sent_what = what;
+    sent_pending = 1'b1;
+    wait (!sent_pending);
+  endtask
+
+  task automatic wait_warps(input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (model.warps_out < count) begin
+      core_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d warps sent after %0d cycles", what, model.warps_out, count, limit));
+      end
+    end
+  endtask
+
+  // Everything accepted has left, every warp is granted, every credit is back
+  bit idle_pending = 1'b0;
+  string idle_what = "";
+
+  initial begin
+    forever begin
+      int waited;
+      int quiet;
+      wait (idle_pending);
+      waited = 0;
+      quiet = 0;
+      while (quiet < 3) begin
+        core_cycles(1);
+        if (rasterizer.pending() == 0 && model.idle() && shader_array.quiet() && core_rst_n === 1'b1) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+        waited++;
+        if (waited > IDLE_LIMIT) begin
+          fail($sformatf("%s: not drained after %0d cycles: %0d groups queued, %0d quads unsent, %0d warps ungranted, %0d warps held by the shader array, %0d credits held",
+                         idle_what, IDLE_LIMIT, rasterizer.pending(), model.unsent_count, model.ungranted_count,
+                         shader_array.held_warps(), model.partner_credits));
+        end
+      end
+      idle_pending = 1'b0;
+    end
+  end
+
+  task automatic wait_idle(input string what);
+    idle_what = what;
+    idle_pending = 1'b1;
+    wait (!idle_pending);
+  endtask
+
+  task automatic drain(input string what);
+    shader_array.hold_completions(1'b0);
+    wait_idle(what);
+  endtask
+
+  task automatic check_outputs_low(input string what);
+    if (quad_ready !== 1'b0 || warp_valid !== 1'b0 || grant_valid !== 1'b0 || cmpl_credit !== 1'b0) begin
+      fail($sformatf("%s: quad_ready %b warp_valid %b grant_valid %b cmpl_credit %b still active after core_rst_n fell",
+                     what, quad_ready, warp_valid, grant_valid, cmpl_credit));
+    end
+  endtask
+
+  // Register access
+  bit apb_pending = 1'b0;
+  bit apb_call_write = 1'b0;
+  logic [11:0] apb_call_address = '0;
+  logic [31:0] apb_call_data = '0;
+  logic [3:0] apb_call_strobes = '0;
+  logic [31:0] apb_call_read_data = '0;
+  bit apb_call_error = 1'b0;
+  bit apb_call_aborted = 1'b0;
+  bit apb_call_check = 1'b0;
+  bit apb_tolerant = 1'b0;
+  logic [31:0] apb_call_expected = '0;
+  string apb_call_what = "";
+
+  initial begin
+    forever begin
+      wait (apb_pending);
+      apb.access(apb_call_write, apb_call_address, apb_call_data, apb_call_strobes, apb_call_read_data,
+                 apb_call_error, apb_call_aborted);
+      if ((apb_call_error || apb_call_aborted) && !apb_tolerant) begin
+        fail($sformatf("%s of %03h ended with error %0d, aborted %0d", apb_call_write ? "write" : "read",
+                       apb_call_address, apb_call_error, apb_call_aborted));
+      end
+      if (!apb_call_write && !apb_call_error && !apb_call_aborted && $isunknown(apb_call_read_data)) begin
+        fail($sformatf("read of %03h returned unknown bits %h", apb_call_address, apb_call_read_data));
+      end
+      if (apb_call_check && !apb_call_error && !apb_call_aborted && apb_call_read_data !== apb_call_expected) begin
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", apb_call_what, apb_call_address,
+                       apb_call_read_data, apb_call_expected));
+      end
+      apb_call_check = 1'b0;
+      apb_pending = 1'b0;
+    end
+  end
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    apb_call_write = 1'b1;
+    apb_call_address = address;
+    apb_call_data = data;
+    apb_call_strobes = strobes;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_call_write = 1'b0;
+    apb_call_address = address;
+    apb_call_data = '0;
+    apb_call_strobes = '0;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+    data = apb_call_read_data;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    apb_call_write = 1'b0;
+    apb_call_address = address;
+    apb_call_data = '0;
+    apb_call_strobes = '0;
+    apb_call_check = 1'b1;
+    apb_call_expected = expected;
+    apb_call_what = what;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+  endtask
+
+  task automatic set_timeout(input int value);
+    apb_write(REG_TIMEOUT, value, 4'hF);
+    if (!apb_call_error && !apb_call_aborted) begin
+      timeout_setting = (value[11:0] == 0) ? 12'h001 : value[11:0];
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    expect_register(REG_QUADS_IN, model.quads_in, {what, ", QUADS_IN"});
+    expect_register(REG_WARPS_OUT, model.warps_out, {what, ", WARPS_OUT"});
+    expect_register(REG_GRANTS, model.grants, {what, ", GRANTS"});
+    expect_register(REG_HELD_QUADS, model.held_quads, {what, ", HELD_QUADS"});
+    expect_register(REG_STRAY_CMPL, model.stray_completions, {what, ", STRAY_CMPL"});
+  endtask
+
+  // Counters only count up between core resets
+  int counter_last [16];
+  int counter_resets [16];
+
+  task automatic check_counter_rises(input logic [11:0] address, input string what);
+    int index;
+    logic [31:0] value;
+    index = int'(address[5:2]);
+    apb_read(address, value);
+    if (!apb_call_error && !apb_call_aborted) begin
+      if (counter_resets[index] == model.core_resets && value < counter_last[index]) begin
+        fail($sformatf("%s: counter %03h fell from %0d to %0d without a core reset", what, address,
+                       counter_last[index], value));
+      end
+      counter_last[index] = int'(value);
+      counter_resets[index] = model.core_resets;
+    end
+  endtask
+
+  task automatic check_status_idle(input string what);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[10:8] !== 3'd0 || status[24:16] !== 9'd0) begin
+      fail($sformatf("%s: STATUS %08h at idle, expected ready with no open warp and no ID in use", what, status));
+    end
+  endtask
+
+  // A lone quad opens a warp that only the timeout closes
+  task automatic measure_timeout(output int latency);
+    int serial;
+    wait_idle("before a timeout probe");
+    probe_position = (probe_position + 1) % 64;
+    push_single(2048 + probe_position, 2048, 4'hF, new_primitive(1), serial);
+    wait_sent(serial, 6000, "timeout probe");
+    latency = model.quad_latency(serial);
+    wait_idle("after a timeout probe");
+  endtask
+
+  task automatic expect_timeout(input int value, input string what);
+    int latency;
+    measure_timeout(latency);
+    if (latency < value || latency > value + 20) begin
+      fail($sformatf("%s: a lone quad left %0d cycles after acceptance, the core timeout should be %0d",
+                     what, latency, value));
+    end
+  endtask
+
+  // Nothing in flight, so a quad of a new primitive must not wait
+  task automatic probe_no_wait(input int x, input int y, input string what);
+    int serial;
+    wait_idle(what);
+    core_cycles(RELEASE_MARGIN + 8);
+    push_single(x, y, 4'hF, new_primitive(1), serial);
+    wait_sent(serial, 6000, what);
+    if (model.quad_wait(serial)) begin
+      fail($sformatf("%s: quad at (%0d, %0d) waits with nothing in flight, so the scoreboard kept a stale count",
+                     what, x, y));
+    end
+    wait_idle(what);
+  endtask
+
+  // Core reset asserted between edges, with everything still driving
+  task automatic core_reset(input real phase, input int cycles_held);
+    @(posedge core_clk);
+    #(core_period * phase);
+    core_rst_n = 1'b0;
+    #(core_period * 0.02);
+    check_outputs_low("core reset");
+    repeat (cycles_held) begin
+      @(posedge core_clk);
+      #(core_period * 0.01);
+      check_outputs_low("core reset held");
+    end
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real phase, input int cycles_held);
+    @(posedge apb_clk);
+    #(apb_period * phase);
+    apb_rst_n = 1'b0;
+    repeat (cycles_held) @(posedge apb_clk);
+    #(apb_period * 0.3);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_fill_ready(input string what);
+    int waited;
+    waited = 0;
+    while (quad_ready !== 1'b1) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: quad_ready did not rise within 2000 cycles of reset", what));
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    #0.1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    apb_cycles(4);
+    #1.7;
+    apb_rst_n = 1'b1;
+    core_cycles(20);
+    #0.2;
+    core_rst_n = 1'b1;
+    wait_fill_ready("power-on reset");
+  endtask
+
+  // Workload: four quads a cycle, no overlap, alternating bank halves
+  task automatic run_workload();
+    int groups;
+    int window;
+    int west_start;
+    int east_start;
+    int west_count;
+    int east_count;
+    real west_rate;
+    real east_rate;
+    real rate;
+    groups = 2700;
+    window = 2000;
+    shader_array.configure(100, 100, 256, 1, 1, 1'b0);
+    for (int group = 0; group < groups; group++) begin
+      int x;
+      int y;
+      y = (group % 32) + 32 * ((group / 256) % 8);
+      x = 4 * ((group / 32) % 8) + 32 * ((group / 2048) % 4);
+      push_row(x, y, 4'hF, 1 + group / 4, 1);
+    end
+    while (model.groups_accepted_total < 300) begin
+      core_cycles(1);
+    end
+    west_start = model.quads_accepted_total;
+    east_start = model.quads_sent_total;
+    core_cycles(window);
+    west_count = model.quads_accepted_total - west_start;
+    east_count = model.quads_sent_total - east_start;
+    west_rate = real'(west_count) / real'(window);
+    east_rate = real'(east_count) / real'(window);
+    rate = west_rate < east_rate ? west_rate : east_rate;
+    $display("BENCH west %0d quads, east %0d quads in %0d cycles", west_count, east_count, window);
+    $display("FIGURE quads_per_cycle %0.3f", rate);
+    wait_idle("workload");
+    check_counters("workload");
+    expect_register(REG_STALL_CYCLES, 32'h0, "workload has no overlap, so no replay");
+    expect_register(REG_RING_FULL_CYCLES, 32'h0, "workload never fills the ring");
+    if (model.waits_seen != 0) begin
+      fail($sformatf("workload: %0d quads carried warp_wait without any overlap", model.waits_seen));
+    end
+    if (rate < 4.0) begin
+      fail($sformatf("sustained rate %0.3f quads per cycle, below the specified 4.0", rate));
+    end
+  endtask
+
+  // Fill and release latencies without contention
+  task automatic run_latency();
+    int fill_worst;
+    int grant_worst;
+    int serial;
+    int first_serial;
+    int second_serial;
+    int start_groups;
+    int start_cycle;
+    int stream_cycles;
+    fill_worst = 0;
+    grant_worst = 0;
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+
+    // Fill latency over spacings and both buffer pairs
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity == 1) begin
+        push_single(3000, 3000, 4'hF, new_primitive(1), serial);
+      end
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        wait_idle("latency");
+        push_row(8, 2, 4'hF, new_primitive(1), 1);
+        push_row(12, 3, 4'hF, next_primitive, spacing);
+        wait_idle("latency");
+        $display("BENCH fill latency %0d at spacing %0d, pair phase %0d", model.last_fill_latency, spacing, parity);
+        if (model.last_fill_latency > fill_worst) begin
+          fill_worst = model.last_fill_latency;
+        end
+      end
+    end
+
+    // Grant of a warp without wait
+    shader_array.hold_completions(1'b1);
+    first_serial = int'(rasterizer.next_serial);
+    push_block(40, 40, 4'hF, new_primitive(1), 1);
+    push_row(44, 41, 4'hF, next_primitive, 1);
+    wait_sent(first_serial, 500, "grant latency warp");
+    core_cycles(20);
+    shader_array.release_warp(model.quad_warp_id(first_serial));
+    wait_idle("grant latency");
+    $display("BENCH grant latency %0d, warp without wait", model.last_grant_latency);
+    grant_worst = model.last_grant_latency;
+
+    // Grant of a waiting warp that is the oldest
+    first_serial = int'(rasterizer.next_serial);
+    push_block(40, 40, 4'hF, new_primitive(1), 1);
+    push_row(44, 41, 4'hF, next_primitive, 1);
+    second_serial = int'(rasterizer.next_serial);
+    push_block(40, 40, 4'hF, new_primitive(1), 1);
+    push_row(48, 45, 4'hF, next_primitive, 1);
+    wait_sent(second_serial, 500, "waiting warp");
+    core_cycles(20);
+    if (!model.quad_wait(second_serial)) begin
+      fail("latency: a quad over an ungranted quad of another primitive left without warp_wait");
+    end
+    shader_array.release_warp(model.quad_warp_id(first_serial));
+    while (model.ungranted_count > 1) begin
+      core_cycles(1);
+    end
+    core_cycles(20);
+    shader_array.release_warp(model.quad_warp_id(second_serial));
+    wait_idle("grant latency");
+    $display("BENCH grant latency %0d, waiting warp at the tail", model.last_grant_latency);
+    if (model.last_grant_latency > grant_worst) begin
+      grant_worst = model.last_grant_latency;
+    end
+    shader_array.hold_completions(1'b0);
+
+    // A short group inside a stream keeps the rate
+    start_groups = model.groups_accepted_total;
+    for (int group = 0; group < 160; group++) begin
+      int x;
+      int y;
+      y = group % 32;
+      x = 4 * ((group / 32) % 8);
+      if (group == 40) begin
+        push(4'b0111, quad(x, y, 4'hF, next_primitive), quad(x + 1, y, 4'hF, next_primitive),
+             quad(x + 2, y, 4'hF, next_primitive), quad(0, 0, 0, 0), 1);
+      end else begin
+        push_row(x, y, 4'hF, new_primitive(group % 2), 1);
+      end
+    end
+    while (model.groups_accepted_total < start_groups + 60) begin
+      core_cycles(1);
+    end
+    start_cycle = model.cycle;
+    while (model.groups_accepted_total < start_groups + 140) begin
+      core_cycles(1);
+    end
+    stream_cycles = model.cycle - start_cycle;
+    $display("BENCH 80 groups after a short group took %0d cycles", stream_cycles);
+    if (stream_cycles > 82) begin
+      fail($sformatf("after a short group the stream took %0d cycles for 80 groups", stream_cycles));
+    end
+    wait_idle("short group stream");
+
+    $display("FIGURE fill_latency_cycles %0d", fill_worst);
+    $display("FIGURE grant_latency_cycles %0d", grant_worst);
+    if (fill_worst > 8) begin
+      fail($sformatf("fill latency %0d cycles, over the specified 8", fill_worst));
+    end
+    if (grant_worst > 7) begin
+      fail($sformatf("grant latency %0d cycles, over the specified 7", grant_worst));
+    end
+    check_counters("latency");
+  endtask
+
+  // Overlapping sprites with completions in any order
+  task automatic overlap_sprites(input int count);
+    shader_array.configure(80, 80, 16, 1, 12, 1'b1);
+    for (int sprite = 0; sprite < count; sprite++) begin
+      int x;
+      int y;
+      int primitive_number;
+      x = 100 + random_below(4);
+      y = 200 + random_below(4);
+      primitive_number = new_primitive(1);
+      push(4'b1111, quad(x, y, 4'(1 + random_below(15)), primitive_number), quad(x + 1, y, 4'(1 + random_below(15)), primitive_number),
+           quad(x, y + 1, 4'(1 + random_below(15)), primitive_number), quad(x + 1, y + 1, 4'(1 + random_below(15)), primitive_number),
+           1 + random_below(3));
+    end
+    drain("overlapping sprites");
+  endtask
+
+  // One primitive may sit twice on an entry, 64 pixels apart, without waiting
+  task automatic aliasing();
+    int primitive_number;
+    int serial [5];
+    shader_array.hold_completions(1'b1);
+    primitive_number = new_primitive(1);
+    push_single(5, 7, 4'hF, primitive_number, serial[0]);
+    push_single(37, 7, 4'hF, primitive_number, serial[1]);
+    push_single(5, 39, 4'hF, primitive_number, serial[2]);
+    push_single(37, 39, 4'hF, new_primitive(1), serial[3]);
+    push_single(69, 71, 4'b0000, new_primitive(1), serial[4]);
+    wait_sent(serial[4], 2000, "aliasing");
+    if (model.quad_wait(serial[1])) begin
+      fail("aliasing: second quad of one primitive on an entry waits (false wait)");
+    end
+    if (!model.quad_wait(serial[2]) || !model.quad_wait(serial[3])) begin
+      fail("aliasing: a third quad on an entry with count 2 did not wait");
+    end
+    drain("aliasing");
+
+    // Disjoint coverage on one entry is no overlap
+    shader_array.hold_completions(1'b1);
+    push_single(9, 9, 4'b0011, new_primitive(1), serial[0]);
+    push_single(41, 9, 4'b1100, new_primitive(1), serial[1]);
+    wait_sent(serial[1], 2000, "disjoint coverage");
+    if (model.quad_wait(serial[1])) begin
+      fail("aliasing: quads with disjoint coverage on one entry waited");
+    end
+    drain("disjoint coverage");
+  endtask
+
+  // One entry updated by groups 1, 2 and 3 apart, in every lane pairing
+  task automatic input_pairs();
+    shader_array.configure(100, 100, 64, 4, 8, 1'b0);
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int lane_pair = 0; lane_pair < 4; lane_pair++) begin
+        int first_lane;
+        int last_lane;
+        int primitive_number;
+        int serial;
+        quad_spec_t lanes [4];
+        first_lane = lane_pair;
+        last_lane = 3 - lane_pair;
+        primitive_number = new_primitive(1);
+        for (int step = 0; step <= distance; step++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            lanes[lane] = quad(160 + 4 * step + lane, 300 + 2 * step, 4'hF, (step == distance) ? primitive_number + 1 : primitive_number);
+          end
+          if (step == 0) begin
+            lanes[first_lane] = quad(500 + first_lane, 501, 4'hF, primitive_number);
+          end
+          if (step == distance) begin
+            lanes[last_lane] = quad(500 + first_lane, 501, 4'hF, primitive_number + 1);
+            serial = int'(rasterizer.next_serial) + last_lane;
+          end
+          push(4'b1111, lanes[0], lanes[1], lanes[2], lanes[3], 1);
+        end
+        next_primitive = primitive_number + 1;
+        wait_sent(serial, 2000, "input pairs");
+        if (!model.quad_wait(serial)) begin
+          fail($sformatf("groups %0d apart on one entry: the later quad has no warp_wait", distance));
+        end
+      end
+      probe_no_wait(500 + distance, 501, "after input pairs");
+    end
+  endtask
+
+  // Same position in groups n and n+2 while the warp of n is newest and open
+  task automatic stale_compare();
+    int primitive_number;
+    int serial;
+    set_timeout(400);
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      shader_array.hold_completions(1'b1);
+      primitive_number = new_primitive(1);
+      push_single(600, 600, 4'hF, primitive_number, serial);
+      push(4'b0011, quad(600, 600, 4'hF, primitive_number + 1), quad(601, 600, 4'hF, primitive_number + 1),
+           quad(0, 0, 0, 0), quad(0, 0, 0, 0), spacing);
+      push_row(700, 601, 4'hF, primitive_number + 1, spacing);
+      push(4'b0010, quad(0, 0, 0, 0), quad(601, 600, 4'hF, primitive_number + 2), quad(0, 0, 0, 0), quad(0, 0, 0, 0), spacing);
+      next_primitive = primitive_number + 2;
+      core_cycles(40);
+      set_timeout(16);
+      drain("stale compare");
+      set_timeout(400);
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Entry released while the input reads it, 0 to 12 cycles apart
+  task automatic release_against_input();
+    int first;
+    int second;
+    int serial;
+    int primitive_number;
+    set_timeout(16);
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        wait_idle("release against input");
+        shader_array.hold_completions(1'b1);
+        primitive_number = new_primitive(1);
+        push_single(900, 900, 4'hF, primitive_number, first);
+        if (waiting == 1) begin
+          push_single(900, 900, 4'hF, primitive_number + 1, second);
+        end else begin
+          second = first;
+        end
+        next_primitive = primitive_number + 2;
+        wait_sent(second, 500, "release against input");
+        core_cycles(20);
+        shader_array.release_warp(model.quad_warp_id(first));
+        core_cycles(offset);
+        push_single(900, 900, 4'hF, primitive_number + 2, serial);
+        push_row(904, 901, 4'hF, primitive_number + 2, 1);
+        wait_sent(serial, 500, "release against input");
+        if (waiting == 1 && !model.quad_wait(serial)) begin
+          fail($sformatf("entry with two quads in flight, one released %0d cycles earlier: new quad has no warp_wait", offset));
+        end
+        drain("release against input");
+      end
+      probe_no_wait(900, 900, "after releases against the input");
+    end
+
+    // Two releases of one entry 0 to 3 cycles apart
+    for (int gap = 0; gap <= 3; gap++) begin
+      shader_array.hold_completions(1'b1);
+      primitive_number = new_primitive(1);
+      push_single(950, 950, 4'hF, primitive_number, first);
+      push_single(982, 950, 4'hF, primitive_number, second);
+      wait_sent(second, 500, "two releases");
+      core_cycles(20);
+      shader_array.release_warp(model.quad_warp_id(first));
+      core_cycles(gap);
+      shader_array.release_warp(model.quad_warp_id(second));
+      drain("two releases");
+      probe_no_wait(950, 950, "after two releases");
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Groups whose lanes share a bank are split, and a warp decrements one bank
+  task automatic shared_banks();
+    shader_array.configure(100, 100, 64, 1, 6, 1'b1);
+    for (int round = 0; round < 6; round++) begin
+      int primitive_number;
+      primitive_number = new_primitive(1);
+      push(4'b1111, quad(1000, 1000, 4'hF, primitive_number), quad(1004, 1000, 4'hF, primitive_number),
+           quad(1008, 1002, 4'hF, primitive_number), quad(1000, 1000, 4'b0101, primitive_number + 1), 1);
+      push(4'b1011, quad(1012, 1002, 4'hF, primitive_number + 1), quad(1016, 1000, 4'hF, primitive_number + 1),
+           quad(0, 0, 0, 0), quad(1000 + 4 * round, 1000, 4'hF, primitive_number + 1), 1);
+      next_primitive = primitive_number + 1;
+    end
+    drain("shared banks");
+    probe_no_wait(1000, 1000, "after shared banks");
+  endtask
+
+  // All four slots open on one position; the fifth group has no room
+  task automatic full_slots();
+    set_timeout(4000);
+    shader_array.hold_completions(1'b1);
+    for (int group = 0; group < 7; group++) begin
+      push_block(1100, 1100, 4'hF, new_primitive(1), 1);
+    end
+    core_cycles(200);
+    set_timeout(16);
+    drain("full slots");
+    probe_no_wait(1100, 1100, "after full slots");
+    probe_no_wait(1101, 1101, "after full slots");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  task automatic run_overlap();
+    shader_array.configure(100, 100, 64, 1, 6, 1'b1);
+    overlap_sprites(60);
+    aliasing();
+    input_pairs();
+    stale_compare();
+    release_against_input();
+    shared_banks();
+    full_slots();
+    shader_array.configure(90, 90, 8, 1, 30, 1'b1);
+    overlap_sprites(80);
+    drain("overlap");
+    check_counters("overlap");
+  endtask
+
+  // Fifteen quads on one pixel, then a sixteenth that must stall
+  task automatic count_limit();
+    int serial [16];
+    int primitive_number;
+    logic [31:0] stalls;
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    for (int quad_number = 0; quad_number < 16; quad_number++) begin
+      push_single(1200, 1200, 4'b0001, new_primitive(1), serial[quad_number]);
+    end
+    wait_sent(serial[14], 2000, "count limit");
+    core_cycles(300);
+    if (model.quad_was_sent(serial[15])) begin
+      fail("count limit: a sixteenth quad on one pixel left while fifteen were in flight");
+    end
+    apb_read(REG_STALL_CYCLES, stalls);
+    if (stalls == 0) begin
+      fail("count limit: STALL_CYCLES stayed 0 while a quad stalled");
+    end
+    shader_array.release_warp(model.quad_warp_id(serial[0]));
+    wait_sent(serial[15], 500, "replay after a release");
+    if (!model.quad_wait(serial[15])) begin
+      fail("count limit: the replayed quad left without warp_wait");
+    end
+    drain("count limit");
+    probe_no_wait(1200, 1200, "after the count limit");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Tags cross 2048 and 4096; a new lap of a half waits for the last one.
+  // Each quad waits for the timeout of its own warp, so that one release
+  // frees exactly one tag.
+  task automatic tag_halves();
+    int serial [9];
+    int laps [9] = '{2000, 2500, 3000, 4000, 4100, 4600, 6200, 8300, 8400};
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    for (int step = 0; step < 4; step++) begin
+      push_single(1300 + 4 * step, 1300, 4'hF, laps[step], serial[step]);
+      wait_sent(serial[step], 500, "tag halves");
+    end
+
+    // Tag 004 starts half 0 again while tag 7D0 is in flight
+    push_single(1300 + 4 * 4, 1300, 4'hF, laps[4], serial[4]);
+    core_cycles(200);
+    if (model.quad_was_sent(serial[4])) begin
+      fail("tag halves: tag 004 left while tag 7D0 of the last lap of its half was in flight");
+    end
+    shader_array.release_warp(model.quad_warp_id(serial[0]));
+    wait_sent(serial[4], 500, "tag lap start");
+    push_single(1300 + 4 * 5, 1300, 4'hF, laps[5], serial[5]);
+    wait_sent(serial[5], 500, "tag lap continues");
+
+    // Tag 838 starts half 1 again while 9C4, BB8 and FA0 are in flight
+    push_single(1300 + 4 * 6, 1300, 4'hF, laps[6], serial[6]);
+    core_cycles(200);
+    if (model.quad_was_sent(serial[6])) begin
+      fail("tag halves: tag 838 left while the last lap of its half was in flight");
+    end
+    shader_array.release_warp(model.quad_warp_id(serial[1]));
+    shader_array.release_warp(model.quad_warp_id(serial[2]));
+    core_cycles(100);
+    if (model.quad_was_sent(serial[6])) begin
+      fail("tag halves: tag 838 left while tag FA0 of the last lap of its half was in flight");
+    end
+    shader_array.release_warp(model.quad_warp_id(serial[3]));
+    wait_sent(serial[6], 500, "second lap start");
+
+    // Coverage 0 is not held by the tag halves, the next covered quad is
+    push_single(1300 + 4 * 7, 1300, 4'b0000, laps[7], serial[7]);
+    wait_sent(serial[7], 500, "coverage 0 across a tag half");
+    push_single(1300 + 4 * 8, 1301, 4'hF, laps[8], serial[8]);
+    core_cycles(200);
+    if (model.quad_was_sent(serial[8])) begin
+      fail("tag halves: tag 0D0 left while tags 004 and 1F4 of the last lap of its half were in flight");
+    end
+    shader_array.release_warp(model.quad_warp_id(serial[4]));
+    shader_array.release_warp(model.quad_warp_id(serial[5]));
+    wait_sent(serial[8], 500, "third lap start");
+    next_primitive = laps[8] + 1;
+    drain("tag halves");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // 256 warps in flight and a partner that holds every completion
+  task automatic ring_full();
+    logic [31:0] status;
+    logic [31:0] ring_cycles;
+    int primitive_number;
+    int start_warps;
+    wait_idle("before the ring fills");
+    start_warps = model.warps_out;
+    set_timeout(16);
+    shader_array.configure(100, 100, 300, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 520; group++) begin
+      int x;
+      int y;
+      y = (group % 32);
+      x = 1600 + 4 * ((group / 32) % 8);
+      push_row(x, y, 1 << ((group / 256) % 4), primitive_number + group / 8, 1);
+    end
+    next_primitive = primitive_number + 520 / 8 + 1;
+    wait_warps(start_warps + 256, 4000, "ring full");
+    core_cycles(150);
+    if (model.warps_out != start_warps + 256) begin
+      fail($sformatf("ring full: %0d warps sent with 256 IDs in flight", model.warps_out - start_warps));
+    end
+    apb_read(REG_STATUS, status);
+    if (status[24:16] != 9'd256) begin
+      fail($sformatf("ring full: STATUS %08h shows %0d IDs in use, expected 256", status, status[24:16]));
+    end
+    apb_read(REG_RING_FULL_CYCLES, ring_cycles);
+    if (ring_cycles < 30) begin
+      fail($sformatf("ring full: RING_FULL_CYCLES is %0d after 150 cycles with no free ID", ring_cycles));
+    end
+    check_counter_rises(REG_RING_FULL_CYCLES, "ring full");
+    drain("ring full");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // The east link stops until the input fills up
+  task automatic buffer_full();
+    int start_groups;
+    int taken;
+    int primitive_number;
+    shader_array.configure(0, 100, 64, 1, 1, 1'b0);
+    start_groups = model.groups_accepted_total;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 200; group++) begin
+      push_row(1800 + 4 * ((group / 32) % 8), group % 32, 4'hF, primitive_number + group / 4, 1);
+    end
+    next_primitive = primitive_number + 51;
+    core_cycles(500);
+    taken = model.groups_accepted_total - start_groups;
+    $display("BENCH %0d groups taken with the east link stopped", taken);
+    if (quad_ready !== 1'b0) begin
+      fail("buffer full: quad_ready still high with the east link stopped for 500 cycles");
+    end
+    if (taken > 136) begin
+      fail($sformatf("buffer full: %0d groups taken, more than the 128-group buffer holds", taken));
+    end
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    drain("buffer full");
+  endtask
+
+  // TIMEOUT 0 is stored as the minimum
+  task automatic minimum_timeout();
+    int start_empty;
+    int primitive_number;
+    set_timeout(0);
+    expect_register(REG_TIMEOUT, 32'h1, "TIMEOUT written 0");
+    expect_timeout(1, "minimum timeout");
+    start_empty = model.warps_with_empty_half;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 40; group++) begin
+      push_row(1900 + 4 * (group % 4), group % 8, 4'hF, primitive_number + group, 4);
+    end
+    next_primitive = primitive_number + 40;
+    wait_idle("minimum timeout stream");
+    if (model.warps_with_empty_half - start_empty != 40) begin
+      fail($sformatf("minimum timeout: %0d of 40 lone groups left in a warp with an empty half",
+                     model.warps_with_empty_half - start_empty));
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Oldest warp holds one quad; younger overlapping sprites fill a small partner
+  task automatic small_room();
+    int oldest;
+    int serial;
+    int start_groups;
+    int waited;
+    set_timeout(4000);
+    for (int order = 0; order < 2; order++) begin
+      wait_idle("small room");
+      shader_array.configure(100, 70, 2, 1, 20, order == 1);
+      start_groups = model.groups_accepted_total;
+      push_single(2200, 2200, 4'hF, new_primitive(1), oldest);
+      for (int sprite = 0; sprite < 60; sprite++) begin
+        push_block(2200, 2200, 4'hF, new_primitive(1), 1);
+      end
+      waited = 0;
+      while (model.groups_accepted_total < start_groups + 61) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 8000) begin
+          fail($sformatf("small room: deadlock, %0d of 61 groups taken, %0d warps held by the partner",
+                         model.groups_accepted_total - start_groups, shader_array.held_warps()));
+        end
+      end
+      wait_sent(oldest, 4000, "small room oldest warp");
+      set_timeout(32);
+      drain("small room");
+      set_timeout(4000);
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  task automatic run_limits();
+    count_limit();
+    check_counter_rises(REG_STALL_CYCLES, "after the count limit");
+    tag_halves();
+    check_counter_rises(REG_STALL_CYCLES, "after the tag halves");
+    ring_full();
+    check_counter_rises(REG_STALL_CYCLES, "after the ring filled");
+    check_counter_rises(REG_RING_FULL_CYCLES, "after the ring filled");
+    buffer_full();
+    minimum_timeout();
+    small_room();
+    check_counter_rises(REG_STALL_CYCLES, "after the small partner");
+    check_counter_rises(REG_RING_FULL_CYCLES, "after the small partner");
+    drain("limits");
+    check_counters("limits");
+  endtask
+
+  // Random traffic and back-pressure on every link
+  bit traffic_done = 1'b0;
+
+  task automatic random_traffic(input int groups, input int window_x, input int window_y);
+    int primitive_number;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < groups; group++) begin
+      quad_spec_t lanes [4];
+      logic [3:0] valid;
+      int roll;
+      valid = (random_below(4) == 0) ? 4'(1 + random_below(15)) : 4'hF;
+      roll = random_below(100);
+      if (roll < 25) begin
+        primitive_number = primitive_number + 1;
+      end else if (roll < 27) begin
+        primitive_number = primitive_number + 300 + random_below(700);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        int x;
+        int y;
+        int coverage;
+        if (random_below(100) < 70) begin
+          x = 3000 + random_below(window_x);
+          y = 3000 + random_below(window_y);
+        end else begin
+          x = random_below(8192);
+          y = random_below(8192);
+        end
+        coverage = (random_below(20) == 0) ? 0 : 1 + random_below(15);
+        lanes[lane] = quad(x, y, 4'(coverage), primitive_number);
+      end
+      push(valid, lanes[0], lanes[1], lanes[2], lanes[3], (random_below(3) == 0) ? 1 + random_below(4) : 1);
+      while (rasterizer.pending() > 6) begin
+        core_cycles(1);
+      end
+    end
+    next_primitive = primitive_number + 1;
+  endtask
+
+  task automatic random_knobs();
+    while (!traffic_done) begin
+      shader_array.configure(40 + random_below(61), 40 + random_below(61), 2 + random_below(40),
+                             1, 1 + random_below(40), random_below(2) == 1);
+      rasterizer.idle_percent = random_below(40);
+      core_cycles(300 + random_below(400));
+    end
+  endtask
+
+  task automatic random_registers();
+    logic [31:0] value;
+    while (!traffic_done) begin
+      apb_cycles(20 + random_below(60));
+      case (random_below(4))
+        0: set_timeout(random_below(4) == 0 ? 0 : 1 + random_below(200));
+        1: apb_read(REG_STATUS, value);
+        2: check_counter_rises(REG_QUADS_IN + 12'(4 * random_below(7)), "counter during traffic");
+        default: expect_register(REG_TIMEOUT, timeout_setting, "TIMEOUT during traffic");
+      endcase
+    end
+  endtask
+
+  task automatic random_strays();
+    while (!traffic_done) begin
+      int id;
+      core_cycles(200 + random_below(300));
+      if (random_below(2) == 0) begin
+        id = model.completed_ungranted_id();
+      end else begin
+        id = (model.expected_id + 128 + random_below(64)) % 256;
+        if (model.expected_id < 0 || model.id_in_flight(id)) begin
+          id = -1;
+        end
+      end
+      if (id >= 0) begin
+        shader_array.send_completion(id);
+      end
+    end
+  endtask
+
+  // Either domain reset at random times; registers and traffic go on
+  task automatic random_resets();
+    while (!traffic_done) begin
+      core_cycles(700 + random_below(1500));
+      if (traffic_done) begin
+        break;
+      end
+      if (random_below(3) == 0) begin
+        $display("BENCH APB reset at core cycle %0d", model.cycle);
+        apb_reset(0.1 + 0.8 * real'(random_below(100)) / 100.0, 1 + random_below(3));
+        timeout_setting = TIMEOUT_RESET;
+      end else begin
+        $display("BENCH core reset at core cycle %0d", model.cycle);
+        core_reset(0.05 + 0.9 * real'(random_below(100)) / 100.0, random_below(20));
+      end
+    end
+  endtask
+
+  task automatic run_random(input int groups, input int window_x, input int window_y, input bit with_resets);
+    traffic_done = 1'b0;
+    apb_tolerant = with_resets;
+    fork
+      begin
+        random_traffic(groups, window_x, window_y);
+        traffic_done = 1'b1;
+      end
+      random_knobs();
+      random_registers();
+      random_strays();
+      if (with_resets) begin
+        random_resets();
+      end
+    join
+    apb_tolerant = 1'b0;
+    wait_fill_ready("random");
+    rasterizer.idle_percent = 0;
+    shader_array.configure(100, 100, 64, 1, 4, 1'b1);
+    drain("random");
+    check_counters("random");
+    check_status_idle("random");
+  endtask
+
+  // Resets of either domain in mid-traffic, at access phases, and after
+  task automatic traffic_background(input int groups);
+    int primitive_number;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < groups; group++) begin
+      push_row(3400 + 4 * random_below(4), 3400 + random_below(8), 4'(1 + random_below(15)),
+               primitive_number + group / 3, 1);
+    end
+    next_primitive = primitive_number + groups / 3 + 1;
+  endtask
+
+  task automatic core_reset_in_traffic();
+    real phases [4] = '{0.1, 0.35, 0.6, 0.9};
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    for (int round = 0; round < 4; round++) begin
+      shader_array.configure(90, 90, 16, 1, 10, 1'b1);
+      traffic_background(200);
+      core_cycles(150 + 37 * round);
+      fork
+        core_reset(phases[round], 10 + round);
+        apb.access(1'b0, REG_QUADS_IN, 0, 0, value, error, aborted);
+      join
+      // Offered from the first cycle after the reset ends, enough to reuse every buffer slot
+      traffic_background(160);
+      wait_fill_ready("core reset in traffic");
+      core_cycles(3);
+      if (round == 1) begin
+        shader_array.send_completion(100);
+        shader_array.send_completion(200);
+      end
+      drain("core reset in traffic");
+      check_counters("after core reset");
+    end
+  endtask
+
+  task automatic saturated_pixel_reset();
+    int serial;
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    for (int quad_number = 0; quad_number < 16; quad_number++) begin
+      push_single(3600, 3600, 4'hF, new_primitive(1), serial);
+    end
+    core_cycles(400);
+    core_reset(0.45, 6);
+    wait_fill_ready("reset after a saturated pixel");
+    shader_array.hold_completions(1'b0);
+    expect_timeout(16, "core copy after a core reset");
+    probe_no_wait(3600, 3600, "first quad after a reset of a saturated pixel");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // APB reset alone while the core streams at full rate
+  task automatic apb_reset_in_traffic();
+    int start_groups;
+    int stalls;
+    set_timeout(96);
+    shader_array.configure(100, 100, 256, 1, 1, 1'b0);
+    for (int group = 0; group < 600; group++) begin
+      push_row(4 * ((group / 32) % 8), (group % 32) + 64, 4'hF, new_primitive(group % 2), 1);
+    end
+    core_cycles(100);
+    start_groups = model.groups_accepted_total;
+    stalls = 0;
+    fork
+      apb_reset(0.55, 3);
+      repeat (300) begin
+        @(posedge core_clk);
+        if (quad_ready !== 1'b1) begin
+          stalls++;
+        end
+      end
+    join
+    if (stalls != 0) begin
+      fail($sformatf("APB reset alone: quad_ready fell for %0d cycles of a full-rate stream", stalls));
+    end
+    if (model.groups_accepted_total - start_groups < 290) begin
+      fail($sformatf("APB reset alone: only %0d groups taken in 300 cycles", model.groups_accepted_total - start_groups));
+    end
+    timeout_setting = TIMEOUT_RESET;
+    wait_idle("APB reset in traffic");
+    expect_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after an APB reset");
+    expect_timeout(TIMEOUT_RESET, "core copy after an APB reset");
+  endtask
+
+  // Each domain reset at every phase of a register access
+  task automatic resets_across_access();
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int old_value;
+    int new_value;
+    int expected;
+    old_value = 96;
+    new_value = 16;
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int step = 0; step < 16; step++) begin
+          real delay;
+          bit next_error;
+          bit next_aborted;
+          wait_idle("reset across an access");
+          if (write == 1) begin
+            set_timeout(old_value);
+          end
+          delay = apb_period * (0.3 + 0.45 * step);
+          error = 1'b0;
+          aborted = 1'b0;
+          @(posedge apb_clk);
+          #(apb_period * 0.2);
+          fork
+            apb.access(write == 1, write == 1 ? REG_TIMEOUT : REG_ID, new_value, 4'hF, read_data, error, aborted);
+            begin
+              #(delay);
+              if (domain == 0) begin
+                core_rst_n = 1'b0;
+                #(core_period * 0.02);
+                check_outputs_low("core reset across an access");
+                #(core_period * (step % 3 == 0 ? 2.4 : 30.4));
+                core_rst_n = 1'b1;
+              end else begin
+                apb_rst_n = 1'b0;
+                #(apb_period * 1.6);
+                apb_rst_n = 1'b1;
+              end
+            end
+          join
+
+          // Access in the first cycle after the reset ends
+          if (domain == 1) begin
+            wait (apb_rst_n === 1'b1);
+            apb.access(1'b0, REG_ID, 0, 0, value, next_error, next_aborted);
+            if (next_error || next_aborted || value !== ID_VALUE) begin
+              fail($sformatf("first access after an APB reset: error %0d, aborted %0d, ID %08h",
+                             next_error, next_aborted, value));
+            end
+          end else begin
+            if (write == 0 && !aborted && !error && read_data !== ID_VALUE) begin
+              fail($sformatf("ID read across a core reset ended OKAY with %08h", read_data));
+            end
+            wait (core_rst_n === 1'b1);
+            next_error = 1'b1;
+            for (int attempt = 0; attempt < 20 && next_error; attempt++) begin
+              apb.access(1'b0, REG_ID, 0, 0, value, next_error, next_aborted);
+              if (!next_error && value !== ID_VALUE) begin
+                fail($sformatf("first access after a core reset returned %08h", value));
+              end
+            end
+            if (next_error) begin
+              fail("accesses after a core reset kept ending with PSLVERR");
+            end
+          end
+
+          if (write == 1) begin
+            if (domain == 1) begin
+              expected = TIMEOUT_RESET;
+            end else begin
+              expected = (error || aborted) ? old_value : new_value;
+            end
+            $display("BENCH %s reset %0.2f ns into a TIMEOUT write: error %0d, aborted %0d, TIMEOUT %0d",
+                     domain == 0 ? "core" : "APB", delay, error, aborted, expected);
+            timeout_setting = expected[11:0];
+            wait_fill_ready("reset across an access");
+            expect_register(REG_TIMEOUT, expected, "TIMEOUT after a reset across its write");
+            expect_timeout(expected, "core copy after a reset across a TIMEOUT write");
+          end else begin
+            $display("BENCH %s reset %0.2f ns into an ID read: error %0d, aborted %0d",
+                     domain == 0 ? "core" : "APB", delay, error, aborted);
+            wait_fill_ready("reset across an access");
+          end
+        end
+      end
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Completions for IDs that are not in flight are dropped and counted
+  task automatic stray_completions();
+    int serial;
+    int id;
+    int strays_before;
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    push_block(3700, 3700, 4'hF, new_primitive(1), 1);
+    serial = int'(rasterizer.next_serial);
+    push_block(3700, 3700, 4'hF, new_primitive(1), 1);
+    wait_sent(serial, 500, "stray completions");
+    core_cycles(20);
+    id = model.quad_warp_id(serial);
+    strays_before = model.stray_completions;
+    shader_array.release_warp(id);
+    core_cycles(30);
+    shader_array.send_completion(id);
+    shader_array.send_completion((id + 100) % 256);
+    shader_array.send_completion((id + 1) % 256);
+    core_cycles(30);
+    if (model.stray_completions - strays_before != 3) begin
+      fail($sformatf("stray completions: model counted %0d of 3", model.stray_completions - strays_before));
+    end
+    drain("stray completions");
+    check_counters("stray completions");
+
+    // Completions for warps of before a core reset
+    shader_array.hold_completions(1'b1);
+    serial = int'(rasterizer.next_serial);
+    push_block(3700, 3710, 4'hF, new_primitive(1), 1);
+    push_block(3702, 3710, 4'hF, next_primitive, 1);
+    wait_sent(serial, 500, "warp before a reset");
+    core_cycles(20);
+    id = model.quad_warp_id(serial);
+    core_reset(0.7, 4);
+    core_cycles(3);
+    shader_array.send_completion(id);
+    shader_array.send_completion((id + 1) % 256);
+    wait_fill_ready("stray after reset");
+    drain("stray after reset");
+    check_counters("stray completions after a reset");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // TIMEOUT rewritten between 0x100 and 0x0FF while warps fill slowly
+  task automatic timeout_during_traffic();
+    int start_empty;
+    int primitive_number;
+    set_timeout(256);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    start_empty = model.warps_with_empty_half;
+    primitive_number = new_primitive(1);
+    fork
+      for (int group = 0; group < 40; group++) begin
+        push_row(3800 + 4 * (group % 8), 3800 + group % 4, 4'hF, primitive_number + group, 30);
+      end
+      for (int write = 0; write < 30; write++) begin
+        set_timeout((write % 2 == 0) ? 12'h0FF : 12'h100);
+        apb_cycles(random_below(3));
+      end
+    join
+    next_primitive = primitive_number + 41;
+    wait_idle("timeout during traffic");
+    if (model.warps_with_empty_half != start_empty) begin
+      fail($sformatf("timeout written between 0x100 and 0x0FF: %0d warps closed half empty after 30 cycles",
+                     model.warps_with_empty_half - start_empty));
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  task automatic run_resets();
+    core_reset_in_traffic();
+    saturated_pixel_reset();
+    apb_reset_in_traffic();
+    resets_across_access();
+    stray_completions();
+    timeout_during_traffic();
+    drain("resets");
+    check_counters("resets");
+  endtask
+
+  // Register map
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    bit aborted;
+    int primitive_number;
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_ID + 12'h3, ID_VALUE, "ID with low address bits");
+    expect_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT reset value");
+    check_status_idle("after reset");
+    check_counters("after reset");
+    expect_register(REG_STALL_CYCLES, 0, "STALL_CYCLES after reset");
+    expect_register(REG_RING_FULL_CYCLES, 0, "RING_FULL_CYCLES after reset");
+
+    // Writes and strobes
+    apb_write(REG_ID, 32'hFFFF_FFFF, 4'hF);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    apb_write(REG_TIMEOUT, 32'h0000_0ABC, 4'hF);
+    expect_register(REG_TIMEOUT, 32'h0000_0ABC, "TIMEOUT full write");
+    apb_write(REG_TIMEOUT, 32'h0000_0123, 4'b0001);
+    expect_register(REG_TIMEOUT, 32'h0000_0A23, "TIMEOUT low byte");
+    apb_write(REG_TIMEOUT, 32'h0000_05FF, 4'b0010);
+    expect_register(REG_TIMEOUT, 32'h0000_0523, "TIMEOUT second byte");
+    apb_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'b1100);
+    expect_register(REG_TIMEOUT, 32'h0000_0523, "TIMEOUT upper bytes");
+    apb_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'h0);
+    expect_register(REG_TIMEOUT, 32'h0000_0523, "TIMEOUT without strobes");
+    apb_write(REG_TIMEOUT + 12'h1, 32'hFFFF_FFFF, 4'hF);
+    expect_register(REG_TIMEOUT, 32'h0000_0FFF, "TIMEOUT all ones, low address bits");
+    apb_write(REG_TIMEOUT, 32'h0000_0000, 4'hF);
+    expect_register(REG_TIMEOUT, 32'h0000_0001, "TIMEOUT written 0");
+    apb_write(REG_TIMEOUT, 32'h0000_0100, 4'hF);
+    apb_write(REG_TIMEOUT, 32'h0000_0000, 4'b0010);
+    expect_register(REG_TIMEOUT, 32'h0000_0001, "TIMEOUT cleared by a byte write");
+    apb_write(REG_TIMEOUT, 32'h0000_0030, 4'hF);
+    timeout_setting = 12'h030;
+    expect_timeout(48, "TIMEOUT 0x030 in the core");
+
+    // Unknown addresses read 0 and ignore writes
+    for (int address = 12; address < 4096; address += 500) begin
+      logic [11:0] offset;
+      offset = address[11:0] & 12'hFFC;
+      if (offset == 12'h00C || offset >= 12'h02C) begin
+        apb_write(offset, 32'hFFFF_FFFF, 4'hF);
+        expect_register(offset, 32'h0, "unknown address");
+      end
+    end
+    expect_register(12'hFFC, 32'h0, "last address");
+    expect_register(REG_TIMEOUT, 32'h0000_0030, "TIMEOUT after writes elsewhere");
+    apb_write(REG_QUADS_IN, 32'hFFFF_FFFF, 4'hF);
+    expect_register(REG_QUADS_IN, model.quads_in, "QUADS_IN after a write");
+
+    // STATUS with open warps and IDs in use
+    set_timeout(4000);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    for (int group = 0; group < 3; group++) begin
+      push_block(4000, 4000, 4'hF, new_primitive(1), 1);
+    end
+    core_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[10:8] !== 3'd3 || status[24:16] !== 9'd3) begin
+      fail($sformatf("STATUS %08h with three open warps, expected 3 open and 3 IDs in use", status));
+    end
+    for (int group = 0; group < 3; group++) begin
+      push_block(4000, 4000, 4'hF, new_primitive(1), 1);
+    end
+    core_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[10:8] !== 3'd4 || status[24:16] !== 9'd6 || model.warps_out != 2 + model.grants) begin
+      fail($sformatf("STATUS %08h with six warps opened and four slots, expected 4 open and 6 IDs in use (%0d warps sent)",
+                     status, model.warps_out - model.grants));
+    end
+    set_timeout(16);
+    drain("status");
+    check_status_idle("after draining");
+    check_counters("after traffic");
+    apb_read(REG_STALL_CYCLES, value);
+    if (value == 0) begin
+      fail("STALL_CYCLES stayed 0 after a fifth warp found every slot taken");
+    end
+
+    // Counters against the bench's counts after mixed traffic
+    shader_array.configure(80, 80, 8, 1, 20, 1'b1);
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 120; group++) begin
+      push_block(4100 + random_below(3), 4100 + random_below(3), 4'(1 + random_below(15)), primitive_number + group / 2, 1);
+    end
+    next_primitive = primitive_number + 61;
+    core_cycles(200);
+    shader_array.send_completion(33);
+    drain("counters");
+    check_counters("after mixed traffic");
+    if (model.held_quads == 0) begin
+      fail("mixed traffic made no held quad, so HELD_QUADS was not tested");
+    end
+
+    // Access during a long core reset ends with PSLVERR and does nothing
+    fork
+      begin
+        @(posedge core_clk);
+        #(core_period * 0.4);
+        core_rst_n = 1'b0;
+        #(apb_period * 12.3);
+        core_rst_n = 1'b1;
+      end
+      begin
+        apb_cycles(6);
+        apb.access(1'b1, REG_TIMEOUT, 32'h0000_0077, 4'hF, value, error, aborted);
+        if (!error) begin
+          fail("write during a long core reset ended without PSLVERR");
+        end
+      end
+    join
+    wait_fill_ready("register test reset");
+    expect_register(REG_TIMEOUT, 32'h0000_0010, "TIMEOUT after a write refused in core reset");
+    check_counters("counters after a core reset");
+    expect_register(REG_STALL_CYCLES, 0, "STALL_CYCLES after a core reset");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // Test selection
+  initial begin : main
+    string name;
+    for (int index = 0; index < 16; index++) begin
+      counter_last[index] = 0;
+      counter_resets[index] = 0;
+    end
+    if ($value$plusargs("test=%s", name)) begin
+      test_name = name;
+    end
+    void'($value$plusargs("seed=%d", seed_value));
+    random_state = random_state ^ (seed_value * 32'h9E37_79B9);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    rasterizer.seed(seed_value);
+    shader_array.seed(seed_value * 7 + 3);
+    next_primitive = 1;
+    $display("BENCH test %s seed %0d core period %0.3f ns", test_name, seed_value, core_period);
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "overlap": run_overlap();
+      "limits": run_limits();
+      "random": run_random(4000, 8, 8, 1'b0);
+      "random_wide": run_random(4000, 24, 6, 1'b0);
+      "random_resets": run_random(4000, 12, 8, 1'b1);
+      "resets": run_resets();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of test");
+    if (shader_array.credits != CREDITS) begin
+      fail($sformatf("%0d completion credits held at the end, expected %0d", shader_array.credits, CREDITS));
+    end
+    $display("BENCH %0d quads in, %0d out, %0d warps, %0d grants, %0d held quads, %0d strays, %0d core cycles",
+             model.quads_accepted_total, model.quads_sent_total, model.warps_out, model.grants,
+             model.held_quads, model.stray_completions, model.cycle);
+    $display("BENCH %0d register accesses with %0d wait states", apb.accesses, apb.wait_states);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// Quad records and helpers shared by the testbench models
+package qdu_tb_pkg;
+
+  localparam int LANES = 4;
+  localparam int CREDITS = 4;
+  localparam logic [31:0] ID_VALUE = 32'h5144_5530;
+  localparam logic [11:0] TIMEOUT_RESET = 12'h040;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_TIMEOUT = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_QUADS_IN = 12'h010;
+  localparam logic [11:0] REG_WARPS_OUT = 12'h014;
+  localparam logic [11:0] REG_GRANTS = 12'h018;
+  localparam logic [11:0] REG_HELD_QUADS = 12'h01C;
+  localparam logic [11:0] REG_STRAY_CMPL = 12'h020;
+  localparam logic [11:0] REG_STALL_CYCLES = 12'h024;
+  localparam logic [11:0] REG_RING_FULL_CYCLES = 12'h028;
+
+  // What a test asks the rasterizer to draw
+  typedef struct packed {
+    logic [12:0] x;
+    logic [12:0] y;
+    logic [3:0]  coverage;
+    logic [21:0] primitive_number;
+  } quad_spec_t;
+
+  function automatic quad_spec_t quad(input int x, input int y, input logic [3:0] coverage, input int primitive_number);
+    quad_spec_t spec;
+    spec.x = x[12:0];
+    spec.y = y[12:0];
+    spec.coverage = coverage;
+    spec.primitive_number = primitive_number[21:0];
+    return spec;
+  endfunction
+
+  // The rasterizer data field carries the primitive number and a serial
+  // number, so that every quad is unique and its primitive is known across
+  // tag laps.
+  function automatic logic [127:0] encode_quad(input quad_spec_t spec, input int unsigned serial,
+                                               input logic [31:0] attribute);
+    logic [127:0] bits;
+    bits = '0;
+    bits[12:0] = spec.x;
+    bits[25:13] = spec.y;
+    bits[29:26] = spec.coverage;
+    bits[41:30] = spec.primitive_number[11:0];
+    bits[73:42] = attribute;
+    bits[105:74] = serial;
+    bits[127:106] = spec.primitive_number;
+    return bits;
+  endfunction
+
+  function automatic int unsigned quad_serial(input logic [127:0] bits);
+    return bits[105:74];
+  endfunction
+
+  function automatic int quad_primitive(input logic [127:0] bits);
+    return int'(bits[127:106]);
+  endfunction
+
+  function automatic logic [3:0] quad_coverage(input logic [127:0] bits);
+    return bits[29:26];
+  endfunction
+
+  function automatic logic [11:0] quad_tag(input logic [127:0] bits);
+    return bits[41:30];
+  endfunction
+
+  // Scoreboard index, the position modulo 32 x 32 quads
+  function automatic int quad_index(input logic [127:0] bits);
+    return int'({bits[17:13], bits[4:0]});
+  endfunction
+
+  function automatic int index_bank(input int index);
+    return ((index >> 3) & 4) | (index & 3);
+  endfunction
+
+  // Xorshift generator, so a seed gives the same traffic in every simulator
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int random_below(inout int unsigned state, input int limit);
+    int unsigned value;
+    value = next_random(state);
+    return (limit <= 1) ? 0 : int'(value % limit);
+  endfunction
+
+endpackage
