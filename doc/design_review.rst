@@ -2,12 +2,14 @@
 Kythira-QDU design review
 =========================
 
-Faults found in the plan before design work (R1 to R10) and since, each with
-the case that shows it.
+Faults found in the plan before design work (R1 to R10) and in the design
+since (R11 on), each with the case that shows it. Testbench runs are named
+by their plusargs, and model runs by the fault switch whose counterexample
+shows the fault.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 35 8 28 24
 
    * - Ref
      - Failing case
@@ -22,19 +24,21 @@ the case that shows it.
      - high
      - Every pending update from either pipeline, including the one written
        on the read edge, is forwarded as a delta.
-     - Pipeline model. +test=overlap with one entry updated 1, 2 and 3
-       cycles apart for every pairing, and aliased decrements from two
-       warps.
+     - Pipeline model, with switches ``r1-forward-one`` and
+       ``r1-forward-two``. +test=overlap with one entry updated 1, 2 and 3
+       groups apart in every lane pairing, releases of an entry 0 to 12
+       cycles before an input read, and two releases 0 to 3 cycles apart.
    * - R2
      - Two groups of one warp arrive two cycles apart and, with the write
        pair chosen by cycle parity, land in one pair. The second beat reaches
        the east register at edge 9. A short group misaligns every later warp
        and halves the rate.
      - high
-     - The write pair alternates per accepted group, the dispatch reads the
-       free pair, one group per beat, beats in either order.
-     - +test=latency with group spacings of 1, 2 and 3. +test=workload with
-       a short group in the stream.
+     - The write pair alternates per accepted group, the dispatch reads a
+       pair that is not written, one half per beat, halves in either order.
+     - +test=latency with group spacings of 1, 2 and 3 in either pair, and
+       a stream with a three-quad group that must keep one group a cycle.
+       +test=workload for the rate.
    * - R3
      - Four slots, timeout 256, room for 32 warps. Warp A opens with one
        quad and every later quad is held into newer warps. They fill the
@@ -42,7 +46,8 @@ the case that shows it.
      - high
      - Ring-order dispatch. Closing a warp closes every older open warp
        first.
-     - Message model (deadlock). +test=limits with a small partner room and
+     - Message model (liveness), with switch ``r3-close-alone``.
+       +test=limits with a partner that has room for two warps under 60
        overlapping sprites.
    * - R4
      - Warps 40 to 47 are in the shader array at a core reset. Completion 43
@@ -51,8 +56,9 @@ the case that shows it.
      - high
      - The partners reset with the core and restart with four credits. A
        completion for an ID that is not in flight is dropped and counted.
-     - +test=resets with a core reset in mid-traffic. +test=random with
-       stray completion IDs.
+     - +test=resets with a core reset in mid-traffic and stray completions
+       for IDs from before it, sent three cycles after the reset ends.
+       +test=random with stray completion IDs.
    * - R5
      - Fifteen sprites cover one pixel at a core reset. After it the first
        quad there reads count 15 and waits forever. At power-up the rows are
@@ -60,8 +66,8 @@ the case that shows it.
      - high
      - All 128 rows of the eight banks are cleared after a core reset with
        ``quad_ready`` low.
-     - +test=resets after saturating one pixel. The four-state reset
-       simulation.
+     - +test=resets with a reset after saturating one pixel. The four-state
+       reset check.
    * - R6
      - All slots are open and lane 0 at position P stalls for want of a new
        warp, but its count was already written and forwarded. On replay P
@@ -70,16 +76,17 @@ the case that shows it.
      - high
      - Counts are written after placement, for placed lanes only. A stalled
        lane replays with every later lane and group.
-     - Pipeline model with stalls. +test=limits stalling on a full set of
-       slots with overlaps.
+     - Pipeline model, with switch ``r6-write-before-placement``.
+       +test=overlap with four open slots on one position and a fifth group.
    * - R7
      - Compares made against the state two groups old miss group n-2. A held
        quad at P joins the newest warp, which already holds n-2's quad at P.
      - high
-     - Compares registered against the state after n-2 and corrected for
-       n-1.
-     - +test=overlap with one position in groups n and n+2. An assertion in
-       every run that no warp holds one index twice.
+     - Compares registered against the slots after n-2 and against n-1,
+       then corrected by n-1's placement.
+     - Pipeline model, with switch ``r7-stale-compares``. +test=overlap with
+       one position in groups n and n+2 while n's warp is the newest. An
+       assertion in every run that no warp holds one index twice.
    * - R8
      - ``core_rst_n`` falls 0.4 ns after an edge. ``quad_ready`` stays 1
        for one more edge and the rasterizer retires a group that the block
@@ -87,56 +94,60 @@ the case that shows it.
      - medium
      - The handshake outputs are forced low by the reset synchronizer's
        asynchronously asserted output.
-     - +test=resets with the reset asserted between edges and traffic on
-       every link.
+     - +test=resets with the reset asserted between edges at four phases
+       and traffic on every link. The four-state reset check.
    * - R9
      - The packer read the timeout from APB flops every core cycle, so a
        write from 0x100 to 0x0FF could be sampled as 0x000.
      - medium
-     - A core copy loaded through the register crossing and reloaded after
-       either reset.
-     - Clock-domain crossing check at sign-off. +test=resets with an APB
-       reset in mid-traffic. +test=registers with a timeout write during
-       traffic.
+     - A core copy written through the register crossing and sent again
+       after either reset.
+     - +test=resets with TIMEOUT rewritten between 0x100 and 0x0FF while
+       warps fill slowly, and an APB reset in a full-rate stream. The
+       crossing check at sign-off, which has not run yet because it needs
+       the final netlist.
    * - R10
      - An APB reset cancelled an access that the core had performed, a
        toggle handshake made a phantom write on reset, and a core reset could
        end an access OKAY with cleared read data.
      - medium
-     - Four-phase level handshake. A request that has crossed takes effect.
-       The read-data holder has no reset. ``PSLVERR`` only when no
+     - Four-phase level handshake. A request that the core has seen takes
+       effect. The read-data holder has no reset. ``PSLVERR`` only when no
        acknowledge was seen.
-     - +test=resets with a reset of each domain at every phase of an APB
-       access.
+     - +test=resets with a reset of each domain at 16 points of a TIMEOUT
+       write and of an ID read, each followed by an access in the first
+       cycle after the reset. +test=random_resets.
    * - R11
      - Completions arrive every cycle and win the table port, so warp 41's
        table write waits while its beats leave. Its completion finds the ID
-       still OPEN and is dropped, 41 is never granted, and the ring fills.
+       still OPEN and is dropped as stray, 41 is never granted, and the ring
+       fills.
      - high
-     - A warp's second beat is read only after its table write has been
-       accepted, and completions follow both beats.
-     - +test=random with completions at the full credit rate and a short
-       shader latency.
+     - The half sent second is read only after the table write was taken at
+       an earlier edge, and completions follow both beats.
+     - +test=workload, which completes every warp two cycles after its
+       second beat, and +test=random. No run forces the table port to be
+       lost in every cycle.
    * - R12
      - A TIMEOUT write waits for its acknowledge when a 2.5-ns core reset
        occurs. The APB side ends it with ``PSLVERR``, but the core leaves
        reset with the request still high and performs the write.
      - medium
-     - After a core reset the core answers only the configuration request
-       until the configuration has arrived. ``PSLVERR`` also follows a seen
-       ``need_config``.
-     - +test=resets with core resets of 1 to 3 cycles at every phase of an
-       APB write.
+     - After a core reset the core performs only the resend until it has
+       arrived. ``PSLVERR`` also follows a seen ``need_config``.
+     - +test=resets with core resets of 2.4 and 30.4 core cycles at 16
+       points of a TIMEOUT write.
    * - R13
      - Sixteen primitives cover one pixel in bank 0. The last quad stalls at
-       count 15 and its replay reads bank 0 at every other edge. The
-       decrement that would free the pixel may never start, and the block
+       count 15 and its replay reads bank 0 at least every other edge. The
+       decrement that would free the pixel never starts, and the block
        livelocks.
      - high
-     - When no waiting decrement has started for two cycles, the input
-       holds back until one starts.
-     - Pipeline model (progress). +test=limits with saturation and replay in
-       one bank.
+     - When decrements wait and none could start for two cycles, the input
+       sends nothing for up to two cycles until one starts.
+     - +test=limits with fifteen quads on one pixel and a sixteenth that
+       stalls until a release. The pipeline model never reaches its count
+       limit with three quads, so it does not cover this case.
    * - R14
      - Groups n and n+2 fill one warp under back-to-back input. Both halves
        sit in one pair, which is written at every other edge, so the second
@@ -144,14 +155,27 @@ the case that shows it.
      - low
      - None in the design. The limit of 8 edges is stated for halves from
        consecutive groups, and a one-pair warp counts as port contention.
-     - +test=latency reports both cases.
+     - No run measures this case. +test=latency measures only warps filled
+       by consecutive groups.
    * - R15
      - The APB reset asserts in the cycle in which ``apb_pready`` is 1, and
        the access completes while the logic behind the port is in reset. An
        access whose setup phase falls in the synchronizer's release is first
        seen in its access phase and would never complete.
      - low
-     - ``apb_pready`` is forced low like the core handshake outputs. The APB
-       side starts an access on ``apb_psel`` whether or not ``apb_penable``
-       is already high.
+     - ``apb_pready`` is forced low by the APB reset synchronizer's output.
+       The APB side starts an access on ``apb_psel`` whether or not
+       ``apb_penable`` is already high.
      - +test=resets with an access in the first APB cycle after the reset.
+       No run asserts the APB reset in the cycle of ``apb_pready``.
+   * - R16
+     - The grant of warp 7 is decided and its ID freed, but ``grant_ready``
+       is low and the grant waits in the grant queue. The ring wraps, ID 7
+       opens again and its new warp reaches a shader array that still holds
+       the old warp 7, so the next grant for ID 7 is ambiguous.
+     - medium
+     - None in the design. The shader array holds at most 240 warps between
+       a warp's first beat and its grant, which the 256 IDs less 4 open
+       warps, 4 queued warps and 5 queued grants allow.
+     - Message model, with switch ``id-free-at-decision``. No testbench run
+       yet, and the bench's shader array does not hold itself to 240 warps.

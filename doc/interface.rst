@@ -92,6 +92,12 @@ included, and a lane whose valid is 0 is ignored. ``quad_ready`` is a
 register that does not depend on ``quad_valid``, so the rasterizer may change
 or withdraw a group that has not been taken.
 
+``quad_ready`` is 1 when the scoreboard clear after a core reset is done,
+TIMEOUT has been sent to the core since that reset, at most six taken groups
+(the newest included) are not yet completely placed in warps, and the next
+two quad-buffer slots are free. A stall on a count limit, a tag half or a
+full ring leaves groups unplaced, so ``quad_ready`` falls once six wait.
+
 A quad with coverage 0 is legal. It is packed and sent like any other but
 takes no part in the scoreboard and is never held. The rasterizer must send
 tags that increase modulo 4096 in primitive order, so that equal tags mean
@@ -117,22 +123,32 @@ Field            Content of a beat
 ===============  ==============================================================
 
 A beat offered with ``warp_valid`` holds every field until the edge that
-takes it. Each valid quad taken at the west leaves in exactly one slot of
+takes it. While ``warp_valid`` is low, ``warp_id``, ``warp_last``,
+``warp_qvalid`` and ``warp_wait`` hold the last beat's values, and they are
+0 after a core reset. ``warp_data`` has no reset and is unknown until the
+first beat. Each valid quad taken at the west leaves in exactly one slot of
 exactly one beat, with its 128 bits unchanged. The quads of one group may
 leave in two warps. A beat may be empty (``warp_qvalid`` 0) when its warp
 closed with one half used. A warp never holds two quads with one scoreboard
 index.
 
 Warps leave in ID order. The first warp after a core reset has ID 0, and
-each later warp has the next ID modulo 256. At most 256 warps are between
-their first beat and their grant at any time.
+each later warp has the next ID modulo 256. An ID is used again only after
+the block has decided the grant of its last warp, which can be before that
+grant is taken at the port. The shader array must therefore hold at most
+240 warps between taking a warp's first beat and taking its grant. It keeps
+``warp_ready`` low at a first beat while it holds 240.
 
 A warp closes when both halves are used, when it has been open for TIMEOUT
-core cycles, or when a younger warp closes. For the group that fills a warp,
-with no back-pressure, the second beat is in the east register 7 edges after
-the group was in the west register, against a limit of 8, provided the
-warp's two halves came from two consecutive groups. A warp closed by timeout
-leaves with the same pipeline delay after it closes.
+core cycles, or when a younger warp closes. The timeout of a warp is the
+value that the core copy of TIMEOUT held in the cycle before the warp
+opened. For the group that fills a warp, with no back-pressure, the second
+beat is in the east register 7 edges after the group was in the west
+register, against a limit of 8, provided the warp's two halves came from two
+consecutive groups and no completion took the table port in that cycle. A
+warp whose halves came from groups n and n+2 can take one edge more. A warp
+closed by timeout leaves with the same pipeline delay after it closes. With
+``warp_ready`` held high the port sends one beat a cycle.
 
 Completion input
 ================
@@ -143,20 +159,22 @@ one only while it holds a credit, and each completion uses one. After a core
 reset the partner holds four credits and the block holds none to return.
 The block pulses ``cmpl_credit`` for one cycle for each completion it has
 removed from its queue, stray ones included, so every completion earns back
-exactly one credit. A completion sent without a credit breaks the protocol,
-and the block's behaviour is then not specified.
+exactly one credit. With the queue empty the pulse is registered at the
+edge after the one that took the completion. A completion sent without a credit
+breaks the protocol, and the block's behaviour is then not specified.
 
 Grant output
 ============
 
 The block offers one grant per completed warp on ``grant_valid`` and
 ``grant_id``, which hold until taken. For a warp whose ``warp_wait`` bits are
-all 0, the grant is in the grant register 3 edges after the completion was
-in the completion register, against a limit of 7, when the grant queue and
-the table port are free. A warp with a wait bit set gets the same latency
-when every older warp has already been granted. When the grant queue is full
-the block stops taking completions from its queue, so credits stop
-returning.
+all 0, ``grant_valid`` rises 3 edges after the completion was in the
+completion register, against a limit of 7, when the grant queue and the
+table port are free. A warp with a wait bit set gets the same latency when
+every older warp has already been granted. Otherwise it waits, and when its
+turn comes a chain of such warps is granted one every three cycles. The
+grant queue holds five grants. When it is full the block stops taking
+completions from its queue, so credits stop returning.
 
 Ordering at the ports
 =====================
@@ -170,13 +188,16 @@ port, or in a lower lane of the same group.
 2. Wait order. A warp with any ``warp_wait`` bit set is granted only after
    every older warp has been granted. A warp with no bit set is granted as
    soon as its completion has been read, in completion order.
-3. Must hold. A quad is held when an older quad of another tag covers one
-   of its scoreboard pixels and that older quad's warp has not been granted.
+3. Must hold. A quad is held when, at the edge that takes it, one of its
+   scoreboard pixels is covered by an older quad of another tag whose warp
+   has not completed, or by two older quads of any tag whose warps have not
+   completed.
 4. May hold. A quad may also be held when two or more older quads cover one
    of its scoreboard pixels and have not had their counts decremented,
    whatever their tags, or when the only such older quad has been granted
-   but its decrement has not yet been applied. Decrements are applied after
-   the grant is given.
+   but its decrement has not yet been applied. A warp's decrements are
+   applied after its grant is decided, which may be before the grant is
+   taken at the port.
 5. Never held. A quad is never held when every older quad covering one of
    its scoreboard pixels has had its counts decremented.
 6. Tag halves. A covered quad whose tag bit 11 differs from that of the
@@ -189,11 +210,12 @@ port, or in a lower lane of the same group.
 Registers
 =========
 
-The APB4 target has 4-byte registers. Accesses take wait states, because
-each one crosses to the core clock and back. ``apb_pready`` is low in the
-access phase until the access completes, and the number of wait states is
-not fixed. Unknown addresses read 0 and ignore writes, without an error.
-Writes honour ``apb_pstrb``. ``apb_pprot`` is ignored.
+The APB4 target has 4-byte registers. Each access crosses to the core clock
+and back, so it takes wait states. A plain access takes three with the core
+at 800 MHz, and the first access after both resets about ten, but the number
+is not fixed. ``apb_pready`` is low in the access phase until the access
+completes. Unknown addresses read 0 and ignore writes, without an error.
+Writes honour ``apb_pstrb``, and ``apb_pprot`` is ignored.
 
 ======  ================  ======  ==========  =================================
 Offset  Name              Access  Reset       Meaning
@@ -202,7 +224,7 @@ Offset  Name              Access  Reset       Meaning
 0x004   TIMEOUT           RW      0x040       [11:0] warp timeout in core
                                               cycles. A write that would store
                                               0 stores 1, which then reads back
-0x008   STATUS            RO                  [0] fill path ready (cleared and
+0x008   STATUS            RO      0           [0] fill path ready (cleared and
                                               configured), [10:8] open warps,
                                               [24:16] IDs in use
 0x010   QUADS_IN          RO      0           Quads taken at the west port
@@ -218,10 +240,18 @@ Offset  Name              Access  Reset       Meaning
 ======  ================  ======  ==========  =================================
 
 Unused bits read 0. The counters are 32 bits wide, wrap, and reset with the
-core domain. A read returns the value at the core cycle in which the access
-is performed. A TIMEOUT write takes effect in that cycle, and open warps
-compare their age with the new value from then on, so a warp older than the
-new timeout closes at once. Reads of TIMEOUT return the core copy.
+core domain. STATUS and the counters follow the ports by a few core cycles,
+so a read at idle is exact. A TIMEOUT write changes the core copy in the core
+cycle in which it is performed and applies to every warp that opens after
+it. Warps already open keep their own timeout. Reads of TIMEOUT return the
+core copy. The APB side keeps a master copy, which changes only on a write
+that ends OKAY and is sent to the core after either reset.
+
+An access ends with ``apb_pslverr`` 1 only because of a core reset, and then
+nothing was performed. It ends so without a wait state when the APB side
+sees the core in reset as the access starts, and after wait states when the
+core reset comes, or has been too short to be seen directly, before the
+access was acknowledged. ``apb_prdata`` is then unspecified.
 
 Resets at the ports
 ===================
@@ -231,12 +261,15 @@ A core reset forces ``quad_ready``, ``warp_valid``, ``grant_valid`` and
 and completion in flight is discarded, and the partners are reset with the
 block. After the reset ends, ``quad_ready`` rises no sooner than 128 core
 cycles later, after the scoreboard has been cleared and TIMEOUT has been
-sent again from the APB side. The counters read 0, the first warp has ID 0,
-and the partner holds four credits.
+sent again from the APB side. The counters read 0, the core copy of TIMEOUT
+is the master copy again, the first warp has ID 0, and the partner holds
+four credits. The APB port goes on. Accesses end with ``apb_pslverr`` while
+the APB side sees the core in reset, and then wait for the resend.
 
-An APB reset forces ``apb_pready`` low and returns TIMEOUT to 0x040, which
-the APB side then sends to the core. The core ports go on without a stall,
-and the core uses the old timeout until the new one arrives.
+An APB reset forces ``apb_pready`` low from the moment ``apb_rst_n`` falls
+and returns the master copy of TIMEOUT to 0x040, which the APB side then
+sends to the core. The core ports go on without a stall, and the core uses
+the old timeout until the new one arrives.
 
 Collisions
 ==========
@@ -253,10 +286,10 @@ or resource, or states that the order is free.
    * - Input read and release decrement on one scoreboard bank at one edge
      - The input reads. The decrement goes at a later edge into a free
        bank. Counts stay exact. When no waiting decrement has started for
-       two cycles, the input holds back until one starts, so a decrement is
-       never starved.
-       Whether a quad taken soon after a grant sees that grant's decrement
-       is free, within rule 4 of the ordering at the ports.
+       two cycles, the input holds back for up to two cycles until one
+       starts, so a decrement is never starved. Whether a quad taken soon
+       after a grant sees that grant's decrement is free, within rule 4 of
+       the ordering at the ports.
    * - Input read and release decrement on one entry at nearby edges
      - A decrement is not started at the edge after an input read of the
        same entry. Every other pairing is forwarded, so both updates count.
@@ -267,39 +300,53 @@ or resource, or states that the order is free.
        warp. With nothing else in flight there, the later lane is held
        exactly when its tag differs from the earlier lane's.
    * - Dispatch table write and release table read at one edge
-     - The read goes first and the write waits one cycle in a register. A
-       read of the same ID takes the waiting entry. A warp's second beat
-       leaves only after its write has been accepted. Only latency changes.
+     - The read goes first and the write waits in a register. A read of
+       the same ID takes the waiting entry. A warp's second beat starts
+       only after its write has been taken. Only latency changes.
+   * - Quad-buffer write and beat read on one pair at one edge
+     - The write goes first and the read waits a cycle. Only latency
+       changes.
    * - Completion for an ID that is not in flight (never sent, already
        granted, already completed, or from before a core reset)
      - Dropped without a grant or a decrement. STRAY_CMPL counts it and
        its credit is returned.
    * - Second completion for a warp that waits for its turn
      - Dropped and counted as stray. The warp is granted once.
+   * - Waiting warp reaches its turn while a completion arrives
+     - The waiting warp's table read goes first, and the completion waits
+       in its queue.
    * - Full grant queue and a waiting completion
      - The completion stays in the queue and its credit is withheld until
        the grant queue has room.
    * - ``warp_ready`` low with beats in flight
      - The beats wait in the skid queue and nothing is lost.
+   * - A new warp takes an ID whose last grant has not been taken
+     - Excluded by the limit of 240 warps on the shader array. Beyond it,
+       the shader array can receive a warp with an ID that it still holds.
    * - TIMEOUT write while warps are open
-     - Open warps use the new value from the cycle the write is performed.
+     - Open warps keep the timeout they opened with. Warps that open after
+       the write is performed use the new value.
    * - APB access in flight when the core reset asserts
-     - Ends with ``apb_pslverr`` 1 and nothing performed. ``apb_prdata``
-       is unspecified.
+     - Ends with ``apb_pslverr`` 1 and nothing performed, or OKAY if the
+       acknowledge was seen first. Whatever the access wrote was wiped by
+       the reset, and TIMEOUT's core copy becomes the master copy again.
    * - APB access that starts during a core reset
-     - Ends with ``apb_pslverr`` 1 and nothing performed.
+     - Ends with ``apb_pslverr`` 1, without a wait state, and nothing
+       performed.
    * - APB access that starts in the first APB cycle after a core reset
-     - Either ends with ``apb_pslverr`` 1 and nothing performed, or waits
-       until TIMEOUT has been sent again and is then performed and ends
-       OKAY. Both are correct. A read that ends OKAY returns values from
+     - Ends with ``apb_pslverr`` 1 and nothing performed while the APB
+       side still sees the core in reset, for about two to three APB
+       cycles. Later it waits until TIMEOUT has been sent again, is
+       performed and ends OKAY. A read that ends OKAY returns values from
        after the reset.
    * - APB access in flight when the APB reset asserts
-     - The master is reset and abandons it. It was performed once if its
-       request had crossed to the core, and otherwise not at all.
+     - The master is reset and abandons it. It was performed exactly once
+       if the core had seen its request, and otherwise not at all. TIMEOUT
+       becomes 0x040 on both sides either way.
    * - APB access that starts during an APB reset
      - Not taken. ``apb_pready`` stays low.
    * - APB access that starts in the first APB cycle after an APB reset
      - Taken once the APB side leaves its synchronized reset, whether it
-       is first seen in its setup or its access phase. It waits until
-       TIMEOUT (0x040) has been sent to the core, is performed once and
-       ends OKAY.
+       is first seen in its setup or its access phase. It waits until the
+       acknowledge synchronizer has refilled and TIMEOUT (0x040) has been
+       sent to the core, is performed once and ends OKAY.

@@ -12,8 +12,8 @@ pixel the grants leave in primitive order. The GPU carries eight of these
 blocks, one per cluster.
 
 The block is closed flat as one level, ``qdu``, on ASAP7 with RVT and LVT
-cells only, at 800 MHz. It holds about 48,000 placed cells (an estimate until
-the first synthesis) and 13 SRAM macros. Ports, formats, link protocols and
+cells only, at 800 MHz. The synthesis of the first full layout run gave 40,850 cells,
+9,124 of them registers, beside 13 SRAM macros. Ports, formats, link protocols and
 registers are given in the Kythira-QDU interface document, which is the
 reference for verification. This document describes how the block works and
 why its sizes are what they are.
@@ -107,31 +107,36 @@ The table shows the group that fills a warp, with no contention.
 ====  =========================================================================
 Edge  Registered at this edge
 ====  =========================================================================
-0     West register holds the group and its lane valids. The scoreboard index
-      compares against pending updates are made in cycle 0.
-1     Quad-buffer write into this group's pair. Scoreboard read address sampled
-      by the banks. S1 lane registers. The packer compares the lanes against
-      the slot state after group n-2 in cycle 1.
-2     S2 holds the forwarded entry, the wait flag, the limit checks and the new
-      entry value of every lane. The packer corrects its compares for group n-1
-      in cycle 2.
+0     West register holds the group. With the candidate register empty,
+      the group goes to the scoreboard straight from the west register in
+      cycle 0, and its row compares against pending scoreboard updates are
+      made then.
+1     Quad-buffer write into this group's slot. Scoreboard read address
+      sampled by the banks. S1 lane registers. In cycle 1 the packer
+      compares the lanes against the slots after sub-group n-2 and against
+      the sub-group in S2.
+2     S2 holds the forwarded entry, the wait flag, the limit checks and the
+      new entry value of every lane. In cycle 2 the packer corrects its
+      compares by the placement registered at edge 2.
 3     S3 holds the placement. The warp that became full is marked closed.
-4     Scoreboard write of the placed lanes. The closed warp enters the dispatch
-      queue and requests its table write.
-5     Table write accepted (the ID is now SENT). First beat's read address
-      sampled by the pair that is not written at this edge.
-6     First beat in the east register. Second beat's read address sampled.
+4     Scoreboard write of the placed lanes. The closed warp enters the empty
+      dispatch queue, is its head in cycle 4 and requests its table write.
+5     Table write taken when the table port has no read in cycle 4 (the ID
+      is now SENT). First half's read address sampled.
+6     First beat in the east register. Second half's read address sampled,
+      which needs the table write taken at edge 5 or earlier.
 7     Second beat in the east register with ``warp_last``.
 ====  =========================================================================
 
 The requirement is the east register by edge 8, so one edge is spare. The
-bound assumes that the two halves of the warp sit in different quad-buffer
-pairs, which is the case whenever they come from consecutive groups. When a
-warp's halves come from groups n and n+2, both sit in one pair. Under
-back-to-back input that pair is written at every other edge, so the second
-read waits one edge and the second beat can reach the register at edge 9.
-We count this as contention for the quad-buffer port, like a scoreboard bank
-conflict.
+next warp's beats follow at edges 8 and 9, so the east port carries one beat
+a cycle. The bound assumes that the two halves of the warp sit in different
+quad-buffer pairs, which is the case whenever they come from consecutive
+groups. When a warp's halves come from groups n and n+2, both sit in one
+pair. Under back-to-back input that pair is written at every other edge, so
+the second read waits one edge and the second beat reaches the register at
+edge 9. We count this as contention for the quad-buffer port, like a
+scoreboard bank conflict.
 
 Release path
 ------------
@@ -140,16 +145,49 @@ Release path
 Edge  Registered at this edge
 ====  =========================================================================
 0     Completion port register.
-1     Table read address sampled. The completion passes the empty completion
-      FIFO, and a pending dispatch write yields.
-2     Table data and per-ID state registered, grant decision made.
-3     Grant register (``grant_valid``). The decrement job is queued and its
-      reads start in the following cycles.
+1     The completion passes the empty completion FIFO. Table read address
+      sampled. ``cmpl_credit`` is high in cycle 1.
+2     Table data and per-ID state registered, and the decision made. The ID
+      becomes FREE (granted) or DONE (waiting), the decrement job of a
+      granted warp is queued, and a completion whose ID was not SENT in
+      cycle 1 is dropped as stray.
+3     Grant register (``grant_valid``).
 ====  =========================================================================
 
 The requirement is a grant by edge 7, so four edges are spare. They are not
 used, because the partners' queue depths fix both latencies and a stage added
 later could not be absorbed.
+
+Input stage
+-----------
+
+Each accepted group gets a 7-bit sequence number. Bit 0 is its write pair,
+bits 6:1 its slot in that pair and bits 2:0 its entry in the eight-entry
+group queue, so no other allocation state is kept. The group stays in the
+queue until every lane is placed.
+
+``quad_ready`` is a register. It is 1 when the post-reset clear is done and
+the configuration has arrived, when at most six accepted groups, the west
+group included, are not completely placed, and when the next two buffer
+slots are free. Two are needed because a group may arrive in the cycle in
+which ``quad_ready`` falls.
+
+A candidate register holds the group being sent to the scoreboard. When it
+is empty the west group is read directly. Each cycle the input sends the
+longest prefix of the
+group's unplaced lanes, in lane order and skipping invalid lanes, whose banks
+are all different. The rest follows as its own sub-group, so no two lanes of
+one sub-group share a bank or an entry. A lane claims its bank whenever it
+could be read in that cycle. The bank-conflict logic decides only which
+lanes are read, while data routing and decrement selection use the claim.
+
+When the first lane of a sub-group stalls (a limit at S2, or no room at
+placement), the stall is registered at edge r+2 of its read at r. In that
+cycle the reads made at r+1 and r+2 are dropped with their pending updates,
+nothing is sent while the candidate register reloads from the queue, and the
+stalled lane is read again at r+4. The lanes before it are placed. A lane
+stalled on a limit replays every four cycles until the count drops, and each
+replay cycle counts in STALL_CYCLES.
 
 Quad buffer
 -----------
@@ -158,11 +196,14 @@ Banks 0 and 1 form pair 0, banks 2 and 3 form pair 1. Each accepted group
 takes one slot (a 6-bit address) in one pair, with lanes 0 and 1 in the even
 bank's 256-bit word (lane 0 in bits [127:0]) and lanes 2 and 3 in the odd
 bank's word. The write pair alternates with each accepted group, not with
-each cycle, so two consecutive groups always sit in opposite pairs. In any
-cycle the dispatch reads the pair that is not being written. Each pair has 64
-slots, allocated in ring order. A slot is free again once every lane of its
-group has been placed and every beat that refers to it has been read. When
-the next slot of the next pair is busy, ``quad_ready`` falls.
+each cycle, so two consecutive groups always sit in opposite pairs. A pair is
+written at the edge after the west register holds a group for it, and a
+write wins over a read of the same pair, so the dispatch reads a pair only in
+a cycle in which it is not written.
+
+Each slot has a counter, which is 1 while its group is not completely placed,
+plus 1 for each placed half that has not been read, less 1 for each beat read.
+The slot is free at 0.
 
 Scoreboard
 ----------
@@ -171,51 +212,54 @@ The scoreboard index of a quad is its position modulo 32 x 32 quads, as
 given in the Kythira-QDU interface, section Quad format. The bank is
 ``{y[0], x[1:0]}`` and the row in the bank is ``{y[4:1], x[4:2]}``, so four
 quads in a row, or a 2 x 2 block at any alignment, fall in four different
-banks. A 64-bit entry holds a 12-bit tag
-and a 4-bit count for each of the quad's four pixels.
+banks. A 64-bit entry holds a 12-bit tag and a 4-bit count for each of the
+quad's four pixels, pixel p in bits [16p+15:16p] with the count on top.
 
-The input stage sends, each cycle, the longest prefix of the oldest
-unplaced lanes whose banks are all different, skipping invalid lanes. The
-rest of the group follows as its own sub-group. So no two lanes of one
-sub-group ever share a bank or an entry.
-
-Both pipelines read at edge r and write at edge r+3. The input pipeline
-writes placed lanes only. A release decrement is started only in a bank that
-the input does not read at that edge, at most one per bank, and never for an
-entry that the input read at the previous edge, because that input update is
-still speculative. So the two pipelines never write one bank at one edge. A
-replayed lane can read one bank at every other edge for as long as it stalls,
-which would starve the decrement that it waits for. When decrements are
-waiting and none has started for two cycles, the input therefore sends
-nothing until one starts, which frees the bank and, one edge later, the
-entry.
+Both pipelines read at edge r, register at r+1 and write at r+3. The input
+places at r+2 and writes placed lanes only. The release starts a decrement
+only in a bank that no lane claims in that cycle, at most one per bank, and
+never for an entry that the input read at the previous edge, because that
+input update is still speculative. So the two pipelines never write one bank
+at one edge.
 
 Up to three updates to one entry can be pending when it is read, and the
 regfile returns the old word when a row is read on the edge it is written.
 Every pending update from either pipeline, including the one written on the
-read edge, is therefore forwarded. Forwarding works on deltas. The count is
-the macro's count plus the pending input updates covering the pixel minus the
-pending release updates covering it, and the tag is that of the newest
-pending input update covering the pixel, or else the macro's. The index
-compares are made in the cycle before the read and registered, so the
-forwarding mux comes last, right before the wait logic.
+read edge, is therefore forwarded as a delta. The count is the macro's count
+plus the pending increments less the pending decrements, and the tag is that
+of the newest pending increment, or else the macro's. The row compares are
+made in the cycle in which the lane is sent, and registered. Whether the updates that will sit in
+the second and fourth stages at the read are still valid is known then, so
+it is folded into those compares. Only the third-stage update, whose
+placement lands on the read edge, is qualified in the read cycle. The
+forwarding mux therefore comes last, right before the wait logic.
 
-When the first lane of a sub-group stalls (a limit at S2, or no room at
-placement), that lane and every later lane and group are replayed from their
-scoreboard read, in order. Their pending updates are dropped, never written
-and never forwarded again. The lanes before it are placed.
+A lane replayed on the count limit reads its bank at least every other edge,
+which can keep out the decrement that it waits for. When decrements wait and
+none could start for two cycles, the input sends nothing until one starts,
+for two cycles at most. Decrement jobs wait in two entries. Each quad's bank,
+and which earlier quads of the job share it, is decoded when the job
+arrives, and each bank takes the first ready quad of the job.
+
+The tag-half counters add placed covered quads one cycle late and remove
+them one cycle after their decrement job leaves the scoreboard, so a counter
+can read high for a cycle but never low. Their empty flags are registered.
+The check runs in the placement cycle in lane order, and a lane stalls if it
+starts the other half while that half is not empty.
 
 After a core reset the scoreboard writes zero into all 128 rows of all eight
-banks in parallel (128 cycles) before ``quad_ready`` can rise, since the
-macros have no reset and would otherwise keep stale counts.
+banks in parallel, with every bank group's clock enabled, in 128 cycles
+before ``quad_ready`` can rise, since the macros have no reset and would
+otherwise keep stale counts.
 
 Packer
 ------
 
-A slot holds one open warp, with its ID, its age and two halves. A half
-holds one sub-group with its buffer pair and slot, lane mask, wait flags and,
-per lane, the index, coverage and tag half. Placement puts all lanes of a
-sub-group into one half as follows:
+A slot holds one open warp, with its ID, its remaining life and two halves.
+A half holds one sub-group with its buffer pair and slot, lane mask, wait
+flags and, per lane, the index, coverage and tag half. A warp opens with
+half 0, and the next sub-group placed in it takes half 1, which fills and
+closes it. Placement puts all lanes of a sub-group into one half as follows:
 
 - If any lane is held, only the most recently opened warp can take it, and
   only while it is open, has a free half and holds no quad with the index of
@@ -223,41 +267,81 @@ sub-group into one half as follows:
 - If no lane is held, it goes into the oldest open warp that has a free half
   and no quad with the index of any lane. Otherwise a new warp opens.
 - A new warp needs a free slot and a free warp ID. Without them the
-  sub-group is replayed, and if every slot is taken the oldest open warp is
-  closed so that its slot frees up.
+  sub-group is replayed. If every slot is taken, the oldest open warp is
+  closed at once so that its slot frees up.
 
-The position compares for group n are made in its S1 cycle against the slot
-state after group n-2 and registered. In the S2 cycle they are corrected for
-group n-1 by compares of n's lanes against n-1's lanes, also made in S1. This
-keeps the compares out of the placement loop, which is the block's critical
-loop. Closed warps move to the dispatch queue oldest first, one per cycle.
+A new warp takes the ID ``ring_head + open_valid``. ``open_valid`` is a
+registered pulse in the cycle after the opening, with ``ring_head`` showing
+that ID, and the head increments at the next edge. The ring is full when this
+allocation pointer is 256 ahead of the release unit's tail.
 
-Dispatch and release
---------------------
+A free slot keeps loading the core copy of TIMEOUT, so a warp uses the value
+from the cycle before it opened and closes after that many cycles open. A
+warp counts as closed as soon as any younger warp is closed. The oldest
+occupied slot offers itself to the dispatch queue once it is closed, straight
+from the slot registers, so warps leave in ring order, one per cycle. A full
+warp is closed at edge 3 of its last group and enters the dispatch queue at
+edge 4.
 
-The dispatch queue holds four closed warps in ring order. For the warp at
-its head the dispatch requests the table write and reads the used halves,
-one per cycle, each in a cycle in which its pair is not written, in either
-order. An unused half is sent as an empty beat without a read. The second
-beat is not read before the table write has been accepted. The shader array
-completes a warp only after both beats, so a completion never finds its ID
-still OPEN. The east
-port is an output register with a two-entry skid queue, and a read starts
-only while the register, the queue and the reads in flight hold at most two
-beats. This gives one beat a cycle with ``warp_ready`` held high and loses
-nothing when it falls.
+The position compares for sub-group n are made in its S1 cycle against the
+slots after sub-group n-2 and against the sub-group in S2, and registered.
+In the S2 cycle they are corrected by the placement registered at the edge
+before. This keeps the compares out of the placement loop, which is the
+block's critical loop.
 
-The table has one port. Reads have priority, a pending write waits in one
-register, and a read of the same ID takes the pending entry. A table entry
-holds eight quads, quad q = 4 x half + lane in bits [15q+14:15q] as
-``{epoch, coverage[3:0], index[9:0]}``, with coverage 0 for an empty lane,
-and the warp's wait bit in bit 120. That is 121 of 128 bits.
+Dispatch
+--------
+
+The dispatch queue holds four closed warps in ring order, and a warp that
+enters it empty is the head in that cycle. For the head the dispatch
+requests the table write and starts at most one half read a cycle. Half 0 goes
+first unless its pair is written in that cycle. An unused half needs no read
+and leaves as a beat with ``warp_qvalid`` 0, zero data and ``warp_wait`` 0.
+The half sent second carries ``warp_last`` and starts only once the table
+write was taken at an earlier edge. The shader array completes a warp only
+after both beats, so a completion never finds its ID still OPEN. One warp is
+sent at a time, so its two beats are back to back.
+
+The east port is an output register with a two-entry skid queue. A beat read
+starts only while the register, the queue and the read in flight hold at
+most two beats, and ``warp_ready`` drives only the enables of the register
+and the queue. This gives one beat a cycle with ``warp_ready`` held high and
+loses nothing when it falls.
+
+Release
+-------
+
+The completion register feeds a four-entry FIFO, which is bypassed when
+empty. Each completion taken from it returns one credit, strays included.
+A table read for a DONE ID at the tail wins over a completion. A read is
+made only while the grant queue and the reads and decisions in flight come
+to fewer than five, and the decrement queue and the reads in flight to fewer
+than four.
+
+The table has one port. A table entry holds eight quads, quad q = 4 x half +
+lane in bits [15q+14:15q] as ``{epoch, coverage[3:0], index[9:0]}``, with
+coverage 0 for an empty lane, and the warp's wait bit in bit 120. Bits 127:121
+are 0. Reads have priority. The dispatch write is taken when no write is
+pending or no read is made in that cycle, and a pending write enters the
+table in the first cycle without a read. A read whose ID the pending write
+holds, including a write taken at the read edge, takes the pending entry.
 
 Each warp ID has one of four states: FREE, OPEN (allocated by the packer),
 SENT (table entry written) and DONE (completed with its wait bit set, waiting
-for its turn). The tail is the oldest ID that is not FREE, and it advances
-over FREE IDs by at most one per cycle. The completion register feeds a
-four-entry FIFO, and each entry that leaves it returns one credit.
+for its turn). The tail is the oldest ID that is not FREE. It advances by one
+at the edge after it finds a FREE ID. When it sits on a DONE ID in cycle T,
+the table is read again and ``grant_valid`` rises at edge T+3, so a chain of
+waiting warps is granted one every three cycles.
+
+Granting frees the ID at the decision, pushes the grant into the grant queue
+(the output register and a four-entry skid, five deep) and queues the table
+entry as a decrement job (four entries). A full grant queue stops reads, so
+completions wait in their FIFO and credits stop returning. Because the ID is
+free while its grant may still wait at the port, the packer can open it again.
+The shader array would then receive a warp with an ID whose grant it has not
+yet taken. The ring's 256 IDs less the 4 open warps, the 4-entry dispatch
+queue and the 5-deep grant queue leave 243, so the interface limits the
+partner to 240 warps between a warp's first beat and its grant.
 
 Ordering rules
 ==============
@@ -276,8 +360,9 @@ O1. Wait flag.
 
 O2. Warp ring.
    Warp IDs come from a ring of 256 in opening order, so ring order is
-   opening order. The ring is full when the head is 256 ahead of the tail,
-   and a warp then cannot open.
+   opening order. The ring is full when the allocation pointer is 256 ahead
+   of the tail, and a warp then cannot open. An ID returns to the ring at
+   its grant decision, so the partner holds at most 240 warps.
 
 O3. Placement.
    A held quad goes only into the most recently opened warp, as stated
@@ -297,13 +382,14 @@ O5. Grants.
    and is granted after a fresh table read when the tail reaches it.
 
 O6. Decrement after grant.
-   The counts of a warp are decremented when its grant is given, never at
-   completion. The release pipeline keeps completions in order.
+   The counts of a warp are decremented after its grant is decided, never
+   at completion.
 
 O7. Count saturation.
    A covered pixel whose count is already 15 stalls the lane, which is
-   replayed in lane order until a release brings the count down. Counts
-   therefore never exceed 15 and never wrap.
+   replayed until a release brings the count down. Counts therefore never
+   exceed 15 and never wrap. The starvation guard under Scoreboard lets
+   that release through.
 
 O8. Tag halves.
    The tag space is split in two halves by bit 11. Two 12-bit counters hold
@@ -319,18 +405,106 @@ O9. Timeout minimum.
 
 O10. Scoreboard bandwidth.
    The input and the release each need up to four read-modify-writes a
-   cycle. Input reads take priority. The release starts a warp's eight
-   decrements in whatever bank order avoids the input's banks, and the
+   cycle. Input claims take priority. The release starts a warp's eight
+   decrements in whatever bank order avoids the claimed banks, and the
    input holds back when no waiting decrement has started for two cycles.
    The table's port carries one dispatch write and one release read every
    two cycles at the sustained rate.
 
-The message model covers quads, warps, completions and grants with a shader
-array of finite room, and checks grant order per pixel (O1, O5, O8),
-placement (O3) and freedom from deadlock (O4). The pipeline model follows the
-scoreboard cycle by cycle, with its tables, forwarding, stalls and replay,
-and checks that the counts equal the quads in flight (O6, O7, O10). Each
-counterexample becomes a testbench case.
+Protocol models
+===============
+
+Two Murphi models, run by ``make model`` outside CI, check these rules at the
+smallest sizes at which requests meet on one entry, one warp and one ID.
+``make model-faults`` builds each again with one rule switched back to an
+earlier form and passes only when the expected counterexample appears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Model
+     - Covers and size
+     - Result
+   * - Message model
+     - Quads, warps, completions and grants between the rasterizer, the
+       block and a shader array of finite room, one step per rule. 4 quads
+       over 3 positions (0 and 2 share entry 0), 2 primitives, 2 open warps
+       of two halves, a ring of 3 IDs, a shader array with room for 2
+       warps, 1 completion credit, a grant queue of 1 and a count limit of
+       3 standing for 15. Checks ownership, counts and tags, per-pixel
+       grant order, placement (O1 to O5) and that every quad can still be
+       granted.
+     - 39,323 states in about 1 s. Switches ``r3-close-alone`` (a warp is
+       never sent) and ``id-free-at-decision`` (the shader array receives
+       an ID that it still holds).
+   * - Pipeline model
+     - The input and release read-modify-write pipelines edge by edge, with
+       forwarding, placement, stalls and replay. 3 quads, 2 lanes, 2
+       entries each in its own bank, 3 pending stages in each pipeline, 1
+       release decrement path, 2 open warps, a ring of 3 and a count limit
+       of 3. Checks the forwarded count and tag at every read, the wait
+       flag, the counts with both pipelines empty, that no warp holds one
+       entry twice and that no bank is written twice at one edge (O1, O3,
+       O6, O10).
+     - 100,533 states in 9 to 11 s. Switches ``r1-forward-one``,
+       ``r1-forward-two`` and ``r6-write-before-placement`` (forwarded count
+       differs) and ``r7-stale-compares`` (a warp holds one entry twice).
+
+Both models leave out the tag-half rule and tag wrap, coverage of more than
+one pixel, coverage 0 and invalid lanes, the quad buffer and beat order, the
+warp table and its single port, stray completions, resets and configuration.
+A warp may close at any time, which stands for every timeout. The pipeline
+model was cut from four quads to three to finish within five minutes. With
+three quads its count limit of 3 is never reached, so limit stalls and the
+starvation guard are not checked there, and the count-limit cases rest on
+the message model and ``+test=limits``.
+
+The message model keeps an ID until the shader array takes its grant, while
+the block frees it at the grant decision. The ``id-free-at-decision`` switch
+is the block's rule, and its counterexample needs a partner that holds
+warps while the ring wraps. The partner limit of 240 warps under Release
+excludes it at full size.
+
+Verification
+============
+
+The self-checking testbench drives every port through models of the
+rasterizer, the shader array and an APB master, and checks every output
+against a transaction-level reference model, as described in the Testbench
+document. Each run is selected by plusargs.
+
+=================================  ==========================================
+Run                                Content
+=================================  ==========================================
+``+test=workload``                 Four quads a cycle with no overlap, gives
+                                   ``quads_per_cycle`` and the activity
+``+test=latency``                  Fill and grant latency, group spacings 1
+                                   to 3, a short group in a stream
+``+test=overlap``                  Overlapping sprites, aliasing, updates 1
+                                   to 3 groups apart, groups n and n+2,
+                                   releases against input reads, full slots
+``+test=limits``                   Count 15, tag halves, full ring, stopped
+                                   east link, TIMEOUT 0, a partner with room
+                                   for two warps
+``+test=random +seed=1``           Random traffic in an 8 x 8 quad window
+``+test=random_wide +seed=2``      Random traffic in a 24 x 6 quad window
+``+test=random_resets +seed=3``    Random traffic with resets of either
+                                   domain
+``+test=resets``                   Each reset alone in mid-traffic and at
+                                   every phase of an APB access, with an
+                                   access in the first cycle after it
+``+test=registers``                Every register, strobes, unknown
+                                   addresses, PSLVERR in a core reset
+=================================  ==========================================
+
+======================  ======  ==========  ====================
+Figure                  Result  Target      Run
+======================  ======  ==========  ====================
+Quads per cycle         4.000   at least 4  ``+test=workload``
+Fill latency (cycles)   7       at most 8   ``+test=latency``
+Grant latency (cycles)  3       at most 7   ``+test=latency``
+======================  ======  ==========  ====================
 
 Memories
 ========
@@ -362,17 +536,19 @@ A core reset empties every queue, warp, ID and counter of the core domain.
 array reset with it, and no warp sent before the reset completes after it.
 Both ends of the completion link restart with four credits held by the
 partner and none held by the block. The scoreboard is cleared. The core copy
-of the configuration returns to its reset value and ``quad_ready`` stays low
-until the APB side has sent the configuration again. A completion whose ID is
-not SENT (after a reset, every ID) is dropped and counted in STRAY_CMPL.
+of TIMEOUT returns to 0x040, ``need_config`` rises, and ``quad_ready`` stays
+low until the clear is done and the APB side has sent TIMEOUT again. A
+completion whose ID is not SENT (after a reset, every ID) is dropped and
+counted in STRAY_CMPL.
 
 APB reset alone
 ---------------
 
-An APB reset returns the APB registers to their reset values. An access in
-flight is performed exactly once if its request had crossed, and otherwise
-not at all. The APB master is reset with ``apb_rst_n`` and abandons it. The
-APB side then sends its reset value of TIMEOUT to the core copy. Core traffic
+An APB reset forces ``apb_pready`` low and returns the APB side, with the
+master copy of TIMEOUT, to its reset values. An access in flight is
+performed exactly once if its request had been seen by the core, and
+otherwise not at all. The APB master is reset with ``apb_rst_n`` and abandons
+it. The APB side then sends TIMEOUT (0x040) to the core copy. Core traffic
 goes on without a stall, and the core copy keeps its old value until the new
 one arrives.
 
@@ -380,17 +556,28 @@ Register crossing
 -----------------
 
 Every APB access crosses to the core through a four-phase level handshake.
-The APB side raises ``xreq`` with address, write flag, data, strobes and a
-configuration flag held in registers without reset. The core performs the
-access once when its synchronized ``xreq`` is high and ``xack`` is low, then
-raises ``xack`` with the read data held. The APB side completes the access
-with ``PREADY`` when its synchronized ``xack`` rises, drops ``xreq``, and
-raises no new request until it has seen ``xack`` low. The core flag
-``need_config`` is 1 from a core reset until a configuration write arrives.
-While it is 1 the core performs only a request with the configuration flag
-and leaves every other request unanswered. The APB side sends the
-configuration (TIMEOUT with the flag) whenever it sees ``need_config`` high,
-ahead of any waiting access.
+The APB side takes an access in its setup phase if it has seen ``xack`` low
+and neither a resend nor a core reset is pending. It raises ``xreq`` with
+``xaddr``, ``xwrite``, ``xwdata``, ``xstrb`` and ``xresend`` held in
+registers without reset. ``xresend`` marks the internal TIMEOUT write that
+refreshes the core copy. The core performs a request once, on the rising edge
+of its synchronized ``xreq``, and raises ``xack``. ``xrdata`` has no reset
+and is loaded only when a read is performed. The APB side gives
+``apb_pready`` when it sees the synchronized ``xack`` and waits for ``xack``
+to fall before the next request. The master copy of TIMEOUT changes only on
+a write that ends OKAY. The APB side synchronizes ``~xack``, so until that
+synchronizer has refilled after an APB reset the acknowledge counts as high.
+
+``need_config`` is a core register that is 1 from a core reset until the
+resend arrives. While it is 1 the core performs only a request marked
+``xresend`` and drops any other request that rises, without an acknowledge.
+The APB side sends TIMEOUT first after an APB reset, and whenever it sees
+``need_config`` with the core out of reset, while waiting accesses get wait
+states. A resend is never given up. An access ends with ``PSLVERR`` at once
+when the APB side sees the core in reset, and after wait states when it gives
+up because it sees the core in reset, or sees ``need_config`` rise, before
+any acknowledge. The second case covers a core reset too short to be seen
+directly.
 
 The races between the handshake and the two resets resolve as follows.
 
@@ -400,33 +587,52 @@ The races between the handshake and the two resets resolve as follows.
 
    * - Case
      - Outcome
-   * - Core reset while the APB side waits for ``xack``
-     - The APB side sees the synchronized core reset or ``need_config``,
-       ends the access with ``PSLVERR``, and drops ``xreq``. Whatever the
-       core did before the reset was cleared by it.
-   * - Core reset too short for the APB side to see it
-     - ``need_config`` stays 1 until the configuration arrives, so it is
-       always seen. A request still high after the reset is left unanswered
-       and ends with ``PSLVERR``.
-   * - ``xack`` would rise after the APB side gave up
-     - It cannot. After a core reset the core answers nothing without the
-       configuration flag, and the configuration is sent only after the old
-       request has been dropped.
-   * - Core performs, raises ``xack``, then resets before the APB side sees
-       it
-     - The access ends with ``PSLVERR``. The reset cleared the write, the
-       master copy was not updated, and the resend restores the old value.
-   * - APB reset after the core performed the access
-     - The core keeps the result and drops ``xack`` when it sees ``xreq``
-       low, which the reset holds for at least two APB cycles.
-   * - First request after an APB reset
-     - Raised only after two APB cycles with the synchronized ``xack`` low,
-       so a stale acknowledge is never taken for a new one.
-   * - Access that starts during either reset or in the first cycle after
-     - Given in the Kythira-QDU interface, section Resets at the ports.
+   * - APB reset in the idle or setup phase
+     - Nothing is performed. TIMEOUT returns to 0x040 and the resend
+       follows.
+   * - APB reset while ``xreq`` is up and not yet seen by the core
+     - ``xreq`` falls. The core either never sees it or sees one rise and
+       performs it exactly once. Its acknowledge is ignored.
+   * - APB reset after the core performed the access, before or after
+       ``apb_pready``
+     - Performed once. TIMEOUT still becomes 0x040, because the resend
+       follows.
+   * - Acknowledge of a request cut by an APB reset
+     - It falls within four core cycles. The APB side can start no request
+       until its reset releases and its acknowledge synchronizer refills,
+       at least three APB cycles, which is longer.
+   * - Core reset before the core saw the request
+     - After the reset the request looks like a new rise, but
+       ``need_config`` is 1, so it is dropped. The access ends with
+       ``PSLVERR`` and nothing was performed.
+   * - Core reset after the perform, before the APB side saw ``xack``
+     - ``xack`` is reset and the core does not perform again. The access
+       ends with ``PSLVERR``, or OKAY if the acknowledge was caught first.
+       The reset wiped any effect, and the resend restores the master
+       value.
+   * - Core reset after ``apb_pready``, before ``xack`` fell
+     - ``xack`` is cleared. No new rise follows because ``xreq`` is low.
+   * - Core reset too short to be seen in the APB domain
+     - ``need_config`` stays 1 until the resend arrives. An access in
+       flight ends with ``PSLVERR`` and the resend follows.
+   * - Core reset during the resend
+     - The resend stays up and is performed after the reset. Accesses that
+       arrive meanwhile end with ``PSLVERR`` while the core is seen in
+       reset.
+   * - ``xack`` rising after ``PSLVERR``
+     - Cannot happen for an access.
+   * - Access in the first cycle after a core reset ends
+     - ``PSLVERR`` for about two to three APB cycles, while the APB side
+       still sees the core in reset. After that the access waits for the
+       resend and then completes.
+   * - Access in the first cycle after an APB reset ends
+     - Waits for the acknowledge synchronizer to refill and for the resend,
+       then completes.
+   * - Both resets together
+     - TIMEOUT is 0x040 afterwards on both sides.
 
 The core reset indication itself crosses to the APB side through a
-synchronizer, and the read-data holder has no reset.
+synchronizer.
 
 Scan and clock gating
 =====================
@@ -437,7 +643,8 @@ synchronizer flops are not on a chain. ``scan_mode`` bypasses both reset
 synchronizers so that the reset pins drive the resets directly, and
 ``scan_en`` drives the test enable of every clock gate. In the RTL
 ``scan_out`` is 0 and ``scan_in`` is unused. The layout flow swaps the flops
-for scan flops and stitches the chains by location.
+for scan flops and stitches the chains by location, as described in the
+Floorplan document, section Scan chains.
 
 There are eight clock gates (``ICGx1_ASAP7_75t_R``). Each open-warp slot has
 one, enabled while the slot is written. Each scoreboard bank group (banks 2g
@@ -447,106 +654,77 @@ registers, enabled while the group is read, written or cleared.
 Floorplan and clocking
 ======================
 
+The Floorplan document gives the placement, pins, power grid and scan
+stitching as the scripts build them. The sizes come from the following.
+
 Outline
 -------
 
 The outline is the cell area after scan plus the macro area, at 53%
 utilization (cells, taps and macros over the core), in a 3:2 rectangle with
-the long side west to east. The macros add up as follows.
-
-=================  ==========
-Macros             Area (um2)
-=================  ==========
-4 x 33.25 x 46.80  6,224.4
-8 x 8.36 x 33.60   2,247.2
-1 x 16.72 x 84.00  1,404.5
-Total              9,876.1
-=================  ==========
-
-With an estimated 6,000 um2 of cells the core is (6,000 + 9,876) / 0.53 =
-29,955 um2, which at 3:2 gives 212 x 141 um. Every 1,000 um2 of cells moves
-the width by about 6.6 um. The outline is recomputed from the first
-synthesis and then frozen.
+the long side west to east. The macros add up to 9,876 um2 (4 x 33.25 x
+46.80, 8 x 8.36 x 33.60 and 1 x 16.72 x 84.00). In the first full layout
+run the core is 215.2 x 142.6 um (ratio 1.51, 53.0% at the floorplan) and
+the die 219.5 x 146.9 um. Every
+1,000 um2 of cells moves the width by about 6.6 um. The floorplan script
+recomputes the outline from each synthesis.
 
 Placement
 ---------
 
-The quad buffer is a row along the south edge, flush with the core edge,
-since rows shorter than 14 um beside a macro get no tap. Each pair is
-mirrored (``MY`` then ``R0``), so that the left-edge pins of both banks face
-one channel that opens north. The scoreboard is four bank groups along the
-north edge, each a mirrored pair around a channel that opens south, with the
-group's read-modify-write and bypass registers at the channel mouth. The
-quad-buffer row is 46.8 um tall and the scoreboard row 33.6 um, which leaves
-a logic band of about 60 um between them. The band carries both 512-bit
-buses west to east, with the input stage at the west edge, the packer in the
-middle, and dispatch and release at the east end.
-
-The warp table stands at the south-east, mirrored so that its pins face the
-release unit. It is 84 um tall and reaches into the band up to about 84 um
-from the south edge, so the east end of the warp bus passes north of it,
-through the 23 um between its top and the scoreboard row. The east edge stays
-free of macros for its pins. All macro positions are derived in the scripts
-from the die size and the macro sizes, and the macros are found by master
-name.
+The quad buffer is a row along the south edge, each pair mirrored (``MY``
+then ``R0``) so that both banks' pins face one channel. The scoreboard is
+four bank groups along the north edge, each a mirrored pair around a
+channel that opens south, with the group's read-modify-write and bypass
+registers at the channel mouth. The band of about 60 um between the rows
+carries both 512-bit buses west to east, with the input stage at the west
+edge, the packer in the middle, and dispatch and release at the east end.
+The warp table stands at the south-east with its pins facing the release
+unit in the east column, and the east edge stays free of macros for its
+pins.
 
 Pins
 ----
 
-The quad pins (517) are on the west edge. Warp, completion and grant pins
-(551) are on the east edge. APB, clocks, resets and scan (126) are on the
-north edge, centred on their logic. On a 141-um edge, 551 pins on M4 and M6
-use well under half of the horizontal tracks. Signals route on M1
-to M7. M8 and M9 carry power only.
+The quad pins (517) are on the west edge, warp, completion and grant pins
+(551) on the east edge, and APB, clocks, resets and scan (126) on the north
+edge, each group centred on its logic. West and east pins alternate between
+M4 and M6, north pins between M5 and M7. Signals route on M2 to M7, and M8
+and M9 carry power only.
 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M7 to M9 mesh whose
-M9 straps are the block's supply pins. The limit of 3% a rail (18.9 mV at
-0.63 V) applies from those pins down, and the cluster carries its own share
-above them. The macros draw 4 mW for the table, 3 mW for each quad-buffer
-bank and 2 mW for each scoreboard bank, 32 mW and 50.8 mA together. The cells
-draw an estimated 20 mW. The densest load is a scoreboard bank at 11.3 uA/um2
-against 3.1 for a quad-buffer bank, 4.5 for the table and an assumed 3.2 for
-the densest cells.
+========  ==========  =========  ====================================
+Layer     Width (um)  Pitch      Use
+========  ==========  =========  ====================================
+M1, M2    0.018       row        rails
+M5        0.12        5.4 um     core straps
+M6        0.288       5.4 um     core straps
+M7        0.544       10.8 um    mesh
+M8        1.6         21.6 um    mesh
+M9        1.6         43.2 um    mesh and the block's supply pins
+========  ==========  =========  ====================================
 
-==================  ================  ==========
-Layer               Strap width (um)  Pitch (um)
-==================  ================  ==========
-M1, M2 rails        0.018             0.54
-M5, M6 over cells   0.12, 0.288       10.8
-M5, M6 over macros  0.12, 0.288       2.16, 4.32
-M7, M8              0.288, 1.0        10.8
-M9 (supply pins)    1.0               21.6
-==================  ================  ==========
-
-We estimate each layer's drop as a strap fed from both ends under uniform
-load, with the kit's layer resistances and M8 and M9 taken at M7's
-resistance per square. The last two columns are these estimates, for the
-densest cells and for a scoreboard bank.
-
-==============================  =============  ==========  ===============
-Part of the path                Allotted (mV)  Cells (mV)  Scoreboard (mV)
-==============================  =============  ==========  ===============
-Rails and their vias to M5      4.0            1.6         none
-M5 and M6                       5.0            2.6         1.2
-M7 and M8 to the M9 pins        6.0            1.5         5.3
-Margin for vias and macro pins  3.9
-Total                           18.9           5.7         6.5
-==============================  =============  ==========  ===============
-
-The grid analysis at sign-off replaces these estimates.
+Each macro carries its own M5 and M6 straps and up to two M7 pairs that
+reach the M8 mesh. The limit of 3% a rail (18.9 mV at 0.63 V) applies from
+the M9 pins down, and the cluster carries its own share above them. The
+macros draw 32 mW together (4 mW for the table, 3 mW for each quad-buffer
+bank and 2 mW for each scoreboard bank). The router's grid analysis of the
+placed trial netlist gave 10.8 mV (1.71%) on VDD and 1.72% on VSS, an
+estimate until sign-off takes the kit's resistances and the testbench's
+activity.
 
 Clock tree
 ----------
 
-The core clock enters at the north edge. Its tree drives about 7,800 flops,
-the 13 macros and the eight clock gates on RVT and LVT buffers. The port
-registers of each edge sit near their pins, and the port budgets count from
-the mean clock arrival at the port registers, so the tree's insertion delay
-does not eat the budgets. The APB clock drives a small tree in the north
-register block. In ``shift`` both trees carry the 100 MHz shift clock.
+The core clock enters at the middle of the north edge. Its tree drives the
+9,124 registers, the 13 macros and the eight clock gates on RVT and LVT
+buffers. The port registers of each edge sit near their pins, and the port
+budgets count from the mean clock arrival at the port registers, so the
+tree's insertion delay does not eat the budgets. The APB clock drives a
+small tree in the north register block. In ``shift`` both trees carry the
+100 MHz shift clock.
 
 Sizes and margins
 =================
@@ -554,25 +732,11 @@ Sizes and margins
 Cells and flops
 ---------------
 
-At ``OPEN_WARPS`` = 4 we count about 7,800 flops, broken down as follows.
-
-=============================================  ===========
-Part                                           Flops
-=============================================  ===========
-West register                                  516
-Scoreboard pipelines                           1,600
-Packer                                         1,300
-Dispatch                                       1,100
-Release, with its ring, DONE and wait vectors  1,200
-Input stage, registers and crossing            about 2,100
-=============================================  ===========
-
-As scan flops (0.36 um2 each) they take about 2,800 um2. With an estimated
-40,000 other cells at an average of 0.08 um2, the cell area is about
-6,000 um2. Each open-warp slot carries about 330 flops and, with its compare
-logic, an estimated 2,500 cells. The design is built at 4 slots, the cells
-are counted at the first synthesis, and ``OPEN_WARPS`` is then set within 3
-to 6 to come nearest 48,000 placed cells. The sign-off limit allows 96,000.
+The synthesis of the first full layout run gave 40,850 cells with 9,124
+registers, about 5,200 of them in the fill path, and 15,520 um2 with the macros. The plan had counted
+7,800 flops. Each open-warp slot carries about 330 flops and, with its
+compare logic, an estimated 2,500 cells, so ``OPEN_WARPS`` within 3 to 6
+moves the count by that step. The sign-off limit allows 96,000 cells.
 
 Clock budget after a macro
 --------------------------

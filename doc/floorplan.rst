@@ -1,0 +1,184 @@
+Floorplan
+=========
+
+The block is a rectangle of about 3:2 with its long side running west to east. Quads
+enter on the west edge, warps leave and completions and grants cross on the east edge,
+and the APB link, clocks, resets and scan pins sit on the north edge. The quad buffer
+forms a row of macros along the south edge and the scoreboard a row along the north
+edge. Between them a logic band about 60 um tall carries both 512-bit buses from west
+to east. The floorplan stage (``flow/floorplan.tcl``) computes every size and position
+below from the synthesized netlist and the macro sizes, and finds macros and ports by
+query.
+
+Outline
+-------
+
+The core holds the standard cells after scan insertion, the well taps and the 13
+macros at 53% utilization. The macro area is fixed:
+
+=================================  =====  =============  ==========
+Macro                              Count  Size (um)      Area (um2)
+=================================  =====  =============  ==========
+fakeram7_64x256 (quad buffer)      4      33.25 x 46.80  6,224
+fakeregfile_128x64 (scoreboard)    8      8.36 x 33.60   2,247
+fakeram_256x128 (warp table)       1      16.72 x 84.00  1,404
+Total                              13                    9,876
+=================================  =====  =============  ==========
+
+The taps take their width (0.108 um) per 25 um of each row, about 0.43% of the core.
+The core area is therefore the cell area plus 9,876 um2, divided by 0.53 less 0.0043.
+The row count is rounded to a multiple of eight (2.16 um), so that the core height is
+a whole number of M4 tracks and the north macros keep their pins on track. The width
+then takes up the rounding. The die is 2.16 um larger than the core on each side.
+
+A trial synthesis of the current RTL with the project's synthesis script gave 39,189
+cells, 8,863 of them registers, and 6,252 um2 of cells after the scan swap. That gives
+a core of 215.2 x 142.6 um (536 rows, 1.51:1), a die of 219.5 x 146.9 um and 53.0%
+utilization at the floorplan. These figures move with each synthesis, since the
+script recomputes them.
+
+Macro rows and channels
+-----------------------
+
+Every macro has its signal pins on its west edge on M4 and blocks M1 to M4. A macro
+placed ``MY`` has its pins on its east edge. Each pair is placed ``MY`` then ``R0``
+from west to east, so that both pin edges face one channel between them.
+
+The quad buffer banks 0 and 1 form the first pair, flush with the west and south core
+edges, and banks 2 and 3 the second. Each quad buffer channel is 20 um wide. The warp
+table stands south-east, ``MY``, with its pins facing east into a column of at least
+20 um that holds the release unit and the east port registers. Spare width opens a
+gap between the pairs and before the table once it gives two gaps of 16.2 um or more.
+Otherwise the pairs and the table abut back to back. With the trial netlist they abut,
+and the east column is 25.5 um wide.
+
+The scoreboard forms four bank groups along the north edge, banks 2g and 2g+1 in group
+g, each pair facing a 16.2 um channel that opens south to the band, where the group's
+read-modify-write and bypass registers sit. Group 0 is flush with the west edge and
+group 3 ends where the east column begins, and the groups are evenly spaced between,
+with gaps of about 19 um. Every macro is flush with a core edge or another macro, or
+leaves at least 14 um, since shorter rows beside a macro get no tap. Rows keep a 1 um
+halo from every macro.
+
+A soft placement blockage covers each channel, so that global placement keeps logic
+at the channel mouths and leaves the channel for the pin wires. Legalization can still
+put the hold and repair buffers of the macro pins there (about five an input, since
+the fakeram inputs need 50 ps of hold).
+
+Pins
+----
+
+Pins alternate between two layers on each edge, M4 and M6 on the west and east, M5
+and M7 on the north, so that each layer sees twice the pin step. Each edge is a list of
+groups, each group centred on its logic and pushed along where it would overlap its
+neighbour. The stage writes the full order, with layer and position, to
+``build/qdu/pin_order.txt`` for the cluster integrator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order (west and east edges from south to north, north edge from west to east)
+     - Step and span
+   * - West
+     - For each lane L from 0 to 3, ``quad_valid[L]`` and then ``quad_data`` bits 128L
+       to 128L+127, and ``quad_ready`` last
+     - 0.12 um, over the band
+   * - East
+     - ``grant_ready``, ``grant_valid``, ``grant_id[0:7]``, ``cmpl_credit``,
+       ``cmpl_valid``, ``cmpl_id[0:7]``
+     - 0.12 um, beside the release unit south of the band
+   * - East
+     - ``warp_ready``, ``warp_valid``, ``warp_last``, ``warp_id[0:7]``,
+       ``warp_qvalid[0:3]``, ``warp_wait[0:3]``, ``warp_data[0:511]``
+     - 0.12 um, over the band
+   * - North
+     - ``scan_in[c]`` and ``scan_out[c]`` above the strip of chain c (0 to 14), the
+       APB group (``apb_clk``, ``apb_rst_n``, the APB signals, ``scan_in[15]``,
+       ``scan_out[15]``) one strip west of the centre, and ``core_rst_n``,
+       ``core_clk``, ``scan_mode`` and ``scan_en`` at the centre
+     - 0.144 um
+
+The core clock enters at the middle of the north edge, so the tree starts from the
+centre of the block. Signals and pins use M2 to M7 (M1 holds only the cells' own
+pins). M8 and M9 carry the supply alone.
+
+Power grid
+----------
+
+========  ============  =========  ================================================
+Layer     Width (um)    Pitch      Use
+========  ============  =========  ================================================
+M1, M2    0.018         row        rails along the cell rows
+M5        0.12          5.4 um     core straps, joined to the rails
+M6        0.288         5.4 um     core straps
+M7        0.544         10.8 um    mesh
+M8        1.6           21.6 um    mesh
+M9        1.6           43.2 um    mesh, the block's supply pins
+========  ============  =========  ================================================
+
+Over each macro a grid of its own crosses the macro's M4 supply rails with M5 straps
+(0.12 um every 2.16 um), collects them on M6 (0.288 um every 5.4 um) and carries up
+to two M7 pairs (0.544 um, 8 um apart) up to the M8 mesh. The core grid stops at a
+macro's outline, and a scoreboard bank is narrower than the M7 pitch. Without the
+macros' own M7 straps four scoreboard banks dropped 15% in the analysis below. The via
+arrays between M6 and M8 use a cut pitch of 78 nm and those between M8 and M9 one of
+114 nm, because the default arrays break the cut spacing rules.
+
+The static drop was estimated on the placed trial netlist with the router's grid
+analysis at SS (0.63 V), fed along the M9 straps. The macros were set to 4 mW for the
+warp table, 3 mW for each quad buffer bank and 2 mW for each scoreboard bank (32 mW),
+and the cells came to 13 mW at an activity of 0.2, 45 mW in all. M8 and M9, which the
+platform gives no resistance, were set to the extraction rules' 8.4 and 8.9 mohm/um.
+The worst drop was 10.8 mV (1.71%) on VDD and 1.72% on VSS, against the limit of 3%.
+It lies at the scoreboard clock gates in the middle of the band, whose clock nets are
+still unbuffered. This is an estimate: sign-off takes the kit's resistances and the
+testbench's activity.
+
+Scan chains
+-----------
+
+The floorplan stage swaps each plain flop for the scan flop of the same clock edge
+and drive (``DFFHQNx1`` to ``SDFHx1`` and so on) and ties its scan enable to
+``scan_en``. The reset synchronizer flops keep their asynchronous reset and stay plain.
+After a first global placement the placement stage (``flow/place.tcl``) stitches 16
+chains by location:
+
+- Chains 0 to 14 hold the core-domain flops, cut into 15 equal parts by x. Each chain
+  runs south down the west half of its strip and back north up the east half, so it
+  starts and ends near its pins on the north edge.
+- Chain 15 holds the APB-domain flops on their own, so no chain crosses a clock and no
+  lockup latch is needed.
+- Each synchronizer first stage goes into its chain just ahead of its own second
+  stage, so that no chain ends on it and the shift path repeats the synchronizer's
+  path.
+- ``scan_en`` drives a buffer tree built by location, with groups of at most 24 loads
+  per buffer and the port driving eight buffers or fewer.
+
+With the trial netlist the core chains hold 585 or 586 flops each and the APB chain
+83. The tree has 546 buffers on three levels.
+
+Placement and its checks
+------------------------
+
+Global placement runs at a target density of 0.60 with signals on M2 to M7, first
+plainly for the chain order, then incrementally, timing-driven and routability-driven.
+Design repair, legalization, an annealing pass and a second repair follow. With the
+trial netlist, placement took under a minute on eight threads. At SS with 35 ps of
+setup uncertainty and the 5% derate, the worst setup slack was +89 ps with ideal
+clocks. The worst paths were the dispatch's ``warp_data`` registers behind the
+``flight_tag`` and ``read_pair`` selects. Global routing of that placement gave no
+overflow. The tightest spot was at the pin edge of quad buffer bank 1, and the slack
+with routed wire estimates fell to -74 ps (-504 ps in all). The clock tree stage repairs
+setup timing.
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings to the
+floorplan and scan targets: the utilization recorded at the floorplan (53 +- 1%), the
+outline, macro keep-outs and overlaps, macro orientation, pin sides and layers, the
+16 chains traced port to port through any repair buffers, each within one clock and
+none ending on a synchronizer stage, and the routing layers. CI runs it with the
+router on ``build/qdu/3_place.odb``. Given the floorplan database instead, which has
+no chains yet, it fails, and that is the quickest way to see it fail: run the same
+command with ``PLACED_DB=build/qdu/2_floorplan.odb`` in the environment, beside
+``RESULTS_DIR``, ``FLOW_DIR``, ``PLATFORM_DIR`` and ``SDC_FUNC`` as the make flow sets
+them.
