@@ -1,0 +1,224 @@
+# Kythira-QDU build: reduced platform, synthesis, layout, views and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := qdu
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR := build/platform
+RESULTS_DIR := build/$(TOP)
+SETUP_STAMP := build/hash/setup.sha
+HASH_DIR := $(RESULTS_DIR)/hash
+LOG_DIR := $(RESULTS_DIR)/logs
+FLOW_DIR := flow
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+export PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME
+
+# Sources and bench, as design.json lists them
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+RTL_FILES := $(call design," ".join(d["files"]))
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
+CORE_PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+MACRO_MODELS := $(wildcard rtl/models/*.v)
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+PLATFORM := $(PLATFORM_DIR)/platform.tcl
+SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
+FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
+
+.PHONY: all setup synth floorplan place cts route final gds views test ci ci-flow check-flow \
+	check-floorplan equiv early lint sim model signoff clean FORCE
+
+all: final
+
+# Content stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns when the content of a script, netlist, constraint or
+# database that it reads changes, and never for a new date alone.
+define content_stamp
+@mkdir -p $(@D)
+@(sha256sum $(1) && echo "$(2)") | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Reduced platform
+setup: $(PLATFORM)
+
+$(SETUP_STAMP): FORCE
+	$(call content_stamp,flow/setup.tcl,$(FLOW_HOME))
+
+$(PLATFORM): $(SETUP_STAMP)
+	tclsh flow/setup.tcl $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
+	$(call content_stamp,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SETUP_STAMP) $(PLATFORM))
+
+$(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
+	@mkdir -p $(LOG_DIR) $(@D)
+	rm -rf $(RESULTS_DIR)/synth/stages
+	$(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	$(call synthesis_summary,$(LOG_DIR)/1_synth.log)
+
+# Layout stages
+# Stage N reads the database of stage N-1 from the results folder and writes its own.
+STAGE_INPUTS := $(FLOW_LIBRARY) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SETUP_STAMP) $(PLATFORM)
+
+define layout_stage
+$(HASH_DIR)/$(1).sha: $(3) FORCE
+	$$(call content_stamp,$(FLOW_DIR)/$(2).tcl $(3) $$(STAGE_INPUTS))
+
+$(4) &: $(HASH_DIR)/$(1).sha
+	@mkdir -p $$(LOG_DIR)
+	$$(call layout,$(FLOW_DIR)/$(2).tcl,$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,place,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
+$(eval $(call layout_stage,cts,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
+$(eval $(call layout_stage,route,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
+$(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+
+# Stream-out
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(HASH_DIR)/gds.sha: $(RESULTS_DIR)/6_final.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/merge_gds.py $(RESULTS_DIR)/6_final.def $(SETUP_STAMP) $(PLATFORM))
+
+$(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
+	@mkdir -p $(LOG_DIR)
+	source_platform='source $(PLATFORM); puts [join [list [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)] $$::platform(gds) $$::platform(lyt) $$::platform(gds_allow_empty)] "\n"]'; \
+	mapfile -t views < <(echo "$$source_platform" | tclsh); \
+	klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd out=$@ \
+		-rd lefs="$${views[0]}" -rd gds="$${views[1]}" -rd lyt="$${views[2]}" -rd empty="$${views[3]/\*/.*}" \
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+# Hand-off views, one session a corner
+VIEW_CORNERS := SS TT FF
+
+views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+$(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
+	$(call content_stamp,$(FLOW_DIR)/views.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
+
+$(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
+	@mkdir -p $(LOG_DIR)
+	CORNER=$$(echo $* | tr a-z A-Z) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
+		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# Continuous integration
+test: ci
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS)
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# Synthesis and layout through global placement, held to its constraints, macros and supplies
+ci-flow: place check-flow
+
+check-flow: $(RESULTS_DIR)/3_place.def
+	@mkdir -p $(LOG_DIR)
+	rm -f $(RESULTS_DIR)/reports/unconstrained_*.txt
+	for mode in func shift; do \
+		CHECK_DEF=$< CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+			scripts/check_flow.tcl > $(LOG_DIR)/check_flow_$$mode.log 2>&1 || failed=1; \
+		grep -E "^(ok|FAIL|     )" $(LOG_DIR)/check_flow_$$mode.log; \
+	done; \
+	CHECK_MODE=endpoints tclsh scripts/check_flow.tcl && [[ -z "$${failed:-}" ]]
+
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOG_DIR)
+	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+
+# Equivalence of the last CI netlist with the RTL
+EQUIV_DIR := $(RESULTS_DIR)/equiv
+EQUIV_SOURCE ?= $(RESULTS_DIR)/3_place.odb
+EQUIV_LIBS = $(shell echo 'source $(PLATFORM); puts $$::platform(libs,SS)' | tclsh)
+EQUIV_IGNORED := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L
+EQUIV_WALL_S := 1800
+
+equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/revised
+	cp -r $(RESULTS_DIR)/synth/stages $(EQUIV_DIR)/hints
+	$(equiv_reference) > $(EQUIV_DIR)/golden/reference.log 2>&1
+	if [[ $(EQUIV_SOURCE) == *.odb ]]; then \
+		$(call layout_netlist,$(abspath $(EQUIV_SOURCE)),$(abspath $(EQUIV_DIR))/revised/full.v,$(EQUIV_DIR)/revised/netlist.log) > /dev/null; \
+	else \
+		cp $(EQUIV_SOURCE) $(EQUIV_DIR)/revised/full.v; \
+	fi
+	$(call equiv_strip_scan,$(EQUIV_DIR)/revised/full.v,$(EQUIV_DIR)/revised/$(TOP).v)
+	echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
+	$(equiv_check)
+
+# Constraints and taps of the placed design against the specification's limits
+early: $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(TOP).early -j $(NUM_THREADS)
+
+# RTL lint and bench
+# The clock gate cell gets a port-level stand-in for lint; simulation reads the kit's model in place.
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	@mkdir -p $(RESULTS_DIR)/lint
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+		'  assign GCLK = CLK & (ENA | SE);' 'endmodule' > $(RESULTS_DIR)/lint/cells.v
+	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(MACRO_MODELS) $(RESULTS_DIR)/lint/cells.v
+	$(synthesis_lint)
+
+sim:
+	@mkdir -p $(RESULTS_DIR)/sim
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r run; do \
+		log=$(RESULTS_DIR)/sim/$$(echo "$$run" | tr -d '+' | tr ' =' ',=').log; \
+		if $(call simulate,$$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]]; then \
+			echo "pass $$run"; \
+		else \
+			echo "FAIL $$run, see $$log"; exit 1; \
+		fi; \
+	done
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Sign-off from a clean checkout to GDS, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: gds views
+	@mkdir -p $(LOG_DIR)
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
+	VT_MIX_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/vt_mix.tcl || failed="$$failed vt_mix"; \
+	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
+	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v || failed="$$failed scan_shift"; \
+	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
+	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
+	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
+
+clean:
+	rm -rf $(RESULTS_DIR) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
+
+FORCE:

@@ -1,0 +1,39 @@
+# Hand-off views: abstract LEF and one Liberty timing model per corner
+#
+# One corner a session: with several loaded, every model takes the slow corner's
+# clock-to-output, which would hide hold misses at the cluster level.
+source $::env(FLOW_DIR)/lib.tcl
+
+set corner $::env(CORNER)
+set folder $::env(RESULTS_DIR)/views
+file mkdir $folder
+
+read_platform [list $corner]
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Constraints without the boundary driver
+# The model would otherwise count the driving cell into every arc, and the integrator
+# adds the cluster's own drivers.
+set in [open $::env(SDC_FUNC)]
+set text [read $in]
+close $in
+set views_sdc $folder/qdu_views.sdc
+set out [open $views_sdc w]
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $out $line
+  }
+}
+close $out
+
+set ::clock_tree_built 1
+read_sdc $views_sdc
+source $::platform(rc_setup)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+write_timing_model -library_name qdu_[string tolower $corner] $folder/qdu_[string tolower $corner].lib
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $folder/qdu.lef
+  write_sdc $folder/qdu.sdc
+}

@@ -1,0 +1,291 @@
+# Floorplan and scan targets, held against the placed design and the flow's settings
+source $::env(FLOW_DIR)/lib.tcl
+
+# PLACED_DB names another database, such as the floorplan's, which has no chains.
+set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+
+read_platform
+read_db $placed_db
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures {}
+
+proc judge {name passed detail} {
+  global failures
+  puts [format "%-4s %-18s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    lappend failures $name
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# Utilization at the floorplan, as that stage recorded it, and now
+set recorded [odb::dbDoubleProperty_find $block floorplan_utilization_pct]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_utilization [expr {100.0 * $used / $core_width / $core_height}]
+if {$recorded eq "NULL"} {
+  judge utilization 0 "no floorplan figure in the database"
+} else {
+  set utilization [$recorded getValue]
+  judge utilization [expr {abs($utilization - 53.0) <= 1.0}] \
+    [format "%.1f%% at the floorplan (53 +- 1), %.1f%% now" $utilization $placed_utilization]
+}
+
+set aspect [expr {$core_width / $core_height}]
+judge outline [expr {abs($aspect - 1.5) <= 0.05}] [format "%.1f x %.1f um, %.2f:1 west to east" $core_width $core_height $aspect]
+
+# Macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  }
+}
+set macro_faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend macro_faults "[$inst getName] not fixed"
+  }
+  if {[um [$box xMin]] < $core_lx || [um [$box yMin]] < $core_ly || [um [$box xMax]] > $core_ux || [um [$box yMax]] > $core_uy} {
+    lappend macro_faults "[$inst getName] outside the core"
+  }
+  if {abs([um [$box xMax]] - $core_ux) < 14.0} {
+    lappend macro_faults "[$inst getName] within 14 um of the east edge"
+  }
+}
+
+# Keep-outs
+# A macro edge is flush with the core edge, or faces another macro across a gap that
+# the two 1 um keep-out halos cover, or leaves at least 14 um, since shorter rows get
+# no tap. No cell overlaps a macro.
+set halo 1.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach side {west east south north} {
+    switch $side {
+      west {set gap [expr {[um [$box xMin]] - $core_lx}]}
+      east {set gap [expr {$core_ux - [um [$box xMax]]}]}
+      south {set gap [expr {[um [$box yMin]] - $core_ly}]}
+      north {set gap [expr {$core_uy - [um [$box yMax]]}]}
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      set overlap_y [expr {min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin])}]
+      set overlap_x [expr {min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin])}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        lappend macro_faults "[$inst getName] overlaps [$other getName]"
+      }
+      if {$overlap_y > 0 && $side eq "east" && [$other_box xMin] >= [$box xMax]} {
+        set gap [expr {min($gap, [um [expr {[$other_box xMin] - [$box xMax]}]])}]
+      }
+      if {$overlap_y > 0 && $side eq "west" && [$other_box xMax] <= [$box xMin]} {
+        set gap [expr {min($gap, [um [expr {[$box xMin] - [$other_box xMax]}]])}]
+      }
+      if {$overlap_x > 0 && $side eq "north" && [$other_box yMin] >= [$box yMax]} {
+        set gap [expr {min($gap, [um [expr {[$other_box yMin] - [$box yMax]}]])}]
+      }
+      if {$overlap_x > 0 && $side eq "south" && [$other_box yMax] <= [$box yMin]} {
+        set gap [expr {min($gap, [um [expr {[$box yMin] - [$other_box yMax]}]])}]
+      }
+    }
+    # A gap no wider than the two keep-out halos holds no row, so no cell there can
+    # miss its tap; a wider one must give rows of 14 um, which get taps.
+    if {$gap > 2.0 * $halo + 0.06 && $gap < 14.0} {
+      lappend macro_faults [format "%s leaves %.2f um on its %s side" [$inst getName] $gap $side]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin] \
+        && [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin]} {
+      lappend macro_faults "[$inst getName] overlaps [$macro getName]"
+    }
+  }
+}
+set macro_faults [lsort -unique $macro_faults]
+judge keep-outs [expr {[llength $macro_faults] == 0}] \
+  [expr {[llength $macro_faults] == 0 ? "[llength $macros] macros" : [join [lrange $macro_faults 0 5] "; "]}]
+
+# Orientation: pairs MY then R0 from west to east, pins facing their channel
+set orientation_faults {}
+set rows [list [macros_of fakeram7_64x256] south [macros_of fakeregfile_128x64] north]
+foreach {row edge} $rows {
+  if {[llength $row] == 0 || [llength $row] % 2} {
+    lappend orientation_faults "[llength $row] macros in the $edge row"
+    continue
+  }
+  foreach {west east} $row {
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      lappend orientation_faults "[$west getName] [$west getOrient], [$east getName] [$east getOrient]"
+    }
+    if {[[$west getBBox] xMax] >= [[$east getBBox] xMin]} {
+      lappend orientation_faults "[$west getName] not west of [$east getName]"
+    }
+    foreach inst [list $west $east] {
+      set box [$inst getBBox]
+      set edge_gap [expr {$edge eq "south" ? [um [$box yMin]] - $core_ly : $core_uy - [um [$box yMax]]}]
+      if {abs($edge_gap) > 0.001} {
+        lappend orientation_faults "[$inst getName] not flush with the $edge edge"
+      }
+    }
+  }
+}
+set table [macros_of fakeram_256x128]
+if {[llength $table] != 1 || [[lindex $table 0] getOrient] ne "MY"} {
+  lappend orientation_faults "warp table missing or not MY"
+}
+judge orientation [expr {[llength $orientation_faults] == 0}] \
+  [expr {[llength $orientation_faults] == 0 ? "pairs MY then R0, warp table MY" : [join [lrange $orientation_faults 0 5] "; "]}]
+
+# Pin sides and layers
+set max_level [[[[ord::get_db] getTech] findLayer $::platform(max_layer)] getRoutingLevel]
+set pin_faults {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -regexp -- $name {
+    {^quad_} {set expected west}
+    {^(warp|cmpl|grant)_} {set expected east}
+    {^(apb_|scan_|core_clk|core_rst_n)} {set expected north}
+    default {set expected none}
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend pin_faults "$name has no pin"
+    continue
+  }
+  foreach box [[lindex $pins 0] getBoxes] {
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set die [$block getDieArea]
+    set distances [list west [expr {$x - [um [$die xMin]]}] east [expr {[um [$die xMax]] - $x}] \
+      south [expr {$y - [um [$die yMin]]}] north [expr {[um [$die yMax]] - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    if {$side ne $expected} {
+      lappend pin_faults "$name on the $side edge, not $expected"
+    }
+    if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
+      lappend pin_faults "$name on [[$box getTechLayer] getName]"
+    }
+  }
+}
+judge pins [expr {[llength $pin_faults] == 0}] \
+  [expr {[llength $pin_faults] == 0 ? "[llength [$block getBTerms]] ports on their edges" : [join [lrange $pin_faults 0 5] "; "]}]
+
+# Scan chains, traced from each scan input to its scan output
+# Repair may have buffered a link, so each link is followed through buffers and
+# inverters to the next SI pin or scan output.
+proc next_links {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] \
+          || [string match scan_out_gate_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+set chain_faults {}
+set on_chain [dict create]
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set last NULL
+  set ports {}
+  while {$net ne "NULL"} {
+    lassign [next_links $net] flops ports
+    if {[llength $flops] != 1 || [dict exists $on_chain [lindex $flops 0]]} {
+      break
+    }
+    set next [lindex $flops 0]
+    dict set on_chain $next $index
+    lappend domains [clock_port [$next findITerm CLK]]
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  set ends_at_port [expr {[lsearch -exact $ports "scan_out\[$index\]"] >= 0}]
+  if {!$ends_at_port || $length == 0} {
+    lappend chain_faults "chain $index does not reach scan_out\[$index\]"
+    continue
+  }
+  if {[llength [lsort -unique $domains]] != 1} {
+    lappend chain_faults "chain $index mixes clocks [lsort -unique $domains]"
+  }
+  set source [source_flop [$last findITerm D]]
+  if {[string first first_stage [$last getName]] >= 0 \
+      || ($source ne "NULL" && [clock_port [$source findITerm CLK]] ne [lindex $domains end])} {
+    lappend chain_faults "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  incr chains
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $on_chain $inst]} {
+      lappend chain_faults "[$inst getName] on no chain"
+    }
+  }
+}
+judge scan-chains [expr {$chains == 16 && [llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] == 0 ? "$chains chains, $scan_flops flops" : "$chains chains; [join [lrange $chain_faults 0 5] {; }]"}]
+
+# Routing layers in the flow's settings
+set min_level [[[[ord::get_db] getTech] findLayer $::platform(min_layer)] getRoutingLevel]
+set layer_detail "signals $::platform(min_layer) to $::platform(max_layer)"
+judge routing-layers [expr {$::platform(max_layer) eq "M7" && $min_level >= 1 && $min_level < $max_level}] $layer_detail
+
+if {[llength $failures] > 0} {
+  error "floorplan check failed: $failures"
+}
+puts "floorplan check passed"
