@@ -84,13 +84,15 @@ module qdu
   logic release_cmpl_credit;
   logic apb_target_pready;
 
-  // The reset synchronizer output falls as soon as core_rst_n asserts, so
-  // these outputs drop before the next edge and no transfer is taken.
-  assign quad_ready = input_quad_ready & core_reset_n;
-  assign warp_valid = dispatch_warp_valid & core_reset_n;
-  assign grant_valid = release_grant_valid & core_reset_n;
-  assign cmpl_credit = release_cmpl_credit & core_reset_n;
-  assign apb_pready = apb_target_pready & apb_reset_n;
+  // The reset pins force the handshake outputs low from the moment they assert,
+  // ahead of the synchronized reset that reaches the logic two edges later, and the
+  // synchronized reset keeps them low until the logic has left reset. So no port
+  // takes a transfer while the logic behind it is in reset.
+  assign quad_ready = input_quad_ready & core_rst_n & core_reset_n;
+  assign warp_valid = dispatch_warp_valid & core_rst_n & core_reset_n;
+  assign grant_valid = release_grant_valid & core_rst_n & core_reset_n;
+  assign cmpl_credit = release_cmpl_credit & core_rst_n & core_reset_n;
+  assign apb_pready = apb_target_pready & apb_rst_n & apb_reset_n;
 
   // Packer to dispatch
   logic       dq_valid;

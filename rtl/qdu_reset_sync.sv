@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer: two flops that pass the reset pin into the clock domain
 module qdu_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
@@ -9,14 +9,12 @@ module qdu_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Both stages sample the pin as data, so the domain's flops see a reset that
+  // asserts and releases on its own clock edges. The handshake outputs are forced
+  // low by the pin itself at the top, which covers the two edges before it lands.
+  always_ff @(posedge clk) begin
+    first_stage <= reset_n_in;
+    second_stage <= first_stage;
   end
 
   // Scan mode hands the reset pin straight through

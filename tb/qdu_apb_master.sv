@@ -103,4 +103,17 @@ module qdu_apb_master (
     penable = 1'b0;
   end
 
+  // PREADY stays low from the fall of the pin to the second edge after its rise
+  localparam int RELEASE_EDGES = 2;
+  int release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || release_edges > 0) begin
+      if (pready !== 1'b0) begin
+        fail($sformatf("PREADY %b in APB reset", pready));
+      end
+      release_edges = (rst_n !== 1'b1) ? RELEASE_EDGES : release_edges - 1;
+    end
+  end
+
 endmodule

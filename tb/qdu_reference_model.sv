@@ -595,31 +595,38 @@ module qdu_reference_model
     last_completion_warp = record.id;
   endtask
 
-  // A reset shorter than a cycle still resets the design, so it is caught
-  // on its edge and acted on at the next clock edge.
-  bit reset_caught = 1'b0;
-
-  always @(negedge rst_n) begin
-    reset_caught = 1'b1;
-  end
+  // The pin holds the handshake outputs low from its fall, and the synchronized
+  // reset keeps them low until the second edge after its rise. The logic goes
+  // into reset by the second edge after the fall, and the model drops its state
+  // at the first, since nothing can cross the ports in between.
+  localparam int RELEASE_EDGES = 2;
+  int release_edges = 0;
 
   // Sampling at every core edge, before the edge's updates
   always @(posedge clk) begin
     cycle++;
-    if (rst_n !== 1'b1 || reset_caught) begin
-      reset_caught = (rst_n !== 1'b1);
+    if (rst_n !== 1'b1 || release_edges > 0) begin
       if (reset_acted && (quad_ready !== 1'b0 || warp_valid !== 1'b0 || grant_valid !== 1'b0 || cmpl_credit !== 1'b0)) begin
         fail($sformatf("handshake output active in core reset: quad_ready %b warp_valid %b grant_valid %b cmpl_credit %b",
                        quad_ready, warp_valid, grant_valid, cmpl_credit));
       end
-      if (!reset_acted) begin
-        reset_acted = 1'b1;
+      if (rst_n !== 1'b1) begin
+        if (!reset_acted) begin
+          reset_acted = 1'b1;
+        end
+        if (!in_reset) begin
+          core_resets++;
+        end
+        in_reset = 1'b1;
+        clear_state();
+        release_edges = RELEASE_EDGES;
+      end else begin
+        // The design drops a completion here together with its credit
+        if (cmpl_valid === 1'b1) begin
+          fail("shader array model sent a completion before the synchronized core reset released");
+        end
+        release_edges--;
       end
-      if (!in_reset) begin
-        core_resets++;
-      end
-      in_reset = 1'b1;
-      clear_state();
       reset_release_cycle = cycle + 1;
     end else if (reset_acted) begin
       in_reset = 1'b0;

@@ -6,6 +6,7 @@ module qdu_tb;
   localparam real WATCHDOG_NS = 1.5e5;
   localparam int IDLE_LIMIT = 20000;
   localparam int RELEASE_MARGIN = 64;
+  localparam int MINIMUM_RESET_CYCLES = 4;
 
   // Clocks and resets
   real core_period = 1.25;
@@ -167,6 +168,36 @@ module qdu_tb;
   initial begin
     #(WATCHDOG_NS);
     fail("watchdog: the run did not finish");
+  end
+
+  // The bench keeps to the minimum reset width itself
+  realtime core_fall_time = 0.0;
+  realtime apb_fall_time = 0.0;
+  bit core_fall_seen = 1'b0;
+  bit apb_fall_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+  end
+
+  always @(posedge core_rst_n) begin
+    if (core_fall_seen && $realtime - core_fall_time < MINIMUM_RESET_CYCLES * core_period - 0.001) begin
+      fail($sformatf("bench held core_rst_n low for %0.3f ns, under %0d core cycles", $realtime - core_fall_time,
+                     MINIMUM_RESET_CYCLES));
+    end
+  end
+
+  always @(negedge apb_rst_n) begin
+    apb_fall_time = $realtime;
+    apb_fall_seen = 1'b1;
+  end
+
+  always @(posedge apb_rst_n) begin
+    if (apb_fall_seen && $realtime - apb_fall_time < MINIMUM_RESET_CYCLES * apb_period - 0.001) begin
+      fail($sformatf("bench held apb_rst_n low for %0.3f ns, under %0d APB cycles", $realtime - apb_fall_time,
+                     MINIMUM_RESET_CYCLES));
+    end
   end
 
   // Common steps
@@ -448,18 +479,20 @@ module qdu_tb;
   endtask
 
   // Core reset asserted between edges, with everything still driving
+  // The pin stays low for the rest of its first cycle, cycles_held more cycles
+  // and 0.3 of the next, so cycles_held of at least 4 keeps to the minimum width.
   task automatic core_reset(input real phase, input int cycles_held);
     @(posedge core_clk);
     #(core_period * phase);
     core_rst_n = 1'b0;
     #(core_period * 0.02);
     check_outputs_low("core reset");
-    repeat (cycles_held) begin
+    repeat (cycles_held + 1) begin
       @(posedge core_clk);
       #(core_period * 0.01);
       check_outputs_low("core reset held");
     end
-    #(core_period * 0.3);
+    #(core_period * 0.29);
     core_rst_n = 1'b1;
   endtask
 
@@ -467,7 +500,7 @@ module qdu_tb;
     @(posedge apb_clk);
     #(apb_period * phase);
     apb_rst_n = 1'b0;
-    repeat (cycles_held) @(posedge apb_clk);
+    repeat (cycles_held + 1) @(posedge apb_clk);
     #(apb_period * 0.3);
     apb_rst_n = 1'b1;
   endtask
@@ -488,7 +521,7 @@ module qdu_tb;
     #0.1;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    apb_cycles(4);
+    apb_cycles(5);
     #1.7;
     apb_rst_n = 1'b1;
     core_cycles(20);
@@ -1160,11 +1193,11 @@ module qdu_tb;
       end
       if (random_below(3) == 0) begin
         $display("BENCH APB reset at core cycle %0d", model.cycle);
-        apb_reset(0.1 + 0.8 * real'(random_below(100)) / 100.0, 1 + random_below(3));
+        apb_reset(0.1 + 0.8 * real'(random_below(100)) / 100.0, MINIMUM_RESET_CYCLES + random_below(3));
         timeout_setting = TIMEOUT_RESET;
       end else begin
         $display("BENCH core reset at core cycle %0d", model.cycle);
-        core_reset(0.05 + 0.9 * real'(random_below(100)) / 100.0, random_below(20));
+        core_reset(0.05 + 0.9 * real'(random_below(100)) / 100.0, MINIMUM_RESET_CYCLES + random_below(20));
       end
     end
   endtask
@@ -1260,7 +1293,7 @@ module qdu_tb;
     start_groups = model.groups_accepted_total;
     stalls = 0;
     fork
-      apb_reset(0.55, 3);
+      apb_reset(0.55, MINIMUM_RESET_CYCLES);
       repeat (300) begin
         @(posedge core_clk);
         if (quad_ready !== 1'b1) begin
@@ -1278,6 +1311,56 @@ module qdu_tb;
     wait_idle("APB reset in traffic");
     expect_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after an APB reset");
     expect_timeout(TIMEOUT_RESET, "core copy after an APB reset");
+  endtask
+
+  // Pulses of exactly the minimum width still reset each domain
+  task automatic minimum_width_resets();
+    int serial;
+    int low_cycles;
+    set_timeout(40);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    serial = int'(rasterizer.next_serial);
+    push_block(3650, 3650, 4'hF, new_primitive(1), 1);
+    wait_sent(serial, 500, "warp before a minimum core reset");
+    core_cycles(20);
+
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b0;
+    #(core_period * 0.02);
+    check_outputs_low("minimum core reset");
+    #(core_period * (MINIMUM_RESET_CYCLES - 0.02));
+    core_rst_n = 1'b1;
+
+    // The scoreboard clear keeps the input closed
+    low_cycles = 0;
+    while (quad_ready !== 1'b1) begin
+      core_cycles(1);
+      low_cycles++;
+      if (low_cycles > 2000) begin
+        fail("minimum core reset: quad_ready did not rise within 2000 cycles");
+      end
+    end
+    if (low_cycles < 128) begin
+      fail($sformatf("minimum core reset: quad_ready back %0d cycles after the pin rose, so the scoreboard was not cleared",
+                     low_cycles));
+    end
+    shader_array.hold_completions(1'b0);
+    wait_idle("minimum core reset");
+    check_counters("after a minimum core reset");
+    expect_timeout(40, "configuration resent after a minimum core reset");
+
+    // The APB side returns TIMEOUT to its reset value and resends it
+    set_timeout(40);
+    @(posedge apb_clk);
+    #(apb_period * 0.4);
+    apb_rst_n = 1'b0;
+    #(apb_period * MINIMUM_RESET_CYCLES);
+    apb_rst_n = 1'b1;
+    timeout_setting = TIMEOUT_RESET;
+    expect_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after a minimum APB reset");
+    expect_timeout(TIMEOUT_RESET, "core copy after a minimum APB reset");
   endtask
 
   // Each domain reset at every phase of a register access
@@ -1314,11 +1397,11 @@ module qdu_tb;
                 core_rst_n = 1'b0;
                 #(core_period * 0.02);
                 check_outputs_low("core reset across an access");
-                #(core_period * (step % 3 == 0 ? 2.4 : 30.4));
+                #(core_period * (step % 3 == 0 ? 4.4 : 30.4));
                 core_rst_n = 1'b1;
               end else begin
                 apb_rst_n = 1'b0;
-                #(apb_period * 1.6);
+                #(apb_period * 4.6);
                 apb_rst_n = 1'b1;
               end
             end
@@ -1447,6 +1530,7 @@ module qdu_tb;
     core_reset_in_traffic();
     saturated_pixel_reset();
     apb_reset_in_traffic();
+    minimum_width_resets();
     resets_across_access();
     stray_completions();
     timeout_during_traffic();
