@@ -92,8 +92,8 @@ shows the fault.
        for one more edge and the rasterizer retires a group that the block
        drops.
      - medium
-     - The handshake outputs are forced low by the reset synchronizer's
-       asynchronously asserted output.
+     - The handshake outputs are forced low by the reset pin itself and
+       held low by the synchronized reset until the logic leaves reset.
      - +test=resets with the reset asserted between edges at four phases
        and traffic on every link. The four-state reset check.
    * - R9
@@ -163,7 +163,8 @@ shows the fault.
        access whose setup phase falls in the synchronizer's release is first
        seen in its access phase and would never complete.
      - low
-     - ``apb_pready`` is forced low by the APB reset synchronizer's output.
+     - ``apb_pready`` is forced low by the APB reset pin and by the APB
+       synchronized reset.
        The APB side starts an access on ``apb_psel`` whether or not
        ``apb_penable`` is already high.
      - +test=resets with an access in the first APB cycle after the reset.

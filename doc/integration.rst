@@ -23,14 +23,15 @@ Pin            Use
 ============== ==============================================================
 ``core_clk``   Core clock, 800 MHz in functional mode, 100 MHz in scan shift
 ``apb_clk``    APB clock, 100 MHz, asynchronous to ``core_clk``
-``core_rst_n`` The cluster's core reset, active low, asserted asynchronously
-``apb_rst_n``  The APB reset, active low, asserted asynchronously
+``core_rst_n`` The cluster's core reset, active low, at least four core cycles
+``apb_rst_n``  The APB reset, active low, at least four APB cycles
 ``scan_mode``  1 in scan test, 0 in functional mode
 ``scan_en``    1 in scan shift, 0 in functional mode
 ============== ==============================================================
 
 Each reset has its own synchronizer inside the block, so both may be
-released at any time. ``core_rst_n`` must be the same reset that the
+asserted and released at any time, as long as each pulse lasts at least four
+cycles of its own clock. ``core_rst_n`` must be the same reset that the
 rasterizer and the shader array of the cluster get. A core reset alone
 forces ``quad_ready``, ``warp_valid``, ``grant_valid`` and ``cmpl_credit`` low
 from the moment it asserts and discards every quad, warp, completion and

@@ -19,12 +19,12 @@ output registers.
 Port             Dir  Width  Clock  Meaning
 ===============  ===  =====  =====  ===========================================
 ``core_clk``     in   1             Core clock, 800 MHz
-``core_rst_n``   in   1      async  Core reset, active low, asserted
-                                    asynchronously
+``core_rst_n``   in   1      async  Core reset, active low, held low for
+                                    at least four core cycles
 ``apb_clk``      in   1             APB clock, 100 MHz, asynchronous to
                                     ``core_clk``
-``apb_rst_n``    in   1      async  APB reset, active low, asserted
-                                    asynchronously
+``apb_rst_n``    in   1      async  APB reset, active low, held low for
+                                    at least four APB cycles
 ``scan_en``      in   1             Scan shift enable, 0 in functional mode
 ``scan_mode``    in   1             Scan test mode, 0 in functional mode
 ``scan_in``      in   16            Scan chain inputs

@@ -65,15 +65,19 @@ Both clocks keep their names in both modes. In ``func``, ``scan_en`` and
 ``scan_mode`` are 0, and in ``shift`` both are 1. The two domains meet in
 one place only, the register crossing described under Resets.
 
-Each domain has its own active-low reset (``core_rst_n``, ``apb_rst_n``)
-with its own reset synchronizer, which asserts asynchronously and releases
-after two edges of its clock. Every other register takes a synchronous reset
-from that synchronizer's output, because no ASAP7 scan flop has an
-asynchronous reset. Data registers that need no reset get none. The four core
+Each domain has its own active-low reset (``core_rst_n``, ``apb_rst_n``).
+A two-flop synchronizer of its own clock samples the pin as data, so the
+domain's logic enters and leaves reset two edges after the pin falls and
+rises, and no flop ever sees the pin change between clock edges. Every other
+register takes a synchronous reset from that synchronizer's output, because
+no ASAP7 scan flop has an asynchronous reset. Data registers that need no
+reset get none. A reset pin must be held low for at least four cycles of its
+own clock, so that the synchronizer is sure to see it. The four core
 handshake outputs (``quad_ready``, ``warp_valid``, ``grant_valid`` and
-``cmpl_credit``) and ``apb_pready`` are the AND of their register with the
-synchronizer output of their domain, so they fall as soon as the reset
-asserts and no port takes a transfer while the logic behind it is in reset.
+``cmpl_credit``) and ``apb_pready`` are the AND of their register with both
+the pin and the synchronizer output of their domain. They fall as soon as
+the pin asserts and stay low until the logic has left reset, so no port
+takes a transfer while the logic behind it is in reset.
 
 Units and pipeline
 ==================
@@ -638,8 +642,7 @@ Scan and clock gating
 =====================
 
 The block has full scan in 16 chains, with separate chains per clock
-domain. No chain ends on a synchronizer's first stage, and the reset
-synchronizer flops are not on a chain. ``scan_mode`` bypasses both reset
+domain. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses both reset
 synchronizers so that the reset pins drive the resets directly, and
 ``scan_en`` drives the test enable of every clock gate. In the RTL
 ``scan_out`` is 0 and ``scan_in`` is unused. The layout flow swaps the flops
