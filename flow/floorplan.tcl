@@ -180,11 +180,42 @@ if {$group_pitch - $group_width < $min_gap} {
   error "scoreboard groups leave gaps under $min_gap um"
 }
 set score_y [expr {$core_uy - $score_height}]
+
+# Pin access
+# The register file's pins are 24 nm squares on its west edge, 48 nm from its M4
+# supply rails, under the macro grid's M5 pairs at a 2.16 um pitch. East banks whose
+# pin edge lay 0.43 to 0.49 um past a pitch line had over 300 shorts and spacing
+# faults each at their pins, and those at 0.11, 0.16, 0.59, 0.81 to 1.24 and
+# 1.89 um had none, so each east bank moves by at most half a pitch to lie
+# 1.03 um past one. The west banks' pins face east; one whose edge lay 1.50 um
+# past a line had two faults, and edges at 0.15 to 1.18 and 1.88 um had none, so
+# each west bank but the first, which stays flush with the core edge, moves to
+# lie 0.8 um past one.
+set macro_strap_pitch 2.16
+set pin_phase 1.026
+set west_pin_phase 0.8
+proc nearest_shift {phase target pitch} {
+  set shift [expr {$target - $phase}]
+  if {$shift > $pitch / 2.0} {
+    set shift [expr {$shift - $pitch}]
+  }
+  if {$shift < -$pitch / 2.0} {
+    set shift [expr {$shift + $pitch}]
+  }
+  return $shift
+}
 set group 0
 foreach {west east} $score_banks {
   set x [snap [expr {$core_lx + $group * $group_pitch}] $site_width]
+  if {$group > 0} {
+    set phase [expr {fmod($x + $score_width - $core_lx, $macro_strap_pitch)}]
+    set x [snap [expr {$x + [nearest_shift $phase $west_pin_phase $macro_strap_pitch]}] $site_width]
+  }
+  set east_x [snap [expr {$x + $score_width + $score_channel}] $site_width]
+  set phase [expr {fmod($east_x - $core_lx, $macro_strap_pitch)}]
+  set east_x [snap [expr {$east_x + [nearest_shift $phase $pin_phase $macro_strap_pitch]}] $site_width]
   place_at $west $x $score_y MY
-  place_at $east [snap [expr {$x + $score_width + $score_channel}] $site_width] $score_y R0
+  place_at $east $east_x $score_y R0
   incr group
 }
 

@@ -60,19 +60,23 @@ module qdu
   // Reset synchronizers
   logic core_reset_n;
   logic apb_reset_n;
+  logic core_synced_n;
+  logic apb_synced_n;
 
   qdu_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .scan_mode   (scan_mode),
-    .reset_n_out (core_reset_n)
+    .reset_n_out (core_reset_n),
+    .synced_n    (core_synced_n)
   );
 
   qdu_reset_sync u_apb_reset_sync (
     .clk         (apb_clk),
     .reset_n_in  (apb_rst_n),
     .scan_mode   (scan_mode),
-    .reset_n_out (apb_reset_n)
+    .reset_n_out (apb_reset_n),
+    .synced_n    (apb_synced_n)
   );
 
   assign scan_out = '0;
@@ -88,11 +92,11 @@ module qdu
   // ahead of the synchronized reset that reaches the logic two edges later, and the
   // synchronized reset keeps them low until the logic has left reset. So no port
   // takes a transfer while the logic behind it is in reset.
-  assign quad_ready = input_quad_ready & core_rst_n & core_reset_n;
-  assign warp_valid = dispatch_warp_valid & core_rst_n & core_reset_n;
-  assign grant_valid = release_grant_valid & core_rst_n & core_reset_n;
-  assign cmpl_credit = release_cmpl_credit & core_rst_n & core_reset_n;
-  assign apb_pready = apb_target_pready & apb_rst_n & apb_reset_n;
+  assign quad_ready = input_quad_ready & core_rst_n & core_synced_n;
+  assign warp_valid = dispatch_warp_valid & core_rst_n & core_synced_n;
+  assign grant_valid = release_grant_valid & core_rst_n & core_synced_n;
+  assign cmpl_credit = release_cmpl_credit & core_rst_n & core_synced_n;
+  assign apb_pready = apb_target_pready & apb_rst_n & apb_synced_n;
 
   // Packer to dispatch
   logic       dq_valid;

@@ -3,7 +3,8 @@ module qdu_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic synced_n
 );
 
   logic first_stage;
@@ -19,5 +20,9 @@ module qdu_reset_sync (
 
   // Scan mode hands the reset pin straight through
   assign reset_n_out = scan_mode ? reset_n_in : second_stage;
+
+  // The handshake outputs are gated by the second stage itself, never by the
+  // bypass, so the pin reaches the logic only through the two stages.
+  assign synced_n = second_stage;
 
 endmodule
