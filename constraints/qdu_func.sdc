@@ -90,3 +90,9 @@ set_input_delay {*}$core_edge -max 625 $scan_core_in
 set_input_delay {*}$core_edge -min 0 $scan_core_in
 set_input_delay {*}$apb_edge -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_edge -max 625 $scan_core_out
+set_output_delay {*}$core_edge -min 0 $scan_core_out
+set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]

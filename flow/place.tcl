@@ -204,7 +204,16 @@ foreach order $ordered_chains {
   lassign [centre $last] gate_x gate_y
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
-  take_port "scan_out\[$chain\]" $gated
+
+  # The port gets a buffer of its own, as every output does; buffer_ports leaves
+  # out a port that case analysis holds constant.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  take_port "scan_out\[$chain\]" $buffered
   lappend chain_report [format "chain %2d  %-7s %5d flops  %s to %s" $chain \
     [dict get $domain_of [lindex $order end]] [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -68,13 +68,7 @@ reason = "held by the four-phase handshake and sampled only after the synchroniz
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously into its own reset synchronizer and is released through it"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the tester drives the resets directly and in step with the shift clock"
+reason = "each reset pin is sampled as data by its own two-flop synchronizer and otherwise only gates the handshake output ports"
 
 # Structure
 [[allow]]
