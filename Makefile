@@ -137,7 +137,7 @@ $(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
 test: ci
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -187,12 +187,16 @@ early: $(RESULTS_DIR)/3_place.def
 
 # RTL lint and bench
 # The clock gate cell gets a port-level stand-in for lint; simulation reads the kit's model in place.
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 lint:
 	@mkdir -p $(RESULTS_DIR)/lint
 	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
-		'  assign GCLK = CLK & (ENA | SE);' 'endmodule' > $(RESULTS_DIR)/lint/cells.v
+		'  assign GCLK = CLK & (ENA | SE);' 'endmodule' \
+		'module INVx1_ASAP7_75t_R (output Y, input A);' '  assign Y = ~A;' 'endmodule' \
+		'module AO22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);' \
+		'  assign Y = (A1 & A2) | (B1 & B2);' 'endmodule' > $(RESULTS_DIR)/lint/cells.v
 	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(MACRO_MODELS) $(RESULTS_DIR)/lint/cells.v
 	$(synthesis_lint)
 

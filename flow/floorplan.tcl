@@ -6,6 +6,9 @@ read_verilog $::env(RESULTS_DIR)/synth/qdu.v
 link_design qdu
 read_timing_setup
 
+# The reset bypass keeps its kit cells as the RTL wrote them
+set_dont_touch [get_cells {*u_mode_inverter *u_bypass}]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]

@@ -80,6 +80,7 @@ main() {
       ls rtl/models/*.v
       # The RTL instantiates the kit's clock gate, whose model needs the latch primitive.
       echo "-v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+      echo "-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v"
       echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
       echo tb/qdu_reset_tb.sv
     } >"$files"
