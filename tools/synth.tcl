@@ -26,6 +26,9 @@ set_reset_inputs {core_rst_n apb_rst_n}
 read_rtl -top qdu $argv
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
+# The reset bypass cells that the RTL instantiates stay as written
+set_dont_touch [get_cells -hierarchical {*u_mode_inverter *u_bypass}]
+
 synthesize -stages $results/stages
 
 # Netlist and reports
