@@ -31,11 +31,12 @@ The row count is rounded to a multiple of eight (2.16 um), so that the core heig
 a whole number of M4 tracks and the north macros keep their pins on track. The width
 then takes up the rounding. The die is 2.16 um larger than the core on each side.
 
-A trial synthesis of the current RTL with the project's synthesis script gave 39,189
-cells, 8,863 of them registers, and 6,252 um2 of cells after the scan swap. That gives
-a core of 215.2 x 142.6 um (536 rows, 1.51:1), a die of 219.5 x 146.9 um and 53.0%
-utilization at the floorplan. These figures move with each synthesis, since the
-script recomputes them.
+In run 05 (see ``runs/``) synthesis gave 40,842 cells, 9,124 of them
+registers, and 6,541 um2 of cells after the scan swap. That gave a core of
+215.8 x 144.7 um, a die of 220.1 x 149.0 um and 53.0% utilization at the
+floorplan; the sign-off command measured 54.5% and 48,487 placed cells on the
+routed layout. These figures move with each synthesis, since the script
+recomputes them.
 
 Macro rows and channels
 -----------------------
@@ -49,15 +50,26 @@ edges, and banks 2 and 3 the second. Each quad buffer channel is 20 um wide. The
 table stands south-east, ``MY``, with its pins facing east into a column of at least
 20 um that holds the release unit and the east port registers. Spare width opens a
 gap between the pairs and before the table once it gives two gaps of 16.2 um or more.
-Otherwise the pairs and the table abut back to back. With the trial netlist they abut,
-and the east column is 25.5 um wide.
+Otherwise each of those two joints is as wide as the two 1 um keep-out halos, which
+holds no row, and the rest widens the east column. Macros a few nanometres apart
+break the metal spacing of their edge obstructions, which the router reported in
+run 01. With the current netlist the joints are 2.0 um and the east column is
+about 22 um wide.
 
 The scoreboard forms four bank groups along the north edge, banks 2g and 2g+1 in group
 g, each pair facing a 16.2 um channel that opens south to the band, where the group's
 read-modify-write and bypass registers sit. Group 0 is flush with the west edge and
 group 3 ends where the east column begins, and the groups are evenly spaced between,
-with gaps of about 19 um. Every macro is flush with a core edge or another macro, or
-leaves at least 14 um, since shorter rows beside a macro get no tap. Rows keep a 1 um
+with gaps of about 19 um. Every macro is flush with a core edge, faces another macro
+across a joint that the halos cover, or leaves at least 14 um, since shorter rows
+beside a macro get no tap.
+
+Each scoreboard bank but the first is moved by less than 1.08 um so that its pin
+edge lies at a set offset from the lines of the macro grid's 2.16 um M5 pitch
+(1.03 um for an east bank, 0.8 um for a west bank). The register file's pins are
+24 nm squares 48 nm from its M4 supply rails, and banks at some offsets left about
+300 router shorts each at their pins. The offsets come from the runs recorded in
+``runs/``, not from a reading of the macro's access points. Rows keep a 1 um
 halo from every macro.
 
 A soft placement blockage covers each channel, so that global placement keeps logic

@@ -5,4 +5,4 @@ foreach lef [concat $::platform(std_lefs) $::platform(macro_lefs)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.4 $::env(PICTURE_PNG)

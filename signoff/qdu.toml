@@ -30,6 +30,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
