@@ -116,4 +116,11 @@ module qdu_apb_master (
     end
   end
 
+  // PREADY only rises into an access phase, checked mid-cycle when both sides are settled
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && pready === 1'b1 && !(psel === 1'b1 && penable === 1'b1)) begin
+      fail($sformatf("PREADY outside an access phase, PSEL %b PENABLE %b", psel, penable));
+    end
+  end
+
 endmodule

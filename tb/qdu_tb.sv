@@ -165,6 +165,13 @@ module qdu_tb;
     end
   end
 
+  // Last core edge, for resets timed against it
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
   initial begin
     #(WATCHDOG_NS);
     fail("watchdog: the run did not finish");
@@ -916,6 +923,56 @@ module qdu_tb;
     set_timeout(TIMEOUT_RESET);
   endtask
 
+  // Decrements that meet a dropped read of their entry
+  // A group stalls on a saturated pixel of bank 0, so its lane on a pixel of
+  // bank 6 is read and dropped at every replay. Warps that hold the bank 6
+  // pixel in lane 3 are released at eight cycles of that replay, so that one
+  // decrement is ready in the cycle after a dropped read, and must not count
+  // the dropped quad.
+  task automatic dropped_read_release();
+    int holder [8];
+    int saturating [15];
+    int stalled;
+    int primitive_number;
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    primitive_number = new_primitive(1);
+
+    // Lanes 0 to 2 of the holders fall in banks 1 to 3
+    for (int warp = 0; warp < 8; warp++) begin
+      int x;
+      x = 1281 + 4 * warp;
+      holder[warp] = int'(rasterizer.next_serial) + 3;
+      push(4'b1111, quad(x, 1282, 4'b0001, primitive_number + warp), quad(x + 1, 1282, 4'b0001, primitive_number + warp),
+           quad(x + 2, 1282, 4'b0001, primitive_number + warp), quad(1250, 1251, 4'b0001, primitive_number + warp), 1);
+    end
+    wait_sent(holder[7], 2000, "holders of a bank 6 pixel");
+    for (int warp = 0; warp < 15; warp++) begin
+      push_single(1260, 1262, 4'b0001, primitive_number + 8 + warp, saturating[warp]);
+    end
+    wait_sent(saturating[14], 2000, "saturated bank 0 pixel");
+    core_cycles(20);
+
+    stalled = int'(rasterizer.next_serial) + 1;
+    push(4'b0011, quad(1260, 1262, 4'b0001, primitive_number + 23), quad(1250, 1251, 4'b0001, primitive_number + 23),
+         quad(0, 0, 0, 0), quad(0, 0, 0, 0), 1);
+    for (int offset = 0; offset < 8; offset++) begin
+      core_cycles(40 + offset);
+      shader_array.release_warp(model.quad_warp_id(holder[offset]));
+    end
+    core_cycles(100);
+    if (model.quad_was_sent(stalled)) begin
+      fail("dropped reads: a quad left behind a lane on a pixel with fifteen quads in flight");
+    end
+    shader_array.release_warp(model.quad_warp_id(saturating[0]));
+    wait_sent(stalled, 500, "group behind the saturated pixel");
+    next_primitive = primitive_number + 24;
+    drain("dropped reads");
+    probe_no_wait(1250, 1251, "after releases that met dropped reads");
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
   // Tags cross 2048 and 4096; a new lap of a half waits for the last one.
   // Each quad waits for the timeout of its own warp, so that one release
   // frees exactly one tag.
@@ -1091,6 +1148,7 @@ module qdu_tb;
   task automatic run_limits();
     count_limit();
     check_counter_rises(REG_STALL_CYCLES, "after the count limit");
+    dropped_read_release();
     tag_halves();
     check_counter_rises(REG_STALL_CYCLES, "after the tag halves");
     ring_full();
@@ -1538,6 +1596,64 @@ module qdu_tb;
     check_counters("resets");
   endtask
 
+  // Reads with the APB clock at 8, 9 and 10 core periods
+  // The read data crosses as a held level, so the number of core edges between
+  // the core's load and the APB capture changes with the clock ratio.
+  task automatic reads_at_clock_ratios();
+    for (int ratio = 8; ratio <= 10; ratio++) begin
+      apb_cycles(1);
+      apb_period = ratio * core_period;
+      apb_cycles(2);
+      expect_register(REG_ID, ID_VALUE, $sformatf("ID with the APB clock at %0d core periods", ratio));
+      expect_register(REG_TIMEOUT, 32'(timeout_setting), $sformatf("TIMEOUT with the APB clock at %0d core periods", ratio));
+      check_counters($sformatf("APB clock at %0d core periods", ratio));
+    end
+    apb_cycles(1);
+    apb_period = 10.0;
+    apb_cycles(2);
+  endtask
+
+  // An access whose setup phase meets the core reset
+  // The pin falls so that the core's synchronized reset lands at the last core
+  // edge before the APB edge that starts the access. The APB side sees it two
+  // edges later and ends the access at the edge after, so two wait states.
+  task automatic access_meets_core_reset();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int waits_before;
+    realtime start_edge;
+    realtime reset_edge;
+    wait_idle("before a reset that meets an access");
+    @(posedge apb_clk);
+    start_edge = $realtime + apb_period;
+    reset_edge = core_edge_time + $floor((start_edge - core_edge_time) / core_period) * core_period;
+    if (start_edge - reset_edge < 0.05 || start_edge - reset_edge > core_period - 0.05) begin
+      fail($sformatf("reset meeting an access: APB edge %0.3f ns too close to a core edge", start_edge));
+    end
+    waits_before = apb.wait_states;
+    fork
+      begin
+        #(apb_period * 0.2);
+        apb.access(1'b0, REG_ID, 0, 0, value, error, aborted);
+      end
+      begin
+        #(reset_edge - 1.6 * core_period - $realtime);
+        core_rst_n = 1'b0;
+        #(core_period * 0.02);
+        check_outputs_low("core reset meeting an access");
+        #(core_period * 6.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (!error || aborted || apb.wait_states - waits_before != 2) begin
+      fail($sformatf("ID read starting as the core reset lands: error %0d, aborted %0d after %0d wait states, expected PSLVERR after 2",
+                     error, aborted, apb.wait_states - waits_before));
+    end
+    wait_fill_ready("reset meeting an access");
+    expect_register(REG_ID, ID_VALUE, "ID after a reset that met an access");
+  endtask
+
   // Register map
   task automatic run_registers();
     logic [31:0] value;
@@ -1657,6 +1773,8 @@ module qdu_tb;
     expect_register(REG_TIMEOUT, 32'h0000_0010, "TIMEOUT after a write refused in core reset");
     check_counters("counters after a core reset");
     expect_register(REG_STALL_CYCLES, 0, "STALL_CYCLES after a core reset");
+    access_meets_core_reset();
+    reads_at_clock_ratios();
     set_timeout(TIMEOUT_RESET);
   endtask
 
