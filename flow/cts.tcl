@@ -34,7 +34,7 @@ write_report cts_latency.rpt {report_clock_latency -include_internal_latency}
 # Repair
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 

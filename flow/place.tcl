@@ -293,6 +293,28 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 # sees one known load and drive whatever the logic behind it.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# The reset pins feed the kept bypass cells, which buffer_ports leaves alone, so
+# their buffers are put in by hand beside the pins.
+foreach port_name {core_rst_n apb_rst_n} {
+  set bterm [$block findBTerm $port_name]
+  set pin_net [$bterm getNet]
+  set buffered [odb::dbNet_create $block "${port_name}_buffered"]
+  foreach iterm [$pin_net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $buffered
+    $inst setDoNotTouch $kept
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${port_name}_buffer"]
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation $pin_x [expr {$pin_y - 2 * [$block getDefUnits]}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Repair and legal placement
 # The annealing pass moves the loads of the wide output muxes' select nets, so
 # repair runs again behind it with the same margin.

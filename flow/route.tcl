@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

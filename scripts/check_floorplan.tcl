@@ -108,9 +108,10 @@ foreach inst $macros {
         set gap [expr {min($gap, [um [expr {[$box yMin] - [$other_box yMax]}]])}]
       }
     }
-    # A gap no wider than the two keep-out halos holds no row, so no cell there can
-    # miss its tap; a wider one must give rows of 14 um, which get taps.
-    if {$gap > 2.0 * $halo + 0.06 && $gap < 14.0} {
+    # A gap that leaves less than a tap cell's width (0.108 um) between the two
+    # keep-out halos holds no cell that could miss its tap; a wider one must give
+    # rows of 14 um, which get taps.
+    if {$gap > 2.0 * $halo + 0.108 && $gap < 14.0} {
       lappend macro_faults [format "%s leaves %.2f um on its %s side" [$inst getName] $gap $side]
     }
   }
