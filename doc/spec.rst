@@ -784,3 +784,12 @@ Any port in ``shift``  3,000         6,965        Scan and mode pins
 The figures left inside exclude setup or clock-to-output. The tightest is
 ``warp_ready``, whose fanout needs a buffer tree placed at the east edge.
 Input hold is checked with a zero minimum delay.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit ``8bca655``, whose layout signed off in run 08
+(see the run records). A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and goes through the
+same review as the plan. Coverage of lines and branches runs in CI from the
+freeze on.

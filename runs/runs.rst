@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run below went from synthesis to a routed layout with 8 threads, on the
+netlist of ``OPEN_WARPS`` 4. Setup and hold are the worst slack in ps. Where a
+whole sign-off run timed the layout, the figures are the sign-off command's
+(setup at SS in the functional mode, hold over SS, TT and FF in both modes).
+Otherwise they are the router's own extraction after its last repair (marked
+r) or the final stage's extraction (marked f), and n/r means that the figure
+was not read before the next run replaced the layout. Overflow counts the
+gcell edges that the global router left with no free track. DRC is the
+router's count of violations left after detailed routing. Cell area is the
+standard-cell area without fill and taps, as the sign-off command counts it.
+
+=====  ==============================  =========  ======  ===  =======  ========  ===  ==========
+Run    Change                          Verdict    Setup   TNS  Hold     Overflow  DRC  Cell area
+=====  ==============================  =========  ======  ===  =======  ========  ===  ==========
+01     first full run                  FAIL       +100    0    -48      0         8    7,026 um2
+03a    macro joints of two halos       no GDS     +156 r  0    +10.9 r  0         317  n/r
+03b    banks between the M5 pairs      no GDS     n/r     n/r  n/r      0         953  n/r
+03c    banks off the M3 grid           no GDS     n/r     n/r  n/r      0         335  n/r
+04     banks by macro-grid offset      no run     +233 f  0    -19.8 f  0         2    n/r
+05     west banks by offset            FAIL (4)   +152    0    -0.6     0         0    6,991 um2
+06     output gates on second stage    stopped    +79 r   0    +10.1 r  0         0    n/r
+07     reset bypass from kit cells     FAIL (1)   +136    0    +18.9    0         0    7,261 um2
+08     reset pin buffers, margins      PASS       +106    0    +17.3    0         0    7,158 um2
+=====  ==============================  =========  ======  ===  =======  ========  ===  ==========
+
+Run 01 is also the layout of the first whole sign-off run; its hold figure is
+the removal check of the old reset synchronizer in the shift mode. The
+sign-off verdict of run 05 failed four checks and run 07 one, as record 04
+describes.
+
+Records:
+
+- ``01-first-full-run.rst``: the first layout and the macro joint fix.
+- ``02-first-signoff.rst``: the first whole sign-off run, on run 01, which led
+  to the new reset synchronizer and the shift-mode constraints.
+- ``03-pin-access.rst``: router shorts at the scoreboard banks' pins and the
+  placement rule that cleared them (runs 03a to 05).
+- ``04-signoff-close.rst``: the sign-off runs on runs 05 to 08, the warp-slot
+  count, and the verdicts of run 08.
+
+``signoff.csv`` holds the main figures of run 08, which the sign-off
+command's ``record`` check compares each later run against. It was written by
+``signoff run signoff/qdu.toml --record``.
