@@ -80,7 +80,7 @@ var
   grant_count   : GrantCount;
   last_granted  : array [Position] of Primitive;
 
--- Helpers
+-- Functions
 
 function entry_of(position : Position) : Entry;
 begin

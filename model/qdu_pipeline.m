@@ -98,7 +98,7 @@ var
   tail        : WarpId;
   in_use      : RingCount;
 
--- Stage helpers
+-- Stage functions
 
 procedure clear_lane(var lane : InputLane);
 begin
@@ -163,7 +163,7 @@ begin
   return false;
 end;
 
--- Warp helpers
+-- Warp functions
 
 function ring_age(id : WarpId) : RingCount;
 begin

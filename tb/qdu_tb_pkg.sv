@@ -1,4 +1,4 @@
-// Quad records and helpers shared by the testbench models
+// Quad records and functions shared by the testbench models
 package qdu_tb_pkg;
 
   localparam int LANES = 4;
