@@ -24,6 +24,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 06     output gates on second stage    stopped    +79 r   0    +10.1 r  0         0    n/r
 07     reset bypass from kit cells     FAIL (1)   +136    0    +18.9    0         0    7,261 um2
 08     reset pin buffers, margins      PASS       +106    0    +17.3    0         0    7,158 um2
+09     clean checkout of 08            PASS       +106    0    +17.3    0         0    7,158 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
@@ -40,6 +41,8 @@ Records:
   placement rule that cleared them (runs 03a to 05).
 - ``04-signoff-close.rst``: the sign-off runs on runs 05 to 08, the warp-slot
   count, and the verdicts of run 08.
+- ``05-clean-checkout.rst``: ``make signoff`` from a clean checkout (run 09)
+  and the CI run of the same commit.
 
 ``signoff.csv`` holds the main figures of run 08, which the sign-off
 command's ``record`` check compares each later run against. It was written by
