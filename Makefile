@@ -37,7 +37,7 @@ PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all setup synth floorplan place cts route final gds picture views test ci ci-flow check-flow \
+.PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
 	check-floorplan equiv early lint sim model signoff clean FORCE
 
 all: final
@@ -111,6 +111,11 @@ $(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 	klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd out=$@ \
 		-rd lefs="$${views[0]}" -rd gds="$${views[1]}" -rd lyt="$${views[2]}" -rd empty="$${views[3]/\*/.*}" \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+# Pin order for the cluster integrator, the source of doc/pin_order.txt
+pin-order: $(RESULTS_DIR)/2_floorplan.odb
+	(echo "# Pin order of $(TOP), written by flow/floorplan.tcl ($(RESULTS_DIR)/pin_order.txt)"; \
+		cat $(RESULTS_DIR)/pin_order.txt) > doc/pin_order.txt
 
 # Layout picture of the final DEF, the source of doc/layout.png
 picture: $(RESULTS_DIR)/layout.png

@@ -81,7 +81,8 @@ Pins
 ====
 
 The floorplan script writes the full pin order, with each pin's layer and
-position, to ``build/qdu/pin_order.txt``. Each line gives the edge, the
+position, to ``build/qdu/pin_order.txt``, and ``make pin-order`` copies it to
+``doc/pin_order.txt``, where the order of the signed-off layout is kept. Each line gives the edge, the
 layer, the position in um and the port, with west and east positions
 measured from the south end and north positions from the west end. Pins
 alternate between M4 and M6 on the west and east edges and between M5 and
