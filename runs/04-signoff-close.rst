@@ -97,3 +97,25 @@ block holds about 1.19 placed cells per synthesized cell, so 3 would give
 about 47,700 placed cells and 4 gave 48,487 in run 05 and 51,169 in run 08. Both lie within 2% of
 the planned 48,000; the block stays at the planned 4, which the workload run
 measures at 4.0 quads a cycle, and 3 was not routed.
+
+Hand-off figures of run 08. Worst slack by mode and corner, in ps, from the
+sign-off command's timing (extracted parasitics, propagated clocks, 5% OCV,
+10% on the memories)::
+
+    mode   corner   setup     hold
+    func   SS       +105.5    +45.9
+    func   TT       +274.6    +29.5
+    func   FF       +344.0    +17.3
+    shift  SS      +6336.2    +45.9
+    shift  TT      +6545.1    +29.5
+    shift  FF      +6661.6    +17.3
+
+Threshold-voltage breakdown of the standard cells, from
+``scripts/vt_mix.tcl`` on ``build/qdu/6_final.def`` (taps, fill, decaps and
+macros left out)::
+
+    flavour     cells  percent
+    RVT         49327   96.40%
+    LVT          1842    3.60%
+    SLVT            0    0.00%
+    total       51169
