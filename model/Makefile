@@ -12,7 +12,8 @@ LDLIBS    := -lpthread
 MODELS := qdu_messages qdu_pipeline
 
 # Faults from the design round, each with the message its counterexample must end on
-FAULTS := r3-close-alone id-free-at-decision r1-forward-one r1-forward-two r6-write-before-placement r7-stale-compares
+FAULTS := r3-close-alone id-free-at-decision access-after-grant held-waits-own-grant r1-forward-one r1-forward-two \
+          r6-write-before-placement r7-stale-compares decrement-after-input-read
 
 r3-close-alone.model            := qdu_messages
 r3-close-alone.edit             := s/^  CLOSE_OLDER_FIRST : true;/  CLOSE_OLDER_FIRST : false;/
@@ -21,6 +22,14 @@ r3-close-alone.expect           := every quad that arrives is granted
 id-free-at-decision.model       := qdu_messages
 id-free-at-decision.edit        := s/^  FREE_ID_AT_PORT : true;/  FREE_ID_AT_PORT : false;/
 id-free-at-decision.expect      := shader array receives a warp ID that it still holds
+
+access-after-grant.model        := qdu_messages
+access-after-grant.edit         := s/^  COMPLETE_AFTER_ACCESS : true;/  COMPLETE_AFTER_ACCESS : false;/
+access-after-grant.expect       := pixel accessed out of primitive order
+
+held-waits-own-grant.model      := qdu_messages
+held-waits-own-grant.edit       := s/^  HELD_WAITS_FOR_OLDER : true;/  HELD_WAITS_FOR_OLDER : false;/
+held-waits-own-grant.expect     := every quad that arrives is granted
 
 r1-forward-one.model            := qdu_pipeline
 r1-forward-one.edit             := s/^  FORWARD_STAGES : 3;/  FORWARD_STAGES : 1;/
@@ -38,11 +47,22 @@ r7-stale-compares.model         := qdu_pipeline
 r7-stale-compares.edit          := s/^  CORRECT_COMPARES : true;/  CORRECT_COMPARES : false;/
 r7-stale-compares.expect        := warp holds one entry twice
 
-.PHONY: all model model-faults clean $(MODELS:%=check-%) $(FAULTS:%=fault-%)
+decrement-after-input-read.model  := qdu_pipeline
+decrement-after-input-read.edit   := s/^  DECREMENT_SKIPS_INPUT_READ : true;/  DECREMENT_SKIPS_INPUT_READ : false;/; s/^  RING       : 3;/  RING       : 2;/
+decrement-after-input-read.expect := counts at rest equal the quads in flight
+
+# Decided rules at another size: with three quads a stall at placement behind
+# a pending decrement needs a ring of two IDs
+VARIANTS := pipeline-ring2
+
+pipeline-ring2.model := qdu_pipeline
+pipeline-ring2.edit  := s/^  RING       : 3;/  RING       : 2;/
+
+.PHONY: all model model-faults clean $(MODELS:%=check-%) $(FAULTS:%=fault-%) $(VARIANTS:%=variant-%)
 
 all: model
 
-model: $(MODELS:%=check-%)
+model: $(MODELS:%=check-%) $(VARIANTS:%=variant-%)
 
 model-faults: $(FAULTS:%=fault-%)
 
@@ -63,6 +83,19 @@ $(MODELS): %: $(MODEL_DIR)/%.m | $(SCRATCH)
 	  grep -E 'Assertion failed|violated|Invariant|read of undefined|error' $(SCRATCH)/$@.log | head -3; \
 	  echo "$@: FAIL, see $(SCRATCH)/$@.log"; exit 1; fi; \
 	echo "$@: PASS"
+
+$(VARIANTS:%=variant-%): variant-%: | $(SCRATCH)
+	sed -e '$($*.edit)' $(MODEL_DIR)/$($*.model).m > $(SCRATCH)/$*.m
+	@if cmp -s $(MODEL_DIR)/$($*.model).m $(SCRATCH)/$*.m; then echo "$*: size not found in $($*.model).m"; exit 1; fi
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $(SCRATCH)/$*.c $(SCRATCH)/$*.m
+	$(CC) $(CFLAGS) -o $(SCRATCH)/$* $(SCRATCH)/$*.c $(LDLIBS)
+	@status=0; timeout $(LIMIT) $(SCRATCH)/$* > $(SCRATCH)/$*.log 2>&1 || status=$$?; \
+	grep -E 'states, .* rules fired' $(SCRATCH)/$*.log | sed 's/^[[:space:]]*/$*: /'; \
+	if [ $$status -eq 124 ]; then echo "$*: FAIL, ran past $(LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(SCRATCH)/$*.log; then \
+	  grep -E 'Assertion failed|violated|Invariant|read of undefined|error' $(SCRATCH)/$*.log | head -3; \
+	  echo "$*: FAIL, see $(SCRATCH)/$*.log"; exit 1; fi; \
+	echo "$*: PASS"
 
 # Old rules: the run must fail, and on the expected check. One thread keeps
 # the search breadth first, so the trace is a shortest one and repeatable.

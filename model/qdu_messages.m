@@ -25,6 +25,15 @@ const
   -- then reopen an ID whose old grant still waits at the grant port.
   FREE_ID_AT_PORT : true;
 
+  -- Decided rules for the shader array's pixel accesses. A held quad
+  -- accesses its pixels once the grant of every older warp has been taken.
+  -- Set to false to make it wait for its own warp's grant instead.
+  HELD_WAITS_FOR_OLDER : true;
+
+  -- A warp completes only after its accesses. Set to false to let it
+  -- complete at any time and access its pixels after its grant is taken.
+  COMPLETE_AFTER_ACCESS : true;
+
 type
   QuadIndex  : 0..QUADS-1;
   QuadCount  : 0..QUADS;
@@ -40,7 +49,7 @@ type
   CreditCount: 0..CREDITS;
   GrantCount : 0..GRANT_DEPTH;
 
-  QuadState  : enum { QUAD_WAITING, QUAD_INPUT, QUAD_PLACED, QUAD_GRANTED };
+  QuadState  : enum { QUAD_WAITING, QUAD_INPUT, QUAD_PLACED, QUAD_GRANTED, QUAD_RELEASED };
   WarpState  : enum { WARP_FREE, WARP_OPEN, WARP_CLOSED, WARP_SENT, WARP_DONE, WARP_GRANTED };
   ShaderState: enum { SHADER_EMPTY, SHADER_RUNNING, SHADER_COMPLETED };
   PlaceAction: enum { PLACE_STALL, PLACE_INTO_WARP, PLACE_OPEN_WARP, PLACE_CLOSE_OLDEST };
@@ -51,6 +60,7 @@ type
     primitive : Primitive;
     held      : boolean;
     warp      : WarpId;
+    accessed  : boolean;
   end;
 
   Warp : record
@@ -257,7 +267,8 @@ begin
       index := warps[id].quad[h];
       for other : QuadIndex do
         if other < index & quads[other].position = quads[index].position then
-          assert quads[other].state = QUAD_GRANTED "grant overtakes an older primitive on its pixel";
+          assert quads[other].state = QUAD_GRANTED | quads[other].state = QUAD_RELEASED
+                 "grant overtakes an older primitive on its pixel";
         end;
       end;
       if !isundefined(last_granted[quads[index].position]) then
@@ -271,8 +282,10 @@ begin
       if count[entry] = 0 then
         undefine tag[entry];
       end;
+      if COMPLETE_AFTER_ACCESS then
+        assert quads[index].accessed "grant before the warp's accesses finished";
+      end;
       quads[index].state := QUAD_GRANTED;
-      undefine quads[index].warp;
     end;
   end;
 
@@ -339,6 +352,7 @@ ruleset index : QuadIndex do
     quads[index].state := QUAD_PLACED;
     quads[index].held := held;
     quads[index].warp := id;
+    quads[index].accessed := false;
     count[entry] := count[entry] + 1;
     tag[entry] := quads[index].primitive;
 
@@ -392,17 +406,78 @@ begin
   shader_used := shader_used + 1;
 end;
 
+-- Pixel access. Each position is one pixel, and a primitive covers it at most once.
+function warp_accessed(id : WarpId) : boolean;
+begin
+  for index : QuadIndex do
+    if quads[index].state = QUAD_PLACED then
+      if quads[index].warp = id & !quads[index].accessed then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Every warp older than this one has had its grant taken
+function older_all_taken(id : WarpId) : boolean;
+begin
+  for age : 0..RING-1 do
+    if age < ring_age(id) then
+      if warps[(tail + age) % RING].state != WARP_FREE then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function may_access(index : QuadIndex) : boolean;
+begin
+  if !COMPLETE_AFTER_ACCESS then
+    return quads[index].state = QUAD_RELEASED & !quads[index].accessed;
+  end;
+  if quads[index].state = QUAD_RELEASED & !HELD_WAITS_FOR_OLDER then
+    return !quads[index].accessed;
+  end;
+  if quads[index].state != QUAD_PLACED then
+    return false;
+  end;
+  if quads[index].accessed | shader[quads[index].warp] != SHADER_RUNNING then
+    return false;
+  end;
+  if !quads[index].held then
+    return true;
+  end;
+  return HELD_WAITS_FOR_OLDER & older_all_taken(quads[index].warp);
+end;
+
 -- Shader array
 
 ruleset id : WarpId do
   rule "shader array completes a warp"
-    shader[id] = SHADER_RUNNING & credits > 0
+    shader[id] = SHADER_RUNNING & credits > 0 & (!COMPLETE_AFTER_ACCESS | warp_accessed(id))
   ==>
   begin
     shader[id] := SHADER_COMPLETED;
     credits := credits - 1;
     completions[completion_count] := id;
     completion_count := completion_count + 1;
+  end;
+end;
+
+ruleset index : QuadIndex do
+  rule "shader array accesses a quad's pixel"
+    may_access(index)
+  ==>
+  begin
+    for other : QuadIndex do
+      if other < index & quads[other].position = quads[index].position then
+        assert quads[other].state != QUAD_INPUT "older quad on the pixel not yet placed";
+        assert quads[other].accessed "pixel accessed out of primitive order";
+      end;
+    end;
+    quads[index].accessed := true;
   end;
 end;
 
@@ -423,6 +498,17 @@ begin
 
   assert shader[id] = SHADER_COMPLETED "grant for a warp that the shader array has not completed";
   shader[id] := SHADER_EMPTY;
+  for index : QuadIndex do
+    if quads[index].state = QUAD_GRANTED then
+      if quads[index].warp = id then
+        quads[index].state := QUAD_RELEASED;
+        undefine quads[index].warp;
+        if quads[index].accessed then
+          undefine quads[index].held;
+        end;
+      end;
+    end;
+  end;
   shader_used := shader_used - 1;
   if FREE_ID_AT_PORT then
     free_id(id);
@@ -587,6 +673,6 @@ invariant "completion credits are conserved"
 
 liveness "every quad that arrives is granted"
   (forall index : QuadIndex do
-     quads[index].state = QUAD_WAITING | quads[index].state = QUAD_GRANTED
+     quads[index].state = QUAD_WAITING | (quads[index].state = QUAD_RELEASED & quads[index].accessed)
    end)
   & grant_count = 0;

@@ -22,6 +22,12 @@ const
   -- after group n-2 are corrected for group n-1. Set to false to leave them stale.
   CORRECT_COMPARES : true;
 
+  -- Decided rule: a decrement does not read an entry at the edge after an
+  -- input read of it, since a stall at placement can still drop that input
+  -- update. Set to false to let it read and forward the update as the input
+  -- does.
+  DECREMENT_SKIPS_INPUT_READ : true;
+
 type
   QuadIndex  : 0..QUADS-1;
   QuadCount  : 0..QUADS;
@@ -379,7 +385,7 @@ ruleset arrive : LaneCount; entry_0 : Entry; entry_1 : Entry; step_0 : 0..1; ste
     & (release = QUADS
        | (quads[release].state = QUAD_GRANTED
           & !issue_reads(quads[release].entry)
-          & !stage_reads(s1, quads[release].entry)))
+          & (!DECREMENT_SKIPS_INPUT_READ | !stage_reads(s1, quads[release].entry))))
   ==>
   var old_1 : InputStage;
   var old_2 : InputStage;
@@ -476,7 +482,9 @@ ruleset arrive : LaneCount; entry_0 : Entry; entry_1 : Entry; step_0 : 0..1; ste
     clear_release(r2);
     if old_r1.valid then
       entry := quads[old_r1.quad].entry;
-      assert !stage_reads(old_2, entry) "decrement forwarded from a speculative input update";
+      if DECREMENT_SKIPS_INPUT_READ then
+        assert !stage_reads(old_2, entry) "decrement forwarded from a speculative input update";
+      end;
       sum := old_r1.read_count - 1;
       tag_known := old_r1.read_count > 0;
       if tag_known then
@@ -490,6 +498,17 @@ ruleset arrive : LaneCount; entry_0 : Entry; entry_1 : Entry; step_0 : 0..1; ste
       if FORWARD_STAGES >= 2 & stage_writes(old_3, entry) then
         sum := sum + 1;
         tag := written_tag(old_3, entry);
+        tag_known := true;
+      end;
+      if !DECREMENT_SKIPS_INPUT_READ & stage_reads(old_2, entry) then
+        sum := sum + 1;
+        for k : Lane do
+          if old_2[k].valid then
+            if quads[old_2[k].quad].entry = entry then
+              tag := quads[old_2[k].quad].primitive;
+            end;
+          end;
+        end;
         tag_known := true;
       end;
       if FORWARD_STAGES >= 1 & release_hits(old_r2, entry) then
