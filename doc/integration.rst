@@ -149,8 +149,14 @@ Limits the partners keep
 - The shader array holds at most 240 warps between taking a warp's first
   beat and taking its grant, because an ID can open again once its grant
   has been decided and before the grant is taken.
-- The rasterizer sends tags that increase modulo 4096 in primitive order,
-  so that equal tags mean one primitive.
+- The rasterizer numbers tags for each cluster on its own, one more for
+  every primitive that sends the cluster a covered quad. The block needs
+  each covered quad's tag to equal the last one or lie 1 to 2047 ahead
+  of it, modulo 4096 (the Kythira-QDU interface, section Quad input).
+- The shader array lets a quad with its ``warp_wait`` bit set access its
+  pixels only after it has taken the grant of every warp received before
+  that quad's warp, and completes a warp only after all of the warp's
+  pixel accesses have finished (section Pixel access of the same document).
 - The block's ``core_rst_n`` is the cluster's core reset, which also resets
   the rasterizer and the shader array, so that no warp sent before a reset
   completes after it.

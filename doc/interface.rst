@@ -99,9 +99,21 @@ two quad-buffer slots are free. A stall on a count limit, a tag half or a
 full ring leaves groups unplaced, so ``quad_ready`` falls once six wait.
 
 A quad with coverage 0 is legal. It is packed and sent like any other but
-takes no part in the scoreboard and is never held. The rasterizer must send
-tags that increase modulo 4096 in primitive order, so that equal tags mean
-one primitive.
+takes no part in the scoreboard and is never held.
+
+Tags are numbered for each cluster on its own. Every primitive that sends
+this block at least one covered quad takes the tag after that of the last
+such primitive, modulo 4096, and all its quads carry that tag. The block
+relies on less than that: the tag of a covered quad must equal the tag of
+the covered quad before it, which means the same primitive, or lie 1 to 2047
+ahead of it modulo 4096. A tag can then come back only after the tags have
+passed through the other half of the tag space, and rule 6 of the ordering
+at the ports makes that change of half wait for every quad of the last lap,
+so equal tags in flight always belong to one primitive. A tag numbered for
+the whole GPU does not meet this rule. When a whole half of the tag space
+sends no quad to this cluster, a tag comes back without a change of half,
+and a quad of a new primitive is not held behind an older quad with the
+same tag. Coverage-0 quads may carry any tag.
 
 Warp output
 ===========
@@ -154,7 +166,8 @@ Completion input
 ================
 
 The shader array returns a completion as a one-cycle ``cmpl_valid`` with the
-warp's ``cmpl_id``, after it has taken both beats of that warp. It may send
+warp's ``cmpl_id``, after it has taken both beats of that warp and
+finished the warp's pixel accesses (section Pixel access). It may send
 one only while it holds a credit, and each completion uses one. After a core
 reset the partner holds four credits and the block holds none to return.
 The block pulses ``cmpl_credit`` for one cycle for each completion it has
@@ -162,6 +175,28 @@ removed from its queue, stray ones included, so every completion earns back
 exactly one credit. With the queue empty the pulse is registered at the
 edge after the one that took the completion. A completion sent without a credit
 breaks the protocol, and the block's behaviour is then not specified.
+
+Pixel access
+============
+
+The block never sees the render target. It orders the shader array's
+accesses to it only when the shader array keeps these rules:
+
+- A quad whose ``warp_wait`` bit is 0 may access its pixels as soon as its
+  beat has been taken.
+- A quad whose ``warp_wait`` bit is 1 may access its pixels once the grant
+  of every warp that the shader array took before its own warp has been
+  taken at the grant port. Grants taken before its own warp arrived count.
+- The shader array sends a warp's completion only after every pixel access
+  of that warp has finished.
+
+So a grant tells the shader array that the warp's accesses are done, and the
+block decrements the warp's counts only after them. Rule 8 of the ordering at
+the ports follows. A held quad must not wait for its own warp's grant, since
+a held warp is granted only after its completion. Nor may a warp complete
+before its accesses and access after its grant, because a quad that arrives
+after that grant finds its pixels free, is not held, and can reach a pixel
+before the granted warp.
 
 Grant output
 ============
@@ -206,6 +241,10 @@ port, or in a lower lane of the same group.
    wait flags.
 7. Count limit. At most 15 undecremented quads cover one scoreboard pixel.
    A further quad waits, and the input stalls behind it.
+8. Pixel order. With tags numbered as under Quad input and a shader array
+   that keeps the rules under Pixel access, two quads of different
+   primitives that cover one pixel access it in the order in which the
+   block took them.
 
 Registers
 =========

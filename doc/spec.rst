@@ -38,18 +38,24 @@ halves are used, when it has been open for the programmed timeout, or when a
 younger warp closes. The dispatch stage then writes the warp's entry into the
 in-flight warp table and sends its two beats east.
 
-When the shader array has finished the unordered part of a warp it returns a
-completion. The release unit reads the warp's table entry and decides the
-grant. A warp with no held quad is granted at once. A warp with a held quad
-is granted only when every older warp has been granted. Granting a warp
-decrements the counts of its quads' pixels.
+The shader array shades each warp and accesses its pixels. A quad without
+the wait flag may access them at once, and a held quad only after every
+older warp has been granted. When all of a warp's accesses are done, the
+shader array returns a completion. The release unit reads the warp's table
+entry and decides the grant. A warp with no held quad is granted at once. A
+warp with a held quad is granted only when every older warp has been
+granted. Granting a warp decrements the counts of its quads' pixels, so the
+scoreboard lets a pixel go only after its last access has finished.
 
 As an example, take two triangles A (tag 10) and B (tag 11) that share the
 quad at column 100, row 40. A's quad arrives first, finds count 0 and is
 placed with its wait flag clear. The pixel now holds count 1 and tag 10.
 B's quad arrives a few cycles later, finds count 1 with tag 10, which differs
-from its own, and is held. It goes into the most recently opened warp. If B's
-warp completes first, its grant waits until A's warp has been granted.
+from its own, and is held. It goes into the most recently opened warp. The
+shader array may shade B's warp at once, but B's quad writes the pixel only
+after A's warp has been granted, which follows A's write. B's warp then
+completes and is granted, and only its decrement frees the pixel for a third
+triangle.
 
 Clocks, resets and modes
 ========================
@@ -239,9 +245,12 @@ placement lands on the read edge, is qualified in the read cycle. The
 forwarding mux therefore comes last, right before the wait logic.
 
 A lane replayed on the count limit reads its bank at least every other edge,
-which can keep out the decrement that it waits for. When decrements wait and
-none could start for two cycles, the input sends nothing until one starts,
-for two cycles at most. Decrement jobs wait in two entries. Each quad's bank,
+which can keep out the decrement that it waits for. Replays after a full ring
+do the same to the decrements of younger warps, which must leave the
+decrement queue before the completion of the oldest warp can be read. So the
+guard does not look at why the input is busy. When decrements wait and none
+could start for two cycles, the input sends nothing until one starts, for
+two cycles at most. Decrement jobs wait in two entries. Each quad's bank,
 and which earlier quads of the job share it, is decoded when the job
 arrives, and each bank takes the first ready quad of the job.
 
@@ -400,8 +409,12 @@ O8. Tag halves.
    the placed, undecremented quads of each half. The block remembers the half
    of the last placed quad, and a quad of the other half stalls while that
    half's counter is not zero. So two equal 12-bit tags in flight always
-   belong to one primitive. Quads with coverage 0 are neither counted nor
-   stalled and do not change the remembered half.
+   belong to one primitive, as long as the rasterizer numbers the tags for
+   this cluster alone, so that a covered quad's tag never lies 2048 or more
+   ahead of the last one (the Kythira-QDU interface, section Quad input).
+   Tags numbered for the whole GPU can skip a half, and a tag can then come
+   back without a change of half. Quads with coverage 0 are neither counted
+   nor stalled and do not change the remembered half.
 
 O9. Timeout minimum.
    A timeout of 0 is not allowed. It is stored and read back as 1, so an
@@ -414,6 +427,14 @@ O10. Scoreboard bandwidth.
    input holds back when no waiting decrement has started for two cycles.
    The table's port carries one dispatch write and one release read every
    two cycles at the sustained rate.
+
+O11. Pixel access.
+   The shader array lets a held quad access its pixels only after it has
+   taken the grant of every older warp, and returns a warp's completion only
+   after all of the warp's accesses. With O5 and O6 this puts the accesses
+   to each pixel in primitive order, and the scoreboard keeps a pixel until
+   its last access is done. The rule binds the partner and is given in the
+   Kythira-QDU interface, section Pixel access.
 
 Protocol models
 ===============
@@ -436,12 +457,15 @@ earlier form and passes only when the expected counterexample appears.
        over 3 positions (0 and 2 share entry 0), 2 primitives, 2 open warps
        of two halves, a ring of 3 IDs, a shader array with room for 2
        warps, 1 completion credit, a grant queue of 1 and a count limit of
-       3 standing for 15. Checks ownership, counts and tags, per-pixel
-       grant order, placement (O1 to O5) and that every quad can still be
-       granted.
-     - 39,323 states in about 1 s. Switches ``r3-close-alone`` (a warp is
-       never sent) and ``id-free-at-decision`` (the shader array receives
-       an ID that it still holds).
+       3 standing for 15, with the shader array's pixel accesses as steps of
+       their own. Checks ownership, counts and tags, per-pixel grant and
+       access order, placement (O1 to O5, O11) and that every quad can still
+       be granted.
+     - 50,725 states in about 1 s. Switches ``r3-close-alone`` (a warp is
+       never sent), ``id-free-at-decision`` (the shader array receives
+       an ID that it still holds), ``access-after-grant`` (a pixel is
+       accessed out of primitive order) and ``held-waits-own-grant`` (a held
+       warp never completes).
    * - Pipeline model
      - The input and release read-modify-write pipelines edge by edge, with
        forwarding, placement, stalls and replay. 3 quads, 2 lanes, 2
@@ -451,9 +475,12 @@ earlier form and passes only when the expected counterexample appears.
        flag, the counts with both pipelines empty, that no warp holds one
        entry twice and that no bank is written twice at one edge (O1, O3,
        O6, O10).
-     - 100,533 states in 9 to 11 s. Switches ``r1-forward-one``,
-       ``r1-forward-two`` and ``r6-write-before-placement`` (forwarded count
-       differs) and ``r7-stale-compares`` (a warp holds one entry twice).
+     - 100,533 states in 8 to 11 s, and 71,681 with a ring of 2, where a
+       placement stall behind a pending decrement can occur. Switches
+       ``r1-forward-one``, ``r1-forward-two`` and
+       ``r6-write-before-placement`` (forwarded count differs),
+       ``r7-stale-compares`` (a warp holds one entry twice) and
+       ``decrement-after-input-read`` (a count stays one too high).
 
 Both models leave out the tag-half rule and tag wrap, coverage of more than
 one pixel, coverage 0 and invalid lanes, the quad buffer and beat order, the
@@ -500,7 +527,18 @@ Run                                Content
                                    access in the first cycle after it
 ``+test=registers``                Every register, strobes, unknown
                                    addresses, PSLVERR in a core reset
+``+test=interlock``                A decrement against a dropped input
+                                   update, pixel access against a grant,
+                                   replays on a full ring against
+                                   decrements, a full lap of tags at one
+                                   port
 =================================  ==========================================
+
+The shader array model of the bench accesses pixels by the rule of O11 in
+every run and checks the access order of each screen pixel. The reference
+model checks the tag rule of the interface on every quad. ``make
+bench-faults`` runs the wrong readings of both rules and needs each to fail
+on its own check.
 
 ======================  ======  ==========  ====================
 Figure                  Result  Target      Run
