@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
-	check-floorplan equiv early lint sim model signoff clean FORCE
+	check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
 
 all: final
 
@@ -143,6 +143,7 @@ test: ci
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
+	$(MAKE) bench-faults
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -216,6 +217,10 @@ sim:
 			echo "FAIL $$run, see $$log"; exit 1; \
 		fi; \
 	done
+
+# Negative runs of the bench, each of which must fail on its own message
+bench-faults:
+	scripts/bench_faults.sh $(RESULTS_DIR)/bench_faults
 
 # Protocol models, outside CI
 model:

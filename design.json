@@ -65,7 +65,8 @@
       "+test=random_wide +seed=2",
       "+test=random_resets +seed=3",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=interlock"
     ]
   },
   "spec": "doc/spec.rst",

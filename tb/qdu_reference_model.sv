@@ -114,6 +114,14 @@ module qdu_reference_model
   // Off for phases whose wait flags are not predictable
   bit check_false_wait = 1'b1;
 
+  // Tag rule and primitive order at the west port
+  bit check_tag_rule = 1'b1;
+  bit last_tag_valid = 1'b0;
+  logic [11:0] last_tag = '0;
+  int last_tag_primitive = 0;
+  int last_primitive = -1;
+  int covered_quads_sent = 0;
+
   initial begin
     for (int id = 0; id < 256; id++) begin
       id_to_warp[id] = -1;
@@ -138,6 +146,18 @@ module qdu_reference_model
       return warps[quads[serial].warp].id;
     end
     return -1;
+  endfunction
+
+  function automatic bit quad_accepted(input int serial);
+    return quads.exists(serial);
+  endfunction
+
+  function automatic int quad_beat_cycle(input int serial);
+    return quads.exists(serial) ? quads[serial].beat_cycle : -1;
+  endfunction
+
+  function automatic int quad_grant_cycle(input int serial);
+    return quads.exists(serial) ? quads[serial].grant_cycle : -1;
   endfunction
 
   function automatic int quad_latency(input int serial);
@@ -204,6 +224,9 @@ module qdu_reference_model
     grant_pending = 1'b0;
     first_accept_after_reset = -1;
     ready_seen_after_reset = 1'b0;
+    last_tag_valid = 1'b0;
+    last_primitive = -1;
+    covered_quads_sent = 0;
   endtask
 
   // Definitely not granted when the quad that meets it reads the scoreboard
@@ -244,6 +267,30 @@ module qdu_reference_model
     end
   endtask
 
+  // A covered quad keeps its primitive's tag or moves 1 to 2047 ahead, modulo 4096
+  task automatic check_tag(input int serial, input logic [127:0] bits, input int primitive_number);
+    logic [11:0] tag;
+    logic [11:0] distance;
+    tag = quad_tag(bits);
+    distance = tag - last_tag;
+    if (check_tag_rule && last_tag_valid) begin
+      if (distance == 0 && primitive_number != last_tag_primitive) begin
+        fail($sformatf("tag rule: quad %0d of primitive %0d reuses tag %03h of the last primitive %0d",
+                       serial, primitive_number, tag, last_tag_primitive));
+      end
+      if (distance != 0 && primitive_number == last_tag_primitive) begin
+        fail($sformatf("tag rule: primitive %0d sends tags %03h and %03h", primitive_number, last_tag, tag));
+      end
+      if (distance >= 12'd2048) begin
+        fail($sformatf("tag rule: quad %0d of primitive %0d has tag %03h, %0d ahead of the last tag %03h",
+                       serial, primitive_number, tag, distance, last_tag));
+      end
+    end
+    last_tag_valid = 1'b1;
+    last_tag = tag;
+    last_tag_primitive = primitive_number;
+  endtask
+
   // Acceptance at the west port
   task automatic accept_group();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -265,6 +312,14 @@ module qdu_reference_model
         record.beat_cycle = -1;
         record.wait_flag = 1'b0;
         record.grant_cycle = -1;
+        if (record.primitive_number < last_primitive) begin
+          fail($sformatf("primitive order: quad %0d of primitive %0d accepted after primitive %0d",
+                         serial, record.primitive_number, last_primitive));
+        end
+        last_primitive = record.primitive_number;
+        if (record.coverage != 0) begin
+          check_tag(serial, record.bits, record.primitive_number);
+        end
         quads[serial] = record;
         unsent[serial] = cycle;
         unsent_count++;
@@ -460,6 +515,9 @@ module qdu_reference_model
         quads[serial].beat_cycle = beat_present_cycle;
         quads[serial].wait_flag = warp_wait[slot];
         quads_sent_total++;
+        if (quads[serial].coverage != 0) begin
+          covered_quads_sent++;
+        end
         if (warp_wait[slot]) begin
           held_quads++;
           waits_seen++;

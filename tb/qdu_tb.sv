@@ -102,8 +102,11 @@ module qdu_tb;
     .rst_n       (core_rst_n),
     .warp_valid  (warp_valid),
     .warp_ready  (warp_ready),
+    .warp_data   (warp_data),
     .warp_id     (warp_id),
     .warp_last   (warp_last),
+    .warp_qvalid (warp_qvalid),
+    .warp_wait   (warp_wait),
     .cmpl_valid  (cmpl_valid),
     .cmpl_id     (cmpl_id),
     .cmpl_credit (cmpl_credit),
@@ -174,7 +177,7 @@ module qdu_tb;
 
   initial begin
     #(WATCHDOG_NS);
-    fail("watchdog: the run did not finish");
+    fail($sformatf("watchdog: the run did not finish; %s", shader_array.stuck_report()));
   end
 
   // The bench keeps to the minimum reset width itself
@@ -268,8 +271,9 @@ module qdu_tb;
         core_cycles(1);
         waited++;
         if (waited > sent_limit) begin
-          fail($sformatf("%s: quad %0d not sent within %0d cycles (unsent %0d, warps in flight %0d)",
-                         sent_what, sent_serial, sent_limit, model.unsent_count, model.ungranted_count));
+          fail($sformatf("%s: quad %0d not sent within %0d cycles (unsent %0d, warps in flight %0d); %s",
+                         sent_what, sent_serial, sent_limit, model.unsent_count, model.ungranted_count,
+                         shader_array.stuck_report()));
         end
       end
       sent_pending = 1'b0;
@@ -291,7 +295,8 @@ module qdu_tb;
       core_cycles(1);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: %0d of %0d warps sent after %0d cycles", what, model.warps_out, count, limit));
+        fail($sformatf("%s: %0d of %0d warps sent after %0d cycles; %s", what, model.warps_out, count, limit,
+                       shader_array.stuck_report()));
       end
     end
   endtask
@@ -316,9 +321,10 @@ module qdu_tb;
         end
         waited++;
         if (waited > IDLE_LIMIT) begin
-          fail($sformatf("%s: not drained after %0d cycles: %0d groups queued, %0d quads unsent, %0d warps ungranted, %0d warps held by the shader array, %0d credits held",
+          fail($sformatf("%s: not drained after %0d cycles: %0d groups queued, %0d quads unsent, %0d warps ungranted, %0d warps held by the shader array, %0d credits held, %0d pixel accesses pending; %s",
                          idle_what, IDLE_LIMIT, rasterizer.pending(), model.unsent_count, model.ungranted_count,
-                         shader_array.held_warps(), model.partner_credits));
+                         shader_array.held_warps(), model.partner_credits, shader_array.accesses.size(),
+                         shader_array.stuck_report()));
         end
       end
       idle_pending = 1'b0;
@@ -975,10 +981,11 @@ module qdu_tb;
 
   // Tags cross 2048 and 4096; a new lap of a half waits for the last one.
   // Each quad waits for the timeout of its own warp, so that one release
-  // frees exactly one tag.
+  // frees exactly one tag. Every step between covered quads stays under 2048,
+  // as the tag rule of the quad input asks.
   task automatic tag_halves();
     int serial [9];
-    int laps [9] = '{2000, 2500, 3000, 4000, 4100, 4600, 6200, 8300, 8400};
+    int laps [9] = '{2000, 2500, 3000, 4000, 4100, 4600, 6200, 8196, 8200};
     set_timeout(16);
     shader_array.configure(100, 100, 64, 1, 1, 1'b0);
     shader_array.hold_completions(1'b1);
@@ -1019,7 +1026,7 @@ module qdu_tb;
     push_single(1300 + 4 * 8, 1301, 4'hF, laps[8], serial[8]);
     core_cycles(200);
     if (model.quad_was_sent(serial[8])) begin
-      fail("tag halves: tag 0D0 left while tags 004 and 1F4 of the last lap of its half were in flight");
+      fail("tag halves: tag 008 left while tags 004 and 1F4 of the last lap of its half were in flight");
     end
     shader_array.release_warp(model.quad_warp_id(serial[4]));
     shader_array.release_warp(model.quad_warp_id(serial[5]));
@@ -1528,7 +1535,11 @@ module qdu_tb;
     core_cycles(20);
     id = model.quad_warp_id(serial);
     strays_before = model.stray_completions;
-    shader_array.release_warp(id);
+
+    // A shader array that keeps the access rules completes a held warp only after
+    // every older grant has been taken, so the waiting warp's first completion is
+    // sent out of turn here. Its own completion after the drain is a stray too.
+    shader_array.send_completion(id);
     core_cycles(30);
     shader_array.send_completion(id);
     shader_array.send_completion((id + 100) % 256);
@@ -1778,6 +1789,397 @@ module qdu_tb;
     set_timeout(TIMEOUT_RESET);
   endtask
 
+  // Interlock cases
+  // Selected by +case (letters a to d, all by default). +tags=skip_half leaves the
+  // other half of the tag space out of case d, for a negative run only.
+  string interlock_cases = "abcd";
+  bit skip_half = 1'b0;
+
+  task automatic wait_granted(input int serial, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (model.quad_grant_cycle(serial) < 0) begin
+      core_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: the warp of quad %0d was not granted within %0d cycles; %s", what, serial, limit,
+                       shader_array.stuck_report()));
+      end
+    end
+  endtask
+
+  // Covered quads on a spare position bring the tags close to the target in
+  // legal steps, so that the next new primitive is the target
+  task automatic advance_primitives(input int target);
+    int serial;
+    while (target - next_primitive > 1024) begin
+      push_single(2300, 2300, 4'hF, new_primitive(1024), serial);
+    end
+    next_primitive = target - 1;
+    wait_idle("tags advanced");
+    core_cycles(16);
+  endtask
+
+  // Speculative update against a decrement
+  // Entry E holds Q1, whose warp the partner holds back. Four open warps hold the
+  // blocker position, so the group of a blocker quad and Q2 on E finds no warp and
+  // closes the oldest. The east link is stopped with the dispatch queue full, so
+  // no slot frees and the group replays every four cycles until the link starts
+  // again. Q1's completion is released at 16 offsets around the group, and at some
+  // of them the decrement of E wants to read at the edge after a read of Q2, whose
+  // update is then dropped. A replay that reads E again exactly as the decrement
+  // writes would hide a wrong count, which the repeated replays do not.
+  localparam int DISPATCH_FILLERS = 5;
+  localparam int SWEEP_FIRST_OFFSET = -10;
+  localparam int SWEEP_OFFSETS = 16;
+  localparam int SWEEP_REPEATS = 16;
+
+  task automatic interlock_speculative();
+    int entry_x = 102;
+    int entry_y = 40;
+    int blocker_x = 100;
+    int blocker_y = 40;
+    int spare_x = 101;
+    int spare_y = 41;
+    int held_q2 = 0;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    set_timeout(1024);
+    shader_array.configure(100, 100, 240, 2, 2, 1'b0);
+    apb_read(REG_STALL_CYCLES, stalls_before);
+    for (int offset = SWEEP_FIRST_OFFSET; offset < SWEEP_FIRST_OFFSET + SWEEP_OFFSETS; offset++) begin
+      for (int repeat_number = 0; repeat_number < SWEEP_REPEATS; repeat_number++) begin
+        int first;
+        int second;
+        int serial;
+        int slow_id;
+        int primitive_number;
+        wait_idle("speculative update");
+        core_cycles(8);
+
+        // Q1 and a blocker quad fill the warp that the partner holds back
+        shader_array.hold_completions(1'b1);
+        push_single(entry_x, entry_y, 4'hF, new_primitive(1), first);
+        push_single(blocker_x, blocker_y, 4'hF, new_primitive(1), serial);
+        wait_sent(first, 500, "speculative update, warp of Q1");
+        slow_id = model.quad_warp_id(first);
+        shader_array.hold_next_warps(1'b0);
+
+        // Full warps wait for the stopped east link and fill the dispatch queue
+        shader_array.warp_ready_percent = 0;
+        for (int warp = 0; warp < DISPATCH_FILLERS; warp++) begin
+          primitive_number = new_primitive(1);
+          push_row(120 + 8 * (warp % 4), 44 + 2 * (warp / 4), 4'hF, primitive_number, 1);
+          push_row(124 + 8 * (warp % 4), 44 + 2 * (warp / 4), 4'hF, primitive_number, 1);
+        end
+        core_cycles(20);
+
+        // Four open warps on the blocker position, the last with a spare quad
+        for (int warp = 0; warp < 3; warp++) begin
+          push_single(blocker_x, blocker_y, 4'hF, new_primitive(1), serial);
+        end
+        primitive_number = new_primitive(1);
+        push(4'b0011, quad(blocker_x, blocker_y, 4'hF, primitive_number), quad(spare_x, spare_y, 4'hF, primitive_number),
+             quad(0, 0, 0, 0), quad(0, 0, 0, 0), 1);
+        core_cycles(20);
+
+        // Q2's group, then a held spare quad that fills the newest warp and closes them all
+        primitive_number = new_primitive(1);
+        if (offset <= 0) begin
+          shader_array.release_warp(slow_id);
+          core_cycles(-offset);
+        end
+        second = int'(rasterizer.next_serial) + 1;
+        push(4'b0011, quad(blocker_x, blocker_y, 4'hF, primitive_number), quad(entry_x, entry_y, 4'hF, primitive_number),
+             quad(0, 0, 0, 0), quad(0, 0, 0, 0), 1);
+        push_single(spare_x, spare_y, 4'hF, new_primitive(1), serial);
+        if (offset > 0) begin
+          core_cycles(offset);
+          shader_array.release_warp(slow_id);
+        end
+        core_cycles(40 - (offset > 0 ? offset : 0));
+        shader_array.warp_ready_percent = 100;
+        wait_sent(second, 500, "speculative update, Q2 on E, which a count left high by earlier repeats saturates");
+        held_q2 += model.quad_wait(second);
+      end
+    end
+    apb_read(REG_STALL_CYCLES, stalls_after);
+    if (stalls_after - stalls_before < SWEEP_OFFSETS * SWEEP_REPEATS * 8) begin
+      fail($sformatf("speculative update: %0d replay cycles in %0d groups, so Q2 did not replay repeatedly",
+                     stalls_after - stalls_before, SWEEP_OFFSETS * SWEEP_REPEATS));
+    end
+    probe_no_wait(entry_x, entry_y, "entry E after the speculative update sweep");
+    probe_no_wait(blocker_x, blocker_y, "blocker position after the speculative update sweep");
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO interlock a: Q1 released %0d to %0d cycles after Q2's group, %0d times each, Q2 held %0d times, %0d replay cycles, entry E free after the sweep",
+             SWEEP_FIRST_OFFSET, SWEEP_FIRST_OFFSET + SWEEP_OFFSETS - 1, SWEEP_REPEATS, held_q2, stalls_after - stalls_before);
+  endtask
+
+  // Pixel access against a grant
+  // B is held behind A, so it may access P only once the grant of A's warp is
+  // taken, and C arrives after the grant of B's warp. The partner's delays are 40
+  // cycles until B's grant is taken and 0 after it. A partner that accesses at
+  // the grant instead reaches P with C 16 cycles after B's grant, before A (30
+  // cycles after it) and B (40).
+  task automatic interlock_pixel_access();
+    int x = 1400;
+    int y = 1402;
+    int serial_a;
+    int serial_b;
+    int serial_c;
+    int cycle_a;
+    int cycle_b;
+    int cycle_c;
+    set_timeout(1);
+    shader_array.configure(100, 100, 240, 40, 40, 1'b0);
+    shader_array.hold_completions(1'b1);
+    push_single(x, y, 4'hF, new_primitive(1), serial_a);
+    wait_sent(serial_a, 500, "pixel access, A");
+    push_single(x, y, 4'hF, new_primitive(1), serial_b);
+    wait_sent(serial_b, 500, "pixel access, B");
+    if (!model.quad_wait(serial_b)) begin
+      fail("pixel access: B left without warp_wait while the warp of A was held back");
+    end
+    core_cycles(20);
+    shader_array.release_warp(model.quad_warp_id(serial_a));
+    shader_array.release_warp(model.quad_warp_id(serial_b));
+    wait_granted(serial_b, 2000, "pixel access, grant of B's warp");
+    shader_array.set_delays(0, 0);
+    shader_array.hold_completions(1'b0);
+    push_single(x, y, 4'hF, new_primitive(1), serial_c);
+    wait_idle("pixel access");
+    cycle_a = shader_array.access_cycle(serial_a);
+    cycle_b = shader_array.access_cycle(serial_b);
+    cycle_c = shader_array.access_cycle(serial_c);
+    if (cycle_a < 0 || cycle_b <= cycle_a || cycle_c <= cycle_b) begin
+      fail($sformatf("pixel order: accesses to P by A, B and C at cycles %0d, %0d and %0d", cycle_a, cycle_b, cycle_c));
+    end
+    shader_array.set_delays(1, 1);
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO interlock b: P accessed by A, B and C at cycles %0d, %0d and %0d, B's warp granted at %0d",
+             cycle_a, cycle_b, cycle_c, model.quad_grant_cycle(serial_b));
+  endtask
+
+  // Replays against decrements
+  // The oldest warp W0 is held back while younger warps on even rows, banks 0 to
+  // 3, complete at once, so their decrements meet the input in every bank. The
+  // last twelve younger warps before the ring fills are held back too. Once 256
+  // IDs from W0 are out, the groups that replay on the full ring read the rows of
+  // the first of the twelve, which leaves the replays no cycle for half of that
+  // warp's decrements. The twelve are then released and W0 8 to 20 cycles later, so
+  // that W0's completion is read only once the guard has let those decrements in.
+  localparam int HELD_YOUNG_WARPS = 12;
+  localparam int RING_STREAM_GROUPS = 2 * 255;
+
+  // W0's completion is read after at most five decrement jobs leave the
+  // scoreboard, one to free each of the four credits ahead of it and one for its
+  // own read. The guard starts a waiting decrement within four cycles, so a job
+  // of eight quads leaves within 32, and the path from release to grant adds 6.
+  localparam int OLDEST_GRANT_BOUND = 5 * 32 + 6;
+
+  task automatic interlock_ring_replays();
+    int release_gaps [4] = '{8, 12, 16, 20};
+    int worst = 0;
+    set_timeout(16);
+    shader_array.configure(100, 100, 240, 1, 4, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      int oldest;
+      int oldest_id;
+      int start_warps;
+      int release_cycle;
+      int grant_delay;
+      logic [31:0] ring_before;
+      logic [31:0] ring_after;
+      wait_idle("replays against decrements");
+      apb_read(REG_RING_FULL_CYCLES, ring_before);
+      start_warps = model.warps_out;
+      shader_array.hold_completions(1'b1);
+      oldest = int'(rasterizer.next_serial);
+      push_row(3000, 3030, 4'hF, new_primitive(1), 1);
+      wait_sent(oldest, 500, "replays against decrements, W0");
+      oldest_id = model.quad_warp_id(oldest);
+      shader_array.hold_next_warps(1'b0);
+
+      // 120 positions on 15 even rows, one primitive a warp, a group every other cycle
+      for (int group = 0; group < RING_STREAM_GROUPS + 8; group++) begin
+        int position;
+        position = group % 120;
+        if (group >= RING_STREAM_GROUPS) begin
+          position = (RING_STREAM_GROUPS - 2 * HELD_YOUNG_WARPS) % 120;
+        end
+        push_row(3000 + 4 * (position % 8), 3000 + 2 * (position / 8), 4'hF, new_primitive(1 - group % 2), 2);
+      end
+      wait_warps(start_warps + 256 - HELD_YOUNG_WARPS, 6000, "replays against decrements, stream");
+      shader_array.hold_next_warps(1'b1);
+      wait_warps(start_warps + 256, 1000, "replays against decrements, ring of 256 IDs");
+      core_cycles(20);
+      if (model.warps_out != start_warps + 256) begin
+        fail($sformatf("replays against decrements: %0d warps sent with W0 held back, 256 IDs allow 256",
+                       model.warps_out - start_warps));
+      end
+      for (int warp = 256 - HELD_YOUNG_WARPS; warp < 256; warp++) begin
+        shader_array.release_warp((oldest_id + warp) % 256);
+      end
+      core_cycles(release_gaps[round]);
+      shader_array.release_warp(oldest_id);
+      release_cycle = model.cycle;
+      wait_granted(oldest, OLDEST_GRANT_BOUND, "replays against decrements, W0 released");
+      grant_delay = model.quad_grant_cycle(oldest) - release_cycle;
+      worst = grant_delay > worst ? grant_delay : worst;
+      $display("BENCH W0 granted %0d cycles after its release, %0d cycles after twelve younger warps",
+               grant_delay, release_gaps[round]);
+      drain("replays against decrements");
+      apb_read(REG_RING_FULL_CYCLES, ring_after);
+      if (ring_after <= ring_before) begin
+        fail($sformatf("replays against decrements: RING_FULL_CYCLES stayed at %0d with the ring full", ring_after));
+      end
+    end
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO interlock c: W0 granted at most %0d cycles after its release behind the replays of a full ring (bound %0d)",
+             worst, OLDEST_GRANT_BOUND);
+  endtask
+
+  // A full lap of tags at one port
+  // S, the last tag of a half, sits on P in a warp that the partner holds back.
+  // One quad a primitive then runs through the other half and back to S's half,
+  // whose first quad must wait for S's decrement, and on to S's tag on P. The IDs
+  // from S's warp fill only with eight quads a warp, so three older warps are
+  // opened first and take four quads each after S.
+  localparam int LAP_PIXEL_X = 2101;
+  localparam int LAP_PIXEL_Y = 2074;
+
+  function automatic quad_spec_t lap_quad(input int first_primitive, input int number, input int count);
+    int primitive_number;
+    int position;
+    logic [11:0] tag;
+    primitive_number = first_primitive + number;
+    tag = skip_half ? 12'((first_primitive & 32'h800) + (number - 1) % 2048) : primitive_number[11:0];
+    if (number == count) begin
+      return tagged_quad(LAP_PIXEL_X, LAP_PIXEL_Y, 4'hF, primitive_number, tag);
+    end
+    position = (number + 1) % 768;
+    return tagged_quad(2048 + position % 32, 2048 + position / 32, 4'hF, primitive_number, tag);
+  endfunction
+
+  task automatic interlock_tag_lap();
+    int alias_x [4] = '{2104, 2136, 2104, 2136};
+    int alias_y [4] = '{2076, 2076, 2108, 2108};
+    int alias_serial [3];
+    int slow_primitive;
+    int slow;
+    int count;
+    int number;
+    int change_serial;
+    int last_serial;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    logic [31:0] ring_before;
+    logic [31:0] ring_after;
+
+    wait_idle("before the tag lap");
+    set_timeout(256);
+    shader_array.configure(100, 100, 240, 1, 4, 1'b0);
+    slow_primitive = (next_primitive + 2) | 2047;
+    advance_primitives(slow_primitive - 1);
+    count = skip_half ? 2048 : 4096;
+
+    // Three open warps on one entry, then S's group in a fourth
+    shader_array.hold_completions(1'b1);
+    void'(new_primitive(1));
+    for (int warp = 0; warp < 3; warp++) begin
+      push_single(alias_x[warp], alias_y[warp], 4'hF, next_primitive, alias_serial[warp]);
+    end
+    slow = int'(rasterizer.next_serial) + 1;
+    push(4'b1111, quad(alias_x[3], alias_y[3], 4'hF, slow_primitive), quad(LAP_PIXEL_X, LAP_PIXEL_Y, 4'hF, slow_primitive),
+         lap_quad(slow_primitive, 1, count), lap_quad(slow_primitive, 2, count), 1);
+    for (number = 3; number < 19; number += 4) begin
+      push(4'b1111, lap_quad(slow_primitive, number, count), lap_quad(slow_primitive, number + 1, count),
+           lap_quad(slow_primitive, number + 2, count), lap_quad(slow_primitive, number + 3, count), 1);
+    end
+    wait_sent(slow, 500, "tag lap, S");
+    for (int warp = 0; warp < 3; warp++) begin
+      shader_array.release_warp(model.quad_warp_id(alias_serial[warp]));
+    end
+    shader_array.hold_next_warps(1'b0);
+
+    // The rest of the lap
+    change_serial = -1;
+    for (number = 19; number <= count; number += 4) begin
+      quad_spec_t lanes [4];
+      logic [3:0] valid;
+      valid = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes[lane] = quad(0, 0, 0, 0);
+        if (number + lane <= count) begin
+          valid[lane] = 1'b1;
+          lanes[lane] = lap_quad(slow_primitive, number + lane, count);
+          if (number + lane == 2049) begin
+            change_serial = int'(rasterizer.next_serial) + lane;
+          end
+        end
+      end
+      last_serial = int'(rasterizer.next_serial) + $countones(valid) - 1;
+      push(valid, lanes[0], lanes[1], lanes[2], lanes[3], 1);
+    end
+    next_primitive = slow_primitive + count;
+
+    if (skip_half) begin
+      // Nothing stalls, and the reference model judges the wait flag of S's tag on P
+      wait_sent(last_serial, 8000, "tag lap without the other half");
+    end else begin
+      int waited;
+      waited = 0;
+      while (!model.quad_accepted(change_serial)) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 8000) begin
+          fail($sformatf("tag lap: the first quad back in the half of S not taken within 8000 cycles; %s",
+                         shader_array.stuck_report()));
+        end
+      end
+      apb_read(REG_STALL_CYCLES, stalls_before);
+      apb_read(REG_RING_FULL_CYCLES, ring_before);
+      core_cycles(300);
+      apb_read(REG_STALL_CYCLES, stalls_after);
+      apb_read(REG_RING_FULL_CYCLES, ring_after);
+      if (model.quad_was_sent(change_serial)) begin
+        fail($sformatf("tag lap: quad %0d (tag %03h) left while S (tag %03h) of the last lap of its half was held back",
+                       change_serial, (slow_primitive + 2049) & 12'hFFF, slow_primitive & 12'hFFF));
+      end
+      if (stalls_after <= stalls_before) begin
+        fail($sformatf("tag lap: STALL_CYCLES stayed at %0d while the change of half waited", stalls_after));
+      end
+      if (ring_after != ring_before) begin
+        fail($sformatf("tag lap: RING_FULL_CYCLES rose from %0d to %0d, so the ring and not the tag half stopped the input",
+                       ring_before, ring_after));
+      end
+    end
+    shader_array.release_warp(model.quad_warp_id(slow));
+    wait_sent(last_serial, 8000, "tag lap, S's tag back on P");
+    if (!skip_half && model.quad_beat_cycle(change_serial) <= model.quad_grant_cycle(slow)) begin
+      fail($sformatf("tag lap: quad %0d left at cycle %0d, before the grant of S's warp at %0d", change_serial,
+                     model.quad_beat_cycle(change_serial), model.quad_grant_cycle(slow)));
+    end
+    drain("tag lap");
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO interlock d: tags %03h round to %03h over %0d primitives, the change of half waited for S's grant (%0d stall cycles)",
+             slow_primitive & 12'hFFF, (slow_primitive + count) & 12'hFFF, count, stalls_after - stalls_before);
+  endtask
+
+  task automatic run_interlock();
+    for (int index = 0; index < interlock_cases.len(); index++) begin
+      case (interlock_cases[index])
+        "a": interlock_speculative();
+        "b": interlock_pixel_access();
+        "c": interlock_ring_replays();
+        "d": interlock_tag_lap();
+        default: fail($sformatf("unknown interlock case %s", interlock_cases.substr(index, index)));
+      endcase
+    end
+    drain("interlock");
+    check_counters("interlock");
+  endtask
+
   // Test selection
   initial begin : main
     string name;
@@ -1796,6 +2198,21 @@ module qdu_tb;
     rasterizer.seed(seed_value);
     shader_array.seed(seed_value * 7 + 3);
     next_primitive = 1;
+    void'($value$plusargs("case=%s", interlock_cases));
+    if ($value$plusargs("access=%s", name)) begin
+      case (name)
+        "kept": shader_array.access_mode = shader_array.ACCESS_KEPT;
+        "own_grant": shader_array.access_mode = shader_array.ACCESS_OWN_GRANT;
+        "after_grant": shader_array.access_mode = shader_array.ACCESS_AFTER_GRANT;
+        default: fail($sformatf("unknown pixel access mode %s", name));
+      endcase
+    end
+    if ($value$plusargs("tag_rule=%s", name)) begin
+      model.check_tag_rule = (name != "off");
+    end
+    if ($value$plusargs("tags=%s", name)) begin
+      skip_half = (name == "skip_half");
+    end
     $display("BENCH test %s seed %0d core period %0.3f ns", test_name, seed_value, core_period);
 
     power_on_reset();
@@ -1809,10 +2226,15 @@ module qdu_tb;
       "random_resets": run_random(4000, 12, 8, 1'b1);
       "resets": run_resets();
       "registers": run_registers();
+      "interlock": run_interlock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_idle("end of test");
+    if (shader_array.accessed_quads != model.covered_quads_sent) begin
+      fail($sformatf("pixel access: %0d covered quads sent since the last core reset, %0d accessed",
+                     model.covered_quads_sent, shader_array.accessed_quads));
+    end
     if (shader_array.credits != CREDITS) begin
       fail($sformatf("%0d completion credits held at the end, expected %0d", shader_array.credits, CREDITS));
     end

@@ -24,14 +24,22 @@ package qdu_tb_pkg;
     logic [12:0] y;
     logic [3:0]  coverage;
     logic [21:0] primitive_number;
+    logic [11:0] tag;
   } quad_spec_t;
 
+  // The tag is the primitive number modulo 4096 unless a test numbers tags itself
   function automatic quad_spec_t quad(input int x, input int y, input logic [3:0] coverage, input int primitive_number);
+    return tagged_quad(x, y, coverage, primitive_number, primitive_number[11:0]);
+  endfunction
+
+  function automatic quad_spec_t tagged_quad(input int x, input int y, input logic [3:0] coverage, input int primitive_number,
+                                             input logic [11:0] tag);
     quad_spec_t spec;
     spec.x = x[12:0];
     spec.y = y[12:0];
     spec.coverage = coverage;
     spec.primitive_number = primitive_number[21:0];
+    spec.tag = tag;
     return spec;
   endfunction
 
@@ -45,7 +53,7 @@ package qdu_tb_pkg;
     bits[12:0] = spec.x;
     bits[25:13] = spec.y;
     bits[29:26] = spec.coverage;
-    bits[41:30] = spec.primitive_number[11:0];
+    bits[41:30] = spec.tag;
     bits[73:42] = attribute;
     bits[105:74] = serial;
     bits[127:106] = spec.primitive_number;
@@ -66,6 +74,14 @@ package qdu_tb_pkg;
 
   function automatic logic [11:0] quad_tag(input logic [127:0] bits);
     return bits[41:30];
+  endfunction
+
+  function automatic int quad_x(input logic [127:0] bits);
+    return int'(bits[12:0]);
+  endfunction
+
+  function automatic int quad_y(input logic [127:0] bits);
+    return int'(bits[25:13]);
   endfunction
 
   // Scoreboard index, the position modulo 32 x 32 quads
