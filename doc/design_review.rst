@@ -2,8 +2,10 @@
 Kythira-QDU design review
 =========================
 
-Faults found in the plan before design work (R1 to R10) and in the design
-since (R11 on), each with the case that shows it. Testbench runs are named
+Faults found in the plan before design work (R1 to R10), in the design
+since (R11 to R16), and in a later reading of the plan with the design
+built (R17 to R20), each with the case that shows it. The later cases were
+each run on the design as it stood. Testbench runs are named
 by their plusargs, and model runs by the fault switch whose counterexample
 shows the fault.
 
@@ -180,3 +182,69 @@ shows the fault.
        warps, 4 queued warps and 5 queued grants allow.
      - Message model, with switch ``id-free-at-decision``. No testbench run
        yet, and the bench's shader array does not hold itself to 240 warps.
+   * - R17
+     - Entry E holds one quad of primitive A. A quad of primitive B reads E
+       and stalls at placement, and at the next edge the decrement of A's
+       quad reads E and forwards B's update. The stall drops B's update but
+       the decrement writes it back. Unless B's replay happens to rewrite E
+       at that same edge, E keeps one count with nothing in flight, and each
+       repeat adds one more until E saturates.
+     - high
+     - Already in the design. A decrement does not read an entry at the edge
+       after an input read of it. Every other pending update is forwarded,
+       and the one whose placement lands on the read edge is qualified by it.
+     - Pipeline model with a ring of 2, and its switch
+       ``decrement-after-input-read``. +test=interlock case a, with A's
+       completion released at 16 offsets around the read of a quad that
+       keeps replaying on one entry, 16 times each, and then a probe that
+       must not be held. A scoreboard without the rule fails it.
+   * - R18
+     - The plan gives no point at which a held warp may access its pixels.
+       If it waits for its own grant it never completes, because it is
+       granted only after its completion, and the ring stops. If it
+       completes first and writes after its grant, a quad that arrives after
+       the grant finds the count at 0, is not held, and can write the pixel
+       before the granted warp.
+     - high
+     - A partner rule in the interface. A held quad accesses its pixels once
+       the grant of every older warp has been taken, and a warp completes
+       only after all its accesses, so its decrement follows its last
+       access. The RTL is unchanged.
+     - Message model with accesses as steps, and its switches
+       ``access-after-grant`` and ``held-waits-own-grant``. The bench's
+       shader array accesses pixels by the rule in every run and checks
+       pixel order. +test=interlock case b with three primitives on one
+       pixel, and the fault script, which runs both wrong readings on it and
+       needs each to fail.
+   * - R19
+     - The ring is full behind a slow oldest warp, and the input replays
+       groups on even quad rows, which read banks 0 to 3 in three cycles of
+       four. The decrements of younger granted warps need those banks. The
+       free cycle does not help when the replays read the decrements' own
+       rows, since a decrement never reads an entry at the edge after an
+       input read of it. The decrements fill their queue and stop the table
+       reads, so the oldest warp's completion is never read and the ring
+       stays full.
+     - high
+     - Already in the design. The guard of R13 looks only at whether a
+       waiting decrement has started for two cycles, whatever stalls the
+       input, and then holds the input back for up to two cycles.
+     - +test=interlock case c, with the partner holding the oldest of 256
+       warps, the younger ones completing at once, and replays on banks 0 to
+       3 that read the rows of the waiting decrements. The oldest warp must
+       be granted within 166 cycles of its release, and was within 19. A
+       scoreboard without the guard never grants it.
+   * - R20
+     - A quad of tag 0x010 on pixel P sits in a slow warp. Primitives 0x800
+       to 0xFFF send nothing to this cluster, so the tags come back to 0x010
+       for a new primitive without a change of half. Its quad on P finds
+       count 1 and an equal tag and is not held.
+     - high
+     - Tags are numbered for each cluster, and a covered quad's tag equals
+       the last one or lies 1 to 2047 ahead of it. A tag can then return
+       only through the other half, whose change waits for the last lap.
+       The RTL is unchanged.
+     - +test=interlock case d, with a full lap of tags at one port while
+       the quad on P waits. The bench checks the tag rule on every quad. The
+       fault script runs the lap with one half left out, which must fail on
+       the tag rule, and on the wait flag with the tag rule check off.
