@@ -25,6 +25,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 07     reset bypass from kit cells     FAIL (1)   +136    0    +18.9    0         0    7,261 um2
 08     reset pin buffers, margins      PASS       +106    0    +17.3    0         0    7,158 um2
 09     clean checkout of 08            PASS       +106    0    +17.3    0         0    7,158 um2
+10     clean checkout, interlock run   PASS       +106    0    +17.3    0         0    7,158 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
@@ -43,6 +44,8 @@ Records:
   count, and the verdicts of run 08.
 - ``05-clean-checkout.rst``: ``make signoff`` from a clean checkout (run 09)
   and the CI run of the same commit.
+- ``06-interlock-cases.rst``: ``make signoff`` from a clean checkout after
+  the later plan cases, with the new bench run (run 10), and its CI run.
 
 ``signoff.csv`` holds the main figures of run 08, which the sign-off
 command's ``record`` check compares each later run against. It was written by
