@@ -99,3 +99,10 @@ max = 8
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the 3:2 rectangle that 53% starting utilization gives
+# (32,869 um2 die in the first signed-off layout), held within 2% below and 1% above
+[[goal]]
+figure = "die_area_um2"
+min = 32200
+max = 33200
