@@ -146,9 +146,6 @@ Limits the partners keep
 - The shader array sends a completion only while it holds a credit. It
   starts with four after each core reset and sends one completion per warp,
   after taking both beats of that warp.
-- The shader array holds at most 240 warps between taking a warp's first
-  beat and taking its grant, because an ID can open again once its grant
-  has been decided and before the grant is taken.
 - The rasterizer numbers tags for each cluster on its own, one more for
   every primitive that sends the cluster a covered quad. The block needs
   each covered quad's tag to equal the last one or lie 1 to 2047 ahead

@@ -146,10 +146,10 @@ index.
 
 Warps leave in ID order. The first warp after a core reset has ID 0, and
 each later warp has the next ID modulo 256. An ID is used again only after
-the block has decided the grant of its last warp, which can be before that
-grant is taken at the port. The shader array must therefore hold at most
-240 warps between taking a warp's first beat and taking its grant. It keeps
-``warp_ready`` low at a first beat while it holds 240.
+the grant of its last warp has been taken at the grant port, so the shader
+array never receives a warp whose ID it still holds, however long it keeps
+``grant_ready`` low. With all 256 IDs held, no further warp leaves until a
+grant is taken.
 
 A warp closes when both halves are used, when it has been open for TIMEOUT
 core cycles, or when a younger warp closes. The timeout of a warp is the
@@ -359,9 +359,9 @@ or resource, or states that the order is free.
        the grant queue has room.
    * - ``warp_ready`` low with beats in flight
      - The beats wait in the skid queue and nothing is lost.
-   * - A new warp takes an ID whose last grant has not been taken
-     - Excluded by the limit of 240 warps on the shader array. Beyond it,
-       the shader array can receive a warp with an ID that it still holds.
+   * - A new warp would take an ID whose last grant has not been taken
+     - The warp does not open until that grant is taken, and the cycles
+       count in RING_FULL_CYCLES.
    * - TIMEOUT write while warps are open
      - Open warps keep the timeout they opened with. Warps that open after
        the write is performed use the new value.

@@ -347,14 +347,19 @@ the table is read again and ``grant_valid`` rises at edge T+3, so a chain of
 waiting warps is granted one every three cycles.
 
 Granting frees the ID at the decision, pushes the grant into the grant queue
-(the output register and a four-entry skid, five deep) and queues the table
-entry as a decrement job (four entries). A full grant queue stops reads, so
-completions wait in their FIFO and credits stop returning. Because the ID is
-free while its grant may still wait at the port, the packer can open it again.
-The shader array would then receive a warp with an ID whose grant it has not
-yet taken. The ring's 256 IDs less the 4 open warps, the 4-entry dispatch
-queue and the 5-deep grant queue leave 243, so the interface limits the
-partner to 240 warps between a warp's first beat and its grant.
+(the decision register, a four-entry skid and the output register) and queues
+the table entry as a decrement job (four entries). A full grant queue stops
+reads, so completions wait in their FIFO and credits stop returning. The
+tail moves past the freed ID at once, so a chain of waiting warps keeps its
+pace of one grant every three cycles. But the grant may still wait at the
+port, and if the packer opened the ID again the shader array would receive a
+warp with an ID whose grant it has not yet taken. So the release unit
+compares the ID that the packer would open next (``ring_head + open_valid``)
+with the six places of the grant queue, and the packer opens no warp while
+that ID is there. The ID returns to the ring when the shader array takes its
+grant (``grant_valid`` and ``grant_ready`` at one edge). The compare uses
+registers only and runs beside the ring-full compare, outside the placement
+loop's critical inputs.
 
 Ordering rules
 ==============
@@ -374,8 +379,10 @@ O1. Wait flag.
 O2. Warp ring.
    Warp IDs come from a ring of 256 in opening order, so ring order is
    opening order. The ring is full when the allocation pointer is 256 ahead
-   of the tail, and a warp then cannot open. An ID returns to the ring at
-   its grant decision, so the partner holds at most 240 warps.
+   of the tail, and a warp then cannot open. The tail passes an ID at its
+   grant decision, but the ID opens again only after its grant has been
+   taken at the port, so the shader array never receives an ID that it
+   still holds.
 
 O3. Placement.
    A held quad goes only into the most recently opened warp, as stated
@@ -491,11 +498,10 @@ three quads its count limit of 3 is never reached, so limit stalls and the
 starvation guard are not checked there, and the count-limit cases rest on
 the message model and ``+test=limits``.
 
-The message model keeps an ID until the shader array takes its grant, while
-the block frees it at the grant decision. The ``id-free-at-decision`` switch
-is the block's rule, and its counterexample needs a partner that holds
-warps while the ring wraps. The partner limit of 240 warps under Release
-excludes it at full size.
+The message model keeps an ID until the shader array takes its grant, as
+the block does. The ``id-free-at-decision`` switch frees it at the decision
+instead, and its counterexample is a shader array that receives an ID it
+still holds. ``+test=grants`` runs the same case at full size.
 
 Verification
 ============

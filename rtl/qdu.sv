@@ -119,6 +119,7 @@ module qdu
   logic [ID_BITS:0] ring_head;
   logic             open_valid;
   logic [ID_BITS:0] ring_tail;
+  logic             alloc_held;
 
   // Dispatch to release
   logic               tw_valid;
@@ -290,6 +291,7 @@ module qdu
     .ring_head       (ring_head),
     .open_valid      (open_valid),
     .ring_tail       (ring_tail),
+    .alloc_held      (alloc_held),
     .cfg_timeout     (cfg_timeout),
     .open_warps      (open_warps),
     .ev_held_quads   (ev_held_quads),
@@ -338,6 +340,7 @@ module qdu
     .ring_head   (ring_head),
     .open_valid  (open_valid),
     .ring_tail   (ring_tail),
+    .alloc_held  (alloc_held),
     .tw_valid    (tw_valid),
     .tw_ready    (tw_ready),
     .tw_id       (tw_id),

@@ -40,6 +40,7 @@ module qdu_packer
   output logic [ID_BITS:0]          ring_head,
   output logic                      open_valid,
   input  logic [ID_BITS:0]          ring_tail,
+  input  logic                      alloc_held,
 
   input  logic [TIMEOUT_BITS-1:0]   cfg_timeout,
   output logic [2:0]                open_warps,
@@ -215,7 +216,7 @@ module qdu_packer
   assign alloc_head = ring_head + {{ID_BITS{1'b0}}, open_valid};
   assign ring_full = (alloc_head[ID_BITS] != ring_tail[ID_BITS])
                    && (alloc_head[ID_BITS-1:0] == ring_tail[ID_BITS-1:0]);
-  assign can_open = any_free & ~ring_full;
+  assign can_open = any_free & ~ring_full & ~alloc_held;
   assign existing_ok = held ? |(newest & fit) : |fit;
   assign existing_target = held ? (newest & fit) : oldest_fit;
   assign wanted = |candidate;
@@ -257,7 +258,7 @@ module qdu_packer
       placed_slot_q <= target;
       placed_lanes_q <= place_lanes;
       placed_held_q <= place_lanes & s2_wait;
-      ev_ring_full <= wanted & ~existing_ok & any_free & ring_full;
+      ev_ring_full <= wanted & ~existing_ok & any_free & (ring_full | alloc_held);
     end
   end
 

@@ -1,8 +1,9 @@
 // Release unit. Completions pass a register and a credited FIFO, read their
 // warp's entry from the in-flight warp table and are granted at once when the
 // wait bit is clear or the warp is the oldest in flight, else parked as DONE until
-// the ring tail reaches them. A grant frees the ID, queues the grant for the east
-// port and hands the table entry to the scoreboard as a decrement job.
+// the ring tail reaches them. A grant frees the ID for the tail, queues the grant
+// for the east port and hands the table entry to the scoreboard as a decrement
+// job. The packer opens an ID again only after the shader array has taken its grant.
 module qdu_release
   import qdu_pkg::*;
 (
@@ -23,6 +24,7 @@ module qdu_release
   input  logic [ID_BITS:0]    ring_head,
   input  logic                open_valid,
   output logic [ID_BITS:0]    ring_tail,
+  output logic                alloc_held,
 
   // Table write from the dispatch stage
   input  logic                tw_valid,
@@ -363,6 +365,28 @@ module qdu_release
       end
     end
   end
+
+  // Allocation against queued grants
+  // A decided ID is FREE, so the tail moves past it, but its grant may still
+  // wait here for grant_ready. The packer must not open that ID again until the
+  // shader array has taken the grant, or the array would hold two warps with one ID.
+  logic [ID_BITS-1:0] alloc_id;
+  logic [GRANT_SKID_DEPTH-1:0] skid_live;
+  logic [GRANT_SKID_DEPTH-1:0] skid_match;
+
+  assign alloc_id = ring_head[ID_BITS-1:0] + ID_BITS'(open_valid);
+
+  always_comb begin
+    for (int entry = 0; entry < GRANT_SKID_DEPTH; entry++) begin
+      skid_live[entry] = (2'(entry - int'(grant_read_ptr)) < grant_skid_count[1:0])
+                       || (grant_skid_count == 3'(GRANT_SKID_DEPTH));
+      skid_match[entry] = skid_live[entry] && (grant_skid[entry] == alloc_id);
+    end
+  end
+
+  assign alloc_held = (decided_valid && decided_id == alloc_id)
+                    || |skid_match
+                    || (grant_valid && grant_id == alloc_id);
 
   // Event for the counters
   always_ff @(posedge clk) begin
