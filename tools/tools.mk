@@ -22,7 +22,7 @@ layout_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(3).tcl &&
 	$(LAYPNR) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(3) $(3).tcl
 
 # Lint of the RTL as synthesis reads it
-synthesis_lint = $(GATESYN) lint --top $(TOP) $(RTL_FILES)
+synthesis_lint = $(GATESYN) lint --top $(TOP) $(RTL_FILES) $(MACRO_MODELS) $(RESULTS_DIR)/lint/cells.v
 
 # One bench run: $(call simulate,PLUSARGS,LOG)
 simulate = $(POPPY) sim --top $(BENCH_TOP) --seed 1 --threads $(NUM_THREADS) \
