@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
-	check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
+	check-floorplan equiv early lint sim bench-faults model signoff release clean FORCE
 
 all: final
 
@@ -198,7 +198,8 @@ KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asa
 
 lint:
 	@mkdir -p $(RESULTS_DIR)/lint
-	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+	printf '%s\n' '/* verilator lint_off DECLFILENAME */' \
+		'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
 		'  assign GCLK = CLK & (ENA | SE);' 'endmodule' \
 		'module INVx1_ASAP7_75t_R (output Y, input A);' '  assign Y = ~A;' 'endmodule' \
 		'module AO22x1_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);' \
@@ -228,10 +229,12 @@ model:
 
 # Sign-off from a clean checkout to GDS, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
 	VT_MIX_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/vt_mix.tcl || failed="$$failed vt_mix"; \
 	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
@@ -239,6 +242,10 @@ signoff: gds views
 	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
+
+# Release: the same run with the release bars, so that nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(RESULTS_DIR) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks

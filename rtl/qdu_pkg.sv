@@ -38,6 +38,8 @@ package qdu_pkg;
     quad_meta_t [7:0]    quad;
   } warp_desc_t;
 
+  // Each function reads only the fields it needs
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [2:0] idx_bank(input logic [IDX_BITS-1:0] idx);
     return {idx[5], idx[1:0]};
   endfunction
@@ -56,6 +58,7 @@ package qdu_pkg;
     entry[120] = |{warp.half[1].wait_flags, warp.half[0].wait_flags};
     return entry;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Fill path
   localparam int ROW_BITS = 7;
@@ -72,6 +75,7 @@ package qdu_pkg;
   // Scoreboard index is the position modulo 32 x 32 quads
   localparam int HEAD_BITS = TAG_LSB + TAG_BITS;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic lane_meta_t lane_meta(input logic lane_valid, input logic [HEAD_BITS-1:0] head);
     lane_meta_t meta;
     meta.valid = lane_valid;
@@ -80,5 +84,6 @@ package qdu_pkg;
     meta.idx = {head[Y_LSB +: 5], head[X_LSB +: 5]};
     return meta;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
