@@ -6,15 +6,15 @@ enter on the west edge, warps leave and completions and grants cross on the east
 and the APB link, clocks, resets and scan pins sit on the north edge. The quad buffer
 forms a row of macros along the south edge and the scoreboard a row along the north
 edge. Between them a logic band about 60 um tall carries both 512-bit buses from west
-to east. The floorplan stage (``flow/floorplan.tcl``) computes every size and position
-below from the synthesized netlist and the macro sizes, and finds macros and ports by
-query.
+to east. The floorplan stage (``flow/floorplan.tcl``) computes every position below
+from the outline and the macro sizes, and finds macros and ports by query.
 
 Outline
 -------
 
-The core holds the standard cells after scan insertion, the well taps and the 13
-macros at 53% utilization. The macro area is fixed:
+The outline was set by 53% starting utilization of the netlist signed off in run 08:
+the standard cells after scan insertion, the well taps and the 13 macros. The macro
+area is fixed:
 
 =================================  =====  =============  ==========
 Macro                              Count  Size (um)      Area (um2)
@@ -26,17 +26,16 @@ Total                              13                    9,876
 =================================  =====  =============  ==========
 
 The taps take their width (0.108 um) per 25 um of each row, about 0.43% of the core.
-The core area is therefore the cell area plus 9,876 um2, divided by 0.53 less 0.0043.
-The row count is rounded to a multiple of eight (2.16 um), so that the core height is
-a whole number of M4 tracks and the north macros keep their pins on track. The width
-then takes up the rounding. The die is 2.16 um larger than the core on each side.
+The core area was therefore the cell area plus 9,876 um2, divided by 0.53 less 0.0043,
+with the row count rounded to a multiple of eight (2.16 um), so that the core height is
+a whole number of M4 tracks and the north macros keep their pins on track. That gave
+4,004 sites by 536 rows, a core of 216.216 x 144.720 um and a die of 220.536 x 149.040
+um (32,869 um2), 2.16 um larger than the core on each side.
 
-In run 05 (see ``runs/``) synthesis gave 40,842 cells, 9,124 of them
-registers, and 6,541 um2 of cells after the scan swap. That gave a core of
-215.8 x 144.7 um, a die of 220.1 x 149.0 um and 53.0% utilization at the
-floorplan; the sign-off command measured 54.5% and 48,487 placed cells on the
-routed layout. These figures move with each synthesis, since the script
-recomputes them.
+From the RTL freeze on, the outline is held at that size, since the die area is a
+limit of the specification (32,200 to 33,200 um2). A new netlist now changes the
+utilization, which the floorplan stage records and ``scripts/check_floorplan.tcl``
+reports, and the outline stays. The run records give the utilization of each run.
 
 Macro rows and channels
 -----------------------
@@ -185,8 +184,8 @@ with routed wire estimates fell to -74 ps (-504 ps in all). The clock tree stage
 setup timing.
 
 ``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings to the
-floorplan and scan targets: the utilization recorded at the floorplan (53 +- 1%), the
-outline, macro keep-outs and overlaps, macro orientation, pin sides and layers, the
+floorplan and scan targets: the held outline (it reports the utilization recorded at
+the floorplan and the placed utilization), macro keep-outs and overlaps, macro orientation, pin sides and layers, the
 16 chains traced port to port through any repair buffers, each within one clock and
 none ending on a synchronizer stage, and the routing layers. CI runs it with the
 router on ``build/qdu/3_place.odb``. Given the floorplan database instead, which has

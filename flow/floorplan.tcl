@@ -55,26 +55,14 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
-# Outline from the area after scan
-# The core holds cells, taps and macros at 53%, as a 3:2 rectangle with the long side
-# west to east. Taps take about their width per tap distance of each row.
-set utilization 0.53
-set aspect 1.5
-set tap_distance 25.0
-set tap_master [$db findMaster $::platform(tap_cell)]
-set tap_share [expr {double([$tap_master getWidth]) / $dbu / $tap_distance}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master getType] eq "BLOCK"} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+# Outline
+# The outline is the one signed off in run 08, which 53% starting utilization gave
+# for that netlist as a 3:2 rectangle, long side west to east. It is now held, so
+# later netlists change the utilization, not the outline. The core height is a
+# multiple of eight rows, a whole number of M4 tracks, which keeps the macros flush
+# with the north edge on their pin grid.
+set sites 4004
+set rows 536
 
 foreach lib [$db getLibs] {
   set site [$lib findSite $::platform(site)]
@@ -84,12 +72,6 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# Rows come in multiples of eight so that the core height is a whole number of M4
-# tracks, which keeps the macros flush with the north edge on their pin grid. The
-# width then takes up the rounding, so the area stays as computed.
-set rows [expr {8 * int(round(sqrt($core_area / $aspect) / $row_height / 8))}]
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin [expr {8 * $row_height}]
@@ -99,8 +81,7 @@ set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set die_ux [expr {$core_ux + $margin}]
 set die_uy [expr {$core_uy + $margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "core %.1f x %.1f um" $core_width $core_height]
 
 initialize_floorplan -site $::platform(site) \
   -die_area [list 0 0 $die_ux $die_uy] \
@@ -360,6 +341,7 @@ puts $order_file [join $pin_order \n]
 close $order_file
 
 # Taps
+set tap_distance 25.0
 tapcell -distance $tap_distance \
   -tapcell_master $::platform(tap_cell) \
   -endcap_master $::platform(tap_cell) \

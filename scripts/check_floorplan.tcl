@@ -43,12 +43,15 @@ if {$recorded eq "NULL"} {
   judge utilization 0 "no floorplan figure in the database"
 } else {
   set utilization [$recorded getValue]
-  judge utilization [expr {abs($utilization - 53.0) <= 1.0}] \
-    [format "%.1f%% at the floorplan (53 +- 1), %.1f%% now" $utilization $placed_utilization]
+  puts [format "info utilization %.1f%% at the floorplan, %.1f%% now (53.0%% when the outline was set)" \
+    $utilization $placed_utilization]
 }
 
+# Outline, held at the signed-off 4004 sites by 536 rows
 set aspect [expr {$core_width / $core_height}]
-judge outline [expr {abs($aspect - 1.5) <= 0.05}] [format "%.1f x %.1f um, %.2f:1 west to east" $core_width $core_height $aspect]
+set held [expr {abs($core_width - 216.216) < 0.001 && abs($core_height - 144.72) < 0.001}]
+judge outline [expr {$held && abs($aspect - 1.5) <= 0.05}] \
+  [format "%.3f x %.3f um (216.216 x 144.720 held), %.2f:1 west to east" $core_width $core_height $aspect]
 
 # Macros
 set macros {}
