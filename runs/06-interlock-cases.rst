@@ -29,7 +29,7 @@ Bench runs               9            10
 The sign-off command's verdicts, as it printed them (times in seconds from
 the start of the run)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock beside the clone, so nothing was compared)
     PASS  placement    4 of 4 items passed, 45 s
     PASS  design       14 of 14 items passed, 103 s
     PASS  equiv        6 of 6 items passed, 162 s
@@ -43,9 +43,9 @@ the start of the run)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS qdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The other 17 checks passed as in run 09. The clone stood outside the
-project's work folder, so the sign-off command found no lock to compare
-against, and the lock check was not applicable in this run. The lock check
+The other 17 checks passed as in run 09. No lock stood beside that clone,
+so the lock check had nothing to compare and was not applicable in this
+run. The lock check
 passed in the CI run of the same commit below, and in the bench run made
 from the working copy before the commit.
 
