@@ -95,8 +95,9 @@ or withdraw a group that has not been taken.
 ``quad_ready`` is 1 when the scoreboard clear after a core reset is done,
 TIMEOUT has been sent to the core since that reset, at most six taken groups
 (the newest included) are not yet completely placed in warps, and the next
-two quad-buffer slots are free. A stall on a count limit, a tag half or a
-full ring leaves groups unplaced, so ``quad_ready`` falls once six wait.
+two quad-buffer slots are free. A stall on a count limit, a tag half, a
+full ring or an ID whose grant waits at the grant port leaves groups
+unplaced, so ``quad_ready`` falls once six wait.
 
 A quad with coverage 0 is legal. It is packed and sent like any other but
 takes no part in the scoreboard and is never held.
@@ -265,7 +266,11 @@ Offset  Name              Access  Reset       Meaning
                                               0 stores 1, which then reads back
 0x008   STATUS            RO      0           [0] fill path ready (cleared and
                                               configured), [10:8] open warps,
-                                              [24:16] IDs in use
+                                              [24:16] IDs from the oldest warp
+                                              whose grant is not decided to
+                                              the newest opened, which leaves
+                                              out IDs whose grants wait at
+                                              the grant port
 0x010   QUADS_IN          RO      0           Quads taken at the west port
 0x014   WARPS_OUT         RO      0           Warps sent (second beat taken)
 0x018   GRANTS            RO      0           Grants taken
@@ -275,7 +280,9 @@ Offset  Name              Access  Reset       Meaning
 0x024   STALL_CYCLES      RO      0           Cycles in which a sub-group was
                                               replayed
 0x028   RING_FULL_CYCLES  RO      0           Cycles in which a warp could not
-                                              open for want of an ID
+                                              open for want of an ID, or
+                                              because the next ID's grant
+                                              waits at the grant port
 ======  ================  ======  ==========  =================================
 
 Unused bits read 0. The counters are 32 bits wide, wrap, and reset with the

@@ -353,13 +353,21 @@ reads, so completions wait in their FIFO and credits stop returning. The
 tail moves past the freed ID at once, so a chain of waiting warps keeps its
 pace of one grant every three cycles. But the grant may still wait at the
 port, and if the packer opened the ID again the shader array would receive a
-warp with an ID whose grant it has not yet taken. So the release unit
-compares the ID that the packer would open next (``ring_head + open_valid``)
-with the six places of the grant queue, and the packer opens no warp while
-that ID is there. The ID returns to the ring when the shader array takes its
-grant (``grant_valid`` and ``grant_ready`` at one edge). The compare uses
-registers only and runs beside the ring-full compare, outside the placement
-loop's critical inputs.
+warp with an ID whose grant it has not yet taken. So the packer opens no
+warp while the ID that it would open next (``ring_head + open_valid``) sits
+in one of the six places of the grant queue. The ID may be opened again once
+the shader array has taken its grant (``grant_valid`` and ``grant_ready`` at
+one edge).
+
+The compare is registered, because ``ring_head`` would otherwise travel to
+the release unit and back into the placement loop's last gate. In each
+cycle the release unit compares both IDs that the packer may want in the
+next cycle, ``ring_head + open_valid`` and one more, with the grant queue,
+registers both results, and ``open_valid`` picks one. A grant taken at an
+edge therefore blocks its ID for one more cycle. An ID decided at an edge
+is missing from the compare for the cycle after it, but it was SENT or
+DONE until that edge, so the tail has not passed it and the ring counts as
+full for that ID.
 
 Ordering rules
 ==============

@@ -370,23 +370,51 @@ module qdu_release
   // A decided ID is FREE, so the tail moves past it, but its grant may still
   // wait here for grant_ready. The packer must not open that ID again until the
   // shader array has taken the grant, or the array would hold two warps with one ID.
-  logic [ID_BITS-1:0] alloc_id;
+  // The compare is registered to keep it off the packer's placement loop. Both IDs
+  // that the packer may try next are compared, and open_valid, which is the
+  // registered opening, picks one. A grant taken at an edge still blocks its ID
+  // for one cycle. An ID decided at an edge is not in the compare for the next
+  // cycle, but it was not FREE before, so the tail cannot have passed it and the
+  // ring counts as full for that ID.
+  logic [ID_BITS-1:0]          next_alloc_id;
+  logic [ID_BITS-1:0]          next_alloc_id_plus;
   logic [GRANT_SKID_DEPTH-1:0] skid_live;
-  logic [GRANT_SKID_DEPTH-1:0] skid_match;
+  logic                        queued_match;
+  logic                        queued_match_plus;
+  logic                        held_same;
+  logic                        held_plus;
 
-  assign alloc_id = ring_head[ID_BITS-1:0] + ID_BITS'(open_valid);
+  assign next_alloc_id = ring_head[ID_BITS-1:0] + ID_BITS'(open_valid);
+  assign next_alloc_id_plus = next_alloc_id + 1'b1;
 
   always_comb begin
+    queued_match = (decided_valid && decided_id == next_alloc_id)
+                 || (grant_valid && grant_id == next_alloc_id);
+    queued_match_plus = (decided_valid && decided_id == next_alloc_id_plus)
+                      || (grant_valid && grant_id == next_alloc_id_plus);
     for (int entry = 0; entry < GRANT_SKID_DEPTH; entry++) begin
       skid_live[entry] = (2'(entry - int'(grant_read_ptr)) < grant_skid_count[1:0])
                        || (grant_skid_count == 3'(GRANT_SKID_DEPTH));
-      skid_match[entry] = skid_live[entry] && (grant_skid[entry] == alloc_id);
+      if (skid_live[entry] && grant_skid[entry] == next_alloc_id) begin
+        queued_match = 1'b1;
+      end
+      if (skid_live[entry] && grant_skid[entry] == next_alloc_id_plus) begin
+        queued_match_plus = 1'b1;
+      end
     end
   end
 
-  assign alloc_held = (decided_valid && decided_id == alloc_id)
-                    || |skid_match
-                    || (grant_valid && grant_id == alloc_id);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_same <= 1'b0;
+      held_plus <= 1'b0;
+    end else begin
+      held_same <= queued_match;
+      held_plus <= queued_match_plus;
+    end
+  end
+
+  assign alloc_held = open_valid ? held_plus : held_same;
 
   // Event for the counters
   always_ff @(posedge clk) begin
