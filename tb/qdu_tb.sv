@@ -1378,6 +1378,76 @@ module qdu_tb;
     expect_timeout(TIMEOUT_RESET, "core copy after an APB reset");
   endtask
 
+  // APB reset asserted in the cycle in which apb_pready is 1, then an access that
+  // starts in the first APB cycle after the reset ends. The pin must take
+  // apb_pready down at once, so the requester never sees the cut access complete.
+  // The new access is first seen in its setup phase while the synchronized reset
+  // still holds, and must wait for the resend of TIMEOUT.
+  task automatic apb_reset_at_ready();
+    real fall_phases [3] = '{0.05, 0.5, 0.95};
+    real rise_phases [3] = '{0.3, 0.9, 0.1};
+    for (int round = 0; round < 6; round++) begin
+      bit cut_write;
+      logic [31:0] cut_data;
+      logic [31:0] first_data;
+      bit cut_error;
+      bit cut_aborted;
+      bit first_error;
+      bit first_aborted;
+      int first_waits;
+      int expected;
+      cut_write = (round % 2 == 0);
+      wait_idle("APB reset at PREADY");
+      set_timeout(96);
+      @(posedge apb_clk);
+      #(apb_period * 0.2);
+      fork
+        apb.access(cut_write, cut_write ? REG_TIMEOUT : REG_ID, 160, 4'hF, cut_data, cut_error, cut_aborted);
+        begin
+          wait (apb_pready === 1'b1);
+          #(apb_period * fall_phases[round / 2]);
+          if (apb_pready !== 1'b1) begin
+            fail("APB reset at PREADY: apb_pready fell before the reset, so the reset missed its cycle");
+          end
+          apb_rst_n = 1'b0;
+          #(apb_period * 0.01);
+          if (apb_pready !== 1'b0) begin
+            fail($sformatf("APB reset at PREADY: apb_pready %b after apb_rst_n fell in its cycle", apb_pready));
+          end
+        end
+      join
+      if (!cut_aborted) begin
+        fail($sformatf("APB reset at PREADY: the cut %s ended with error %0d while its reset was asserted",
+                       cut_write ? "TIMEOUT write" : "ID read", cut_error));
+      end
+      repeat (MINIMUM_RESET_CYCLES + 1) @(posedge apb_clk);
+      #(apb_period * rise_phases[round / 2]);
+      apb_rst_n = 1'b1;
+
+      // Access in the first cycle after the reset, a read of TIMEOUT after a cut
+      // write and a TIMEOUT write after a cut read
+      first_waits = apb.wait_states;
+      apb.access(!cut_write, REG_TIMEOUT, 200, 4'hF, first_data, first_error, first_aborted);
+      first_waits = apb.wait_states - first_waits;
+      if (first_error || first_aborted) begin
+        fail($sformatf("first access after an APB reset at PREADY: error %0d, aborted %0d", first_error,
+                       first_aborted));
+      end
+      expected = cut_write ? TIMEOUT_RESET : 200;
+      if (cut_write && first_data !== TIMEOUT_RESET) begin
+        fail($sformatf("first access after an APB reset at PREADY read TIMEOUT %03h, expected the resent %03h",
+                       first_data, TIMEOUT_RESET));
+      end
+      $display("BENCH APB reset %0.2f into the PREADY cycle of a%s, then a TIMEOUT %s with %0d wait states",
+               fall_phases[round / 2], cut_write ? " TIMEOUT write" : "n ID read", cut_write ? "read" : "write",
+               first_waits);
+      timeout_setting = expected[11:0];
+      expect_register(REG_TIMEOUT, expected, "TIMEOUT after an APB reset at PREADY");
+      expect_timeout(expected, "core copy after an APB reset at PREADY");
+    end
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
   // Pulses of exactly the minimum width still reset each domain
   task automatic minimum_width_resets();
     int serial;
@@ -1596,6 +1666,7 @@ module qdu_tb;
   endtask
 
   task automatic run_resets();
+    apb_reset_at_ready();
     core_reset_in_traffic();
     saturated_pixel_reset();
     apb_reset_in_traffic();
