@@ -51,6 +51,7 @@
       "tb/qdu_rasterizer.sv",
       "tb/qdu_shader_array.sv",
       "tb/qdu_reference_model.sv",
+      "tb/qdu_clock_gate_check.sv",
       "tb/qdu_tb.sv"
     ],
     "inc": [],

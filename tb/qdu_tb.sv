@@ -151,6 +151,17 @@ module qdu_tb;
     .pslverr (apb_pslverr)
   );
 
+  // Clock gate activity, while nothing is in flight
+  qdu_clock_gate_check clock_gates (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .quad_ready  (quad_ready),
+    .warp_valid  (warp_valid),
+    .warp_ready  (warp_ready),
+    .warp_qvalid (warp_qvalid),
+    .empty       (model.unsent_count == 0 && model.ungranted_count == 0)
+  );
+
   // Clock generators; the APB clock starts at a phase that no core edge meets
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -2302,6 +2313,8 @@ module qdu_tb;
     endcase
 
     wait_idle("end of test");
+    clock_gates.idle_stretch(128, {"the end of ", test_name});
+    clock_gates.report();
     if (shader_array.accessed_quads != model.covered_quads_sent) begin
       fail($sformatf("pixel access: %0d covered quads sent since the last core reset, %0d accessed",
                      model.covered_quads_sent, shader_array.accessed_quads));
