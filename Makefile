@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
-	check-floorplan equiv early lint sim bench-faults model signoff release clean FORCE
+	check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
 
@@ -144,6 +144,7 @@ test: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 	$(MAKE) bench-faults
+	$(MAKE) clock-gates
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -219,6 +220,25 @@ sim:
 		fi; \
 	done
 
+# Every bench run with a probe bound into each clock gate cell
+# The sign-off bench may not look inside the design, so the gates' edges are counted here.
+# A run passes only when the bench passed and printed its measured quiet stretch.
+CLOCK_GATE_PROBE := tb/qdu_clock_gate_probe.sv
+
+clock-gates:
+	@mkdir -p $(RESULTS_DIR)/clock_gates
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r run; do \
+		log=$(RESULTS_DIR)/clock_gates/$$(echo "$$run" | tr -d '+' | tr ' =' ',=').log; \
+		if $(call simulate,$(CLOCK_GATE_PROBE) $$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]] \
+			&& ! grep -q 'clock gates not checked' $$log && grep -q '^BENCH clock gate edges in' $$log; then \
+			echo "ok   $$run: $$(grep -m 1 '^BENCH clock gate edges in' $$log | sed 's/^BENCH //')"; \
+		else \
+			echo "FAIL $$run, see $$log"; echo "CLOCK GATES FAIL"; exit 1; \
+		fi; \
+	done
+	@echo "CLOCK GATES PASS"
+
 # Negative runs of the bench, each of which must fail on its own message
 bench-faults:
 	scripts/bench_faults.sh $(RESULTS_DIR)/bench_faults
@@ -240,6 +260,7 @@ signoff: gds views
 	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
 	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
+	$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
 
