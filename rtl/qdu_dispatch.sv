@@ -64,10 +64,15 @@ module qdu_dispatch
   warp_desc_t head;
   logic       head_valid;
 
+  // A warp offered to the empty queue is the head in the cycle of the offer, so that its first half
+  // can be read before the pair of the group that filled it is written again.
+  logic queue_empty;
+
+  assign queue_empty = (queue_count == 3'd0);
   assign dq_ready = (queue_count != QUEUE_DEPTH[2:0]);
   assign queue_push = dq_valid && dq_ready;
-  assign head = queue_warp[queue_read_ptr];
-  assign head_valid = (queue_count != 3'd0);
+  assign head = queue_empty ? dq_warp : queue_warp[queue_read_ptr];
+  assign head_valid = !queue_empty || dq_valid;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
