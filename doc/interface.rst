@@ -154,13 +154,16 @@ grant is taken.
 A warp closes when both halves are used, when it has been open for TIMEOUT
 core cycles, or when a younger warp closes. The timeout of a warp is the
 value that the core copy of TIMEOUT held in the cycle before the warp
-opened. For the group that fills a warp, with no back-pressure, the second
-beat is in the east register 7 edges after the group was in the west
-register, against a limit of 8, provided the warp's two halves came from two
-consecutive groups and no completion took the table port in that cycle. A
-warp whose halves came from groups n and n+2 can take one edge more. A warp
-closed by timeout leaves with the same pipeline delay after it closes. With
-``warp_ready`` held high the port sends one beat a cycle.
+opened. For the group that fills a warp, with no back-pressure and no warp
+ahead of it, the second beat is in the east register 6 or 7 edges after the
+group was in the west register, against a limit of 8, provided no completion
+took the table port in the cycle of the warp's table write. It takes 8
+edges only when the warp's two halves come from groups an even number apart
+(such as n and n+2) and the group in the west register 3 edges after the
+filling group is an even number of groups after it, which needs a pause in
+the input. A warp closed by timeout leaves with the same pipeline delay
+after it closes. With ``warp_ready`` held high the port sends one beat a
+cycle.
 
 Completion input
 ================

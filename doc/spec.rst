@@ -129,24 +129,33 @@ Edge  Registered at this edge
       new entry value of every lane. In cycle 2 the packer corrects its
       compares by the placement registered at edge 2.
 3     S3 holds the placement. The warp that became full is marked closed.
-4     Scoreboard write of the placed lanes. The closed warp enters the empty
-      dispatch queue, is its head in cycle 4 and requests its table write.
-5     Table write taken when the table port has no read in cycle 4 (the ID
-      is now SENT). First half's read address sampled.
-6     First beat in the east register. Second half's read address sampled,
-      which needs the table write taken at edge 5 or earlier.
-7     Second beat in the east register with ``warp_last``.
+      In cycle 3 it is offered to the empty dispatch queue, is the head,
+      requests its table write and starts its first half read.
+4     Scoreboard write of the placed lanes. Table write taken when the
+      table port has no read in cycle 3 (the ID is now SENT). The warp
+      enters the dispatch queue. First half's read address sampled.
+5     First beat in the east register. Second half's read address sampled,
+      which needs the table write taken at edge 4 or earlier.
+6     Second beat in the east register with ``warp_last``.
 ====  =========================================================================
 
-The requirement is the east register by edge 8, so one edge is spare. The
-next warp's beats follow at edges 8 and 9, so the east port carries one beat
-a cycle. The bound assumes that the two halves of the warp sit in different
-quad-buffer pairs, which is the case whenever they come from consecutive
-groups. When a warp's halves come from groups n and n+2, both sit in one
-pair. Under back-to-back input that pair is written at every other edge, so
-the second read waits one edge and the second beat reaches the register at
-edge 9. We count this as contention for the quad-buffer port, like a
-scoreboard bank conflict.
+The requirement is the east register by edge 8, so two edges are spare. The
+next warp's beats follow at edges 7 and 8, so the east port carries one beat
+a cycle. Each read needs its pair free of a write in its cycle, and a pair
+is written at most every other cycle because consecutive groups alternate
+pairs. When the halves come from consecutive groups under back-to-back
+input, the group in the west register at edge 3 belongs to the pair of half
+0, so half 1 is read first in cycle 3 and half 0 follows in cycle 4.
+
+The second read waits a cycle when its pair is written in cycle 4. With the
+halves in two pairs the second beat then reaches the east register at edge 7.
+Both halves sit in one pair when they come from groups n and n+2. Under
+back-to-back input that pair is written in cycles 0, 2 and 4, so the reads go
+in cycles 3 and 5 and the second beat arrives at edge 7. If the input pauses
+for one cycle before group n+3 or n+4, group n+4 is in the west register at
+edge 3. The pair is then written in cycles 3 and 5, the reads go in cycles 4
+and 6, and the second beat arrives at edge 8. This is the worst case without
+contention.
 
 Release path
 ------------
@@ -294,7 +303,7 @@ warp counts as closed as soon as any younger warp is closed. The oldest
 occupied slot offers itself to the dispatch queue once it is closed, straight
 from the slot registers, so warps leave in ring order, one per cycle. A full
 warp is closed at edge 3 of its last group and enters the dispatch queue at
-edge 4.
+edge 4. With the queue empty it is already the dispatch head in cycle 3.
 
 The position compares for sub-group n are made in its S1 cycle against the
 slots after sub-group n-2 and against the sub-group in S2, and registered.
@@ -305,11 +314,18 @@ block's critical loop.
 Dispatch
 --------
 
-The dispatch queue holds four closed warps in ring order, and a warp that
-enters it empty is the head in that cycle. For the head the dispatch
-requests the table write and starts at most one half read a cycle. Half 0 goes
-first unless its pair is written in that cycle. An unused half needs no read
-and leaves as a beat with ``warp_qvalid`` 0, zero data and ``warp_wait`` 0.
+The dispatch queue holds four closed warps in ring order. A warp that the
+packer offers while the queue is empty is the head in the cycle of the offer,
+and it enters the queue at the next edge with its table write and reads as
+far as they went. For the head the dispatch requests the table write and
+starts at most one half read a cycle. Half 0 goes first unless its pair is
+written in that cycle. An unused half needs no read and leaves as a beat
+with ``warp_qvalid`` 0, zero data and ``warp_wait`` 0.
+
+The table write of an offered warp can be taken at the edge after the warp
+closes. A warp closes at the second edge after the cycle in which it opened
+at the earliest, and its ID becomes OPEN at that same edge, so the write
+always finds the ID OPEN.
 The half sent second carries ``warp_last`` and starts only once the table
 write was taken at an earlier edge. The shader array completes a warp only
 after both beats, so a completion never finds its ID still OPEN. One warp is
