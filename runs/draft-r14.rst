@@ -18,18 +18,19 @@ edge 9, one edge over the requirement of 8.
 
 Two fixes were built and placed:
 
-- Held write (branch ``r14-hold``). A read wins over the write of its pair,
-  and the write waits in a holding register of one group (512 data bits,
-  slot and pair). A held write gives way to one more read at most, so both
-  halves are read in cycles 4 and 5. Consecutive groups alternate pairs, so
-  one register is enough, and a write is in the macro by edge 3, two edges
-  before the first read of its slot can be sampled.
-- Head from the offer (branch ``r14``). A warp that the packer offers while
-  the dispatch queue is empty is the head in the cycle of the offer, cycle 3,
-  and enters the queue at the next edge with its reads as far as they went.
-  The first half of a one-pair warp is then read in cycle 3, before its pair
-  is written again in cycle 4, and the second in cycle 5. The table write is
-  taken one edge earlier, at edge 4, and still finds its ID OPEN.
+- Held write (branch ``r14-hold``, commit ``1cbe028``). A read wins over the
+  write of its pair, and the write waits in a holding register of one group
+  (512 data bits, slot and pair). A held write gives way to one more read at
+  most, so both halves are read in cycles 4 and 5. Consecutive groups
+  alternate pairs, so one register is enough, and a write is in the macro by
+  edge 3, two edges before the first read of its slot can be sampled.
+- Head from the offer (branch ``r14``, commit ``7843df0``). A warp that the
+  packer offers while the dispatch queue is empty is the head in the cycle of
+  the offer, cycle 3, and enters the queue at the next edge with its reads as
+  far as they went. The first half of a one-pair warp is then read in cycle 3,
+  before its pair is written again in cycle 4, and the second in cycle 5. The
+  table write is taken one edge earlier, at edge 4, and still finds its ID
+  OPEN.
 
 Results
 -------
@@ -58,7 +59,7 @@ Synthesis slack estimate (ps)              -28          -22          -35
 Die (um)                                   220.5 x      222.5 x      220.8 x
                                            149.0        151.2        149.0
 Die area (um2)                             32,869       33,639       32,909
-Placed cell area (um2)                     6,915.6      7,262.8      6,956.1
+Movable area at placement (um2)            6,915.6      7,262.8      6,956.1
 Placed WNS / TNS at SS (ps)                +26.0 / 0    +55.1 / 0    +8.1 / 0
 Worst path into a quad-buffer macro (ps)   +314.6       +149.7       +135.2
 =========================================  ===========  ===========  ============
