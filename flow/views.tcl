@@ -17,7 +17,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set in [open $::env(SDC_FUNC)]
 set text [read $in]
 close $in
-set views_sdc $folder/qdu_views.sdc
+# Each corner's session writes its own copy, since make may run them side by side.
+set views_sdc $::env(RESULTS_DIR)/logs/views_[string tolower $corner].sdc
+file mkdir [file dirname $views_sdc]
 set out [open $views_sdc w]
 foreach line [split $text \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
