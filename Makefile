@@ -125,10 +125,14 @@ $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
-# Hand-off views, one session a corner
+# Hand-off views
+# The timing models take one session a corner, the constraint views one a mode.
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(TOP)_$(mode).sdc)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+views: $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
 	$(call content_stamp,$(FLOW_DIR)/views.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
@@ -136,6 +140,14 @@ $(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FO
 $(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
 	@mkdir -p $(LOG_DIR)
 	CORNER=$$(echo $* | tr a-z A-Z) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
+		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
+
+$(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
+	@mkdir -p $(LOG_DIR)
+	MODE=$* $(call layout,$(FLOW_DIR)/views_sdc.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 # Continuous integration

@@ -134,7 +134,9 @@ SDC              ``build/qdu/views/qdu.sdc``                 ``views``
 ===============  ==========================================  =============
 
 The SDC is the functional constraints without their boundary driving cell,
-so that the cluster's own drivers count instead. The constraints by mode
+so that the cluster's own drivers count instead. ``make views`` also writes
+each mode's full constraints from the routed database as a standalone view,
+``build/qdu/views/qdu_func.sdc`` and ``qdu_shift.sdc``. The constraints by mode
 (functional and scan shift) stand in ``constraints/``. They assume these
 external delays on each link's own clock: 500 ps on the quad input, 625 ps on
 the warp output and the completion input, 560 ps on the grant output and
