@@ -37,8 +37,8 @@ PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
-	check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
+.PHONY: all setup synth floorplan place cts route final gds picture pin-order views check-views test ci ci-flow \
+	check-flow check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
 
 all: final
 
@@ -149,6 +149,10 @@ $(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
 	@mkdir -p $(LOG_DIR)
 	MODE=$* $(call layout,$(FLOW_DIR)/views_sdc.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# Constraint views read back on the routed DEF against their mode's constraints
+check-views: $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
+	tclsh scripts/check_views.tcl
 
 # Continuous integration
 test: ci
