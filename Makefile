@@ -37,8 +37,8 @@ PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all setup synth floorplan place cts route final gds picture pin-order views check-views test ci ci-flow \
-	check-flow check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
+.PHONY: all setup synth floorplan place cts route final gds picture doc-pictures pin-order views check-views test \
+	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults model signoff clean FORCE
 
 all: final
 
@@ -117,13 +117,27 @@ pin-order: $(RESULTS_DIR)/2_floorplan.odb
 	(echo "# Pin order of $(TOP), written by flow/floorplan.tcl ($(RESULTS_DIR)/pin_order.txt)"; \
 		cat $(RESULTS_DIR)/pin_order.txt) > doc/pin_order.txt
 
-# Layout picture of the final DEF, the source of doc/layout.png
-picture: $(RESULTS_DIR)/layout.png
+# Pictures of the final DEF, the sources of doc/layout.png and doc/floorplan.png
+PICTURES := $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/floorplan.png
+PLATFORM_LEFS = $(shell echo 'source $(PLATFORM); puts [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)]' | tclsh)
+
+picture: $(PICTURES)
 
 $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+$(RESULTS_DIR)/floorplan.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/floorplan_picture.py
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/floorplan_picture.py -rd def=$< -rd out=$@ \
+		-rd lefs="$(PLATFORM_LEFS)" > $(LOG_DIR)/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1; }
+
+doc-pictures: $(PICTURES)
+	cp $(RESULTS_DIR)/layout.png doc/layout.png
+	cp $(RESULTS_DIR)/floorplan.png doc/floorplan.png
 
 # Hand-off views
 # The timing models take one session a corner, the constraint views one a mode.
