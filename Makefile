@@ -37,8 +37,8 @@ PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all setup synth floorplan place cts route final gds picture pin-order views test ci ci-flow check-flow \
-	check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
+.PHONY: all setup synth floorplan place cts route final gds picture doc-pictures pin-order views check-views test \
+	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
 
@@ -117,18 +117,36 @@ pin-order: $(RESULTS_DIR)/2_floorplan.odb
 	(echo "# Pin order of $(TOP), written by flow/floorplan.tcl ($(RESULTS_DIR)/pin_order.txt)"; \
 		cat $(RESULTS_DIR)/pin_order.txt) > doc/pin_order.txt
 
-# Layout picture of the final DEF, the source of doc/layout.png
-picture: $(RESULTS_DIR)/layout.png
+# Pictures of the final DEF, the sources of doc/layout.png and doc/floorplan.png
+PICTURES := $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/floorplan.png
+PLATFORM_LEFS = $(shell echo 'source $(PLATFORM); puts [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)]' | tclsh)
+
+picture: $(PICTURES)
 
 $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(LOG_DIR)
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
-# Hand-off views, one session a corner
-VIEW_CORNERS := SS TT FF
+$(RESULTS_DIR)/floorplan.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/floorplan_picture.py
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/floorplan_picture.py -rd def=$< -rd out=$@ \
+		-rd lefs="$(PLATFORM_LEFS)" > $(LOG_DIR)/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1; }
 
-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+doc-pictures: $(PICTURES)
+	cp $(RESULTS_DIR)/layout.png doc/layout.png
+	cp $(RESULTS_DIR)/floorplan.png doc/floorplan.png
+
+# Hand-off views
+# The timing models take one session a corner, the constraint views one a mode.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(TOP)_$(mode).sdc)
+
+views: $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
 	$(call content_stamp,$(FLOW_DIR)/views.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
@@ -137,6 +155,18 @@ $(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
 	@mkdir -p $(LOG_DIR)
 	CORNER=$$(echo $* | tr a-z A-Z) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+$(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
+
+$(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
+	@mkdir -p $(LOG_DIR)
+	MODE=$* $(call layout,$(FLOW_DIR)/views_sdc.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
+		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# Constraint views read back on the routed DEF against their mode's constraints
+check-views: $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
+	tclsh scripts/check_views.tcl
 
 # Continuous integration
 test: ci
@@ -251,7 +281,7 @@ model:
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+signoff: gds views picture
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
@@ -261,6 +291,7 @@ signoff: gds views
 	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 	$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
 
