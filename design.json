@@ -66,7 +66,8 @@
       "+test=random_resets +seed=3",
       "+test=resets",
       "+test=registers",
-      "+test=interlock"
+      "+test=interlock",
+      "+test=grants"
     ]
   },
   "spec": "doc/spec.rst",

@@ -449,7 +449,7 @@ module qdu_reference_model
         fail($sformatf("warp %0d sent where ring order gives %0d", warp_id, expected_id));
       end
       if (id_to_warp[warp_id] >= 0) begin
-        fail($sformatf("warp ID %0d sent again while still in flight", warp_id));
+        fail($sformatf("duplicate warp ID %0d: sent again before the grant of its last warp was taken", warp_id));
       end
       record.id = int'(warp_id);
       record.wait_bit = 1'b0;

@@ -357,16 +357,22 @@ module qdu_shader_array
       grant_ready <= 1'b0;
     end else begin
       bit grant_taken;
+      bit offered_with_all_ids;
+
+      // With every ID held, any first beat would repeat an ID
+      offered_with_all_ids = warp_valid === 1'b1 && !mid_warp && held_count >= 256;
 
       // Beats taken
       if (warp_valid === 1'b1 && warp_ready) begin
         if (!warp_last) begin
-          mid_warp = 1'b1;
-          if (!held[warp_id]) begin
-            held[warp_id] = 1'b1;
-            held_count++;
-            arrival.push_back(int'(warp_id));
+          if (held[warp_id]) begin
+            fail($sformatf("duplicate warp ID %0d: received while the shader array still holds the warp of arrival %0d with that ID, whose grant it has not taken",
+                           warp_id, arrival_of_id[warp_id]));
           end
+          mid_warp = 1'b1;
+          held[warp_id] = 1'b1;
+          held_count++;
+          arrival.push_back(int'(warp_id));
           arrival_of_id[warp_id] = next_arrival;
           pending_accesses[next_arrival] = 0;
           next_arrival++;
@@ -379,6 +385,9 @@ module qdu_shader_array
           ready_cycle[warp_id] = cycle + draw_delay();
         end
         take_quads(arrival_of_id[warp_id]);
+      end
+      if (offered_with_all_ids) begin
+        fail($sformatf("first beat of warp ID %0d offered while the shader array holds all 256 IDs", warp_id));
       end
 
       // Credits returned

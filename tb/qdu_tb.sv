@@ -1790,9 +1790,10 @@ module qdu_tb;
   endtask
 
   // Interlock cases
-  // Selected by +case (letters a to d, all by default). +tags=skip_half leaves the
-  // other half of the tag space out of case d, for a negative run only.
-  string interlock_cases = "abcd";
+  // Selected by +case (letters a to d, all by default), as are the grant cases.
+  // +tags=skip_half leaves the other half of the tag space out of case d, for a
+  // negative run only.
+  string selected_cases = "";
   bit skip_half = 1'b0;
 
   task automatic wait_granted(input int serial, input int limit, input string what);
@@ -2167,17 +2168,131 @@ module qdu_tb;
   endtask
 
   task automatic run_interlock();
-    for (int index = 0; index < interlock_cases.len(); index++) begin
-      case (interlock_cases[index])
+    string letters;
+    letters = (selected_cases == "") ? "abcd" : selected_cases;
+    for (int index = 0; index < letters.len(); index++) begin
+      case (letters[index])
         "a": interlock_speculative();
         "b": interlock_pixel_access();
         "c": interlock_ring_replays();
         "d": interlock_tag_lap();
-        default: fail($sformatf("unknown interlock case %s", interlock_cases.substr(index, index)));
+        default: fail($sformatf("unknown interlock case %s", letters.substr(index, index)));
       endcase
     end
     drain("interlock");
     check_counters("interlock");
+  endtask
+
+  // Grant cases
+  // Case a holds grant_ready low while the ring wraps.
+  localparam int WRAP_WARPS = 300;
+  localparam int GRANT_HOLD_CYCLES = 400;
+
+  // Groups of a full-rate stream that overlaps nothing in flight: 256 groups
+  // cover the 1,024 scoreboard indices, and each further 256 take another pixel.
+  // Groups 2k and 2k + 1 fill one warp, on even and odd rows, so in eight banks.
+  task automatic push_disjoint(input int group, input int x_base, input int primitive_number, input int spacing);
+    push_row(x_base + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number, spacing);
+  endtask
+
+  // Grants held while the ring wraps
+  // The partner has room for more than 256 warps, completes every warp in order
+  // with its four credits and takes no grant for GRANT_HOLD_CYCLES. The first
+  // grants fill the grant queue and their IDs pass the tail, then completions
+  // wait and credits stop. With 256 warps held no further warp may leave, and
+  // the shader array model fails on any ID that it still holds. With waits,
+  // warps 200 to 219 hold two quads over quads of warps 50 to 69, so they wait
+  // for every older grant once grant_ready returns, with completions in any
+  // order and grant_ready at 50%.
+  task automatic grants_held_wrap(input bit with_waits);
+    int start_warps;
+    int start_grants;
+    int start_completions;
+    int primitive_number;
+    int last_serial;
+    int held_serial;
+    logic [31:0] ring_before;
+    logic [31:0] ring_after;
+    logic [31:0] status;
+
+    wait_idle("before the grants are held");
+    set_timeout(16);
+    shader_array.configure(100, 0, 300, 1, 4, 1'b0);
+    apb_read(REG_RING_FULL_CYCLES, ring_before);
+    start_warps = model.warps_out;
+    start_grants = model.grants;
+    start_completions = shader_array.completions_sent;
+    primitive_number = new_primitive(1);
+    held_serial = -1;
+    for (int group = 0; group < 2 * WRAP_WARPS; group++) begin
+      if (with_waits && group >= 400 && group < 440) begin
+        int older;
+        older = group - 300;
+        if (held_serial < 0) begin
+          held_serial = int'(rasterizer.next_serial) + 3;
+        end
+        push(4'b1111, quad(2600 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2601 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2602 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2603 + 4 * ((older / 32) % 8), older % 32, 4'(1 << ((older / 256) % 4)), primitive_number + group / 8), 1);
+      end else begin
+        push_disjoint(group, 2600, primitive_number + group / 8, 1);
+      end
+    end
+    last_serial = int'(rasterizer.next_serial) - 1;
+    next_primitive = primitive_number + 2 * WRAP_WARPS / 8 + 1;
+
+    // Every ID held by the partner, and nothing further leaves
+    wait_warps(start_warps + 256, 4000, "grants held, 256 warps");
+    core_cycles(GRANT_HOLD_CYCLES);
+    if (model.warps_out != start_warps + 256 || shader_array.held_warps() != 256) begin
+      fail($sformatf("grants held: %0d warps sent and %0d held by the partner after %0d cycles without a grant taken, 256 IDs allow 256",
+                     model.warps_out - start_warps, shader_array.held_warps(), GRANT_HOLD_CYCLES));
+    end
+    if (grant_valid !== 1'b1 || shader_array.credits != 0) begin
+      fail($sformatf("grants held: grant_valid %b and %0d credits with the partner, so the grant queue did not fill",
+                     grant_valid, shader_array.credits));
+    end
+    apb_read(REG_STATUS, status);
+    apb_read(REG_RING_FULL_CYCLES, ring_after);
+    if (ring_after - ring_before < 30) begin
+      fail($sformatf("grants held: RING_FULL_CYCLES rose by %0d in %0d cycles in which no warp could open",
+                     ring_after - ring_before, GRANT_HOLD_CYCLES));
+    end
+    check_counter_rises(REG_RING_FULL_CYCLES, "grants held");
+    if (with_waits && !model.quad_wait(held_serial)) begin
+      fail($sformatf("grants held: quad %0d over an ungranted quad of an older primitive left without warp_wait", held_serial));
+    end
+    $display("BENCH grants held for %0d cycles: %0d completions sent, STATUS %08h, RING_FULL_CYCLES up by %0d",
+             GRANT_HOLD_CYCLES, shader_array.completions_sent - start_completions, status, ring_after - ring_before);
+
+    // grant_ready returns
+    shader_array.configure(100, with_waits ? 50 : 100, 300, 1, 4, with_waits);
+    wait_sent(last_serial, 4000, "grants released, rest of the stream");
+    drain("grants released");
+    if (model.warps_out - start_warps != WRAP_WARPS || model.grants - start_grants != WRAP_WARPS) begin
+      fail($sformatf("grants held: %0d warps sent and %0d grants taken, expected %0d of each",
+                     model.warps_out - start_warps, model.grants - start_grants, WRAP_WARPS));
+    end
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO grants a: %0d warps, %0d of them waiting, with grant_ready low for %0d cycles and each granted once",
+             WRAP_WARPS, with_waits ? 20 : 0, GRANT_HOLD_CYCLES);
+  endtask
+
+  task automatic run_grants();
+    string letters;
+    letters = (selected_cases == "") ? "a" : selected_cases;
+    for (int index = 0; index < letters.len(); index++) begin
+      case (letters[index])
+        "a": begin
+          grants_held_wrap(1'b0);
+          grants_held_wrap(1'b1);
+        end
+        default: fail($sformatf("unknown grant case %s", letters.substr(index, index)));
+      endcase
+    end
+    drain("grants");
+    check_counters("grants");
   endtask
 
   // Test selection
@@ -2198,7 +2313,7 @@ module qdu_tb;
     rasterizer.seed(seed_value);
     shader_array.seed(seed_value * 7 + 3);
     next_primitive = 1;
-    void'($value$plusargs("case=%s", interlock_cases));
+    void'($value$plusargs("case=%s", selected_cases));
     if ($value$plusargs("access=%s", name)) begin
       case (name)
         "kept": shader_array.access_mode = shader_array.ACCESS_KEPT;
@@ -2227,6 +2342,7 @@ module qdu_tb;
       "resets": run_resets();
       "registers": run_registers();
       "interlock": run_interlock();
+      "grants": run_grants();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
