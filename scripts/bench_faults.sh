@@ -33,18 +33,20 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module qdu
   -f "$work/files.f" "${models[@]}" >"$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; fail "the bench does not build"; }
 
 # Cases and the first failure each must give (extended regular expressions)
-names=(after_grant own_grant skip_half skip_half_no_rule)
+names=(after_grant own_grant skip_half skip_half_no_rule first_beat_completion)
 plusargs=(
   "+test=interlock +case=b +access=after_grant"
   "+test=interlock +case=b +access=own_grant"
   "+test=interlock +case=d +tags=skip_half"
   "+test=interlock +case=d +tags=skip_half +tag_rule=off"
+  "+test=grants +case=b +completion=first_beat"
 )
 expected=(
   "pixel order: "
   "stuck warp ID [0-9]+ .*waits for the grant of its own warp"
   "tag rule: "
   "has no warp_wait|pixel order: "
+  "completions against table writes: STRAY_CMPL rose"
 )
 
 # Deliberate faults of this script's own inputs

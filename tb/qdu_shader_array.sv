@@ -35,6 +35,9 @@ module qdu_shader_array
   bit hold = 1'b0;
   int access_mode = ACCESS_KEPT;
 
+  // Negative runs only: a warp may complete once its first beat is taken
+  bit complete_at_first_beat = 1'b0;
+
   // A warp occupies room from its first beat until its grant
   bit held [256];
   bit received [256];
@@ -378,6 +381,10 @@ module qdu_shader_array
           next_arrival++;
           received[warp_id] = 1'b0;
           completed[warp_id] = 1'b0;
+          if (complete_at_first_beat) begin
+            received[warp_id] = 1'b1;
+            ready_cycle[warp_id] = cycle + draw_delay();
+          end
           released[warp_id] = !hold;
         end else begin
           mid_warp = 1'b0;

@@ -2184,7 +2184,8 @@ module qdu_tb;
   endtask
 
   // Grant cases
-  // Case a holds grant_ready low while the ring wraps.
+  // Case a holds grant_ready low while the ring wraps, case b takes the table port
+  // with a completion at every edge while warps wait to be sent.
   localparam int WRAP_WARPS = 300;
   localparam int GRANT_HOLD_CYCLES = 400;
 
@@ -2279,15 +2280,108 @@ module qdu_tb;
              WRAP_WARPS, with_waits ? 20 : 0, GRANT_HOLD_CYCLES);
   endtask
 
+  // Completions against table writes
+  // The partner holds back the completions of 160 warps in eight banks each. The
+  // east link then stops while eight more warps fill the dispatch queue and the
+  // open slots, and starts again as the 160 are released, so that a completion
+  // arrives at every edge and its lookup takes the table port from the dispatch
+  // writes. A warp's second beat must wait for its write, and no completion may
+  // find its ID still open and be dropped as stray.
+  localparam int BACKLOG_WARPS = 160;
+  localparam int CONTEST_WARPS = 8;
+
+  int completion_run = 0;
+  int completion_run_warps = 0;
+  int longest_completion_run = 0;
+  int longest_run_warps = 0;
+
+  always @(posedge core_clk) begin
+    if (cmpl_valid === 1'b1 && core_rst_n === 1'b1) begin
+      if (completion_run == 0) begin
+        completion_run_warps = model.warps_out;
+      end
+      completion_run++;
+      if (completion_run > longest_completion_run) begin
+        longest_completion_run = completion_run;
+        longest_run_warps = completion_run_warps;
+      end
+    end else begin
+      completion_run = 0;
+    end
+  end
+
+  task automatic grants_table_port();
+    int start_warps;
+    int contest_warps;
+    int primitive_number;
+    int contest_serial [CONTEST_WARPS];
+    int unsent_at_run;
+    int waited;
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+
+    wait_idle("before completions against table writes");
+    set_timeout(1024);
+    shader_array.configure(100, 100, 300, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    apb_read(REG_STRAY_CMPL, strays_before);
+    start_warps = model.warps_out;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 2 * BACKLOG_WARPS; group++) begin
+      push_disjoint(group, 2400, primitive_number + group / 8, 1);
+    end
+    wait_warps(start_warps + BACKLOG_WARPS, 2000, "completions against table writes, held warps");
+    core_cycles(8);
+
+    // The next warps wait behind the stopped east link
+    shader_array.warp_ready_percent = 0;
+    contest_warps = model.warps_out;
+    for (int warp = 0; warp < CONTEST_WARPS; warp++) begin
+      contest_serial[warp] = int'(rasterizer.next_serial);
+      push_disjoint(2 * (BACKLOG_WARPS + warp), 2400, primitive_number + BACKLOG_WARPS / 4 + warp, 1);
+      push_disjoint(2 * (BACKLOG_WARPS + warp) + 1, 2400, primitive_number + BACKLOG_WARPS / 4 + warp, 1);
+    end
+    next_primitive = primitive_number + BACKLOG_WARPS / 4 + CONTEST_WARPS + 1;
+    core_cycles(60);
+
+    // Release of the held completions and restart of the east link
+    longest_completion_run = 0;
+    shader_array.hold_completions(1'b0);
+    shader_array.warp_ready_percent = 100;
+    waited = 0;
+    while (model.ungranted_count > 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    apb_read(REG_STRAY_CMPL, strays_after);
+    if (strays_after != strays_before) begin
+      fail($sformatf("completions against table writes: STRAY_CMPL rose from %0d to %0d, so a completion found its warp ID not yet written",
+                     strays_before, strays_after));
+    end
+    for (int warp = 0; warp < CONTEST_WARPS; warp++) begin
+      wait_granted(contest_serial[warp], 10, "completions against table writes, every warp granted");
+    end
+    unsent_at_run = contest_warps + CONTEST_WARPS - longest_run_warps;
+    if (longest_completion_run < BACKLOG_WARPS - 20 || unsent_at_run < 4) begin
+      fail($sformatf("completions against table writes: longest run of completions %0d edges, with %0d of %0d warps still to send when it began",
+                     longest_completion_run, unsent_at_run, CONTEST_WARPS));
+    end
+    drain("completions against table writes");
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO grants b: a completion at every edge for %0d edges, %0d of %0d warps still to send when they began, no stray, every warp granted",
+             longest_completion_run, unsent_at_run, CONTEST_WARPS);
+  endtask
+
   task automatic run_grants();
     string letters;
-    letters = (selected_cases == "") ? "a" : selected_cases;
+    letters = (selected_cases == "") ? "ab" : selected_cases;
     for (int index = 0; index < letters.len(); index++) begin
       case (letters[index])
         "a": begin
           grants_held_wrap(1'b0);
           grants_held_wrap(1'b1);
         end
+        "b": grants_table_port();
         default: fail($sformatf("unknown grant case %s", letters.substr(index, index)));
       endcase
     end
@@ -2314,6 +2408,9 @@ module qdu_tb;
     shader_array.seed(seed_value * 7 + 3);
     next_primitive = 1;
     void'($value$plusargs("case=%s", selected_cases));
+    if ($value$plusargs("completion=%s", name)) begin
+      shader_array.complete_at_first_beat = (name == "first_beat");
+    end
     if ($value$plusargs("access=%s", name)) begin
       case (name)
         "kept": shader_array.access_mode = shader_array.ACCESS_KEPT;
