@@ -152,6 +152,19 @@ module qdu_reference_model
     return quads.exists(serial);
   endfunction
 
+  function automatic int quad_group(input int serial);
+    return quads.exists(serial) ? quads[serial].group : -1;
+  endfunction
+
+  function automatic int quad_accept_cycle(input int serial);
+    return quads.exists(serial) ? quads[serial].accept_cycle : -1;
+  endfunction
+
+  // Model index of the warp that carried a quad, which unlike its ID never repeats
+  function automatic int quad_warp(input int serial);
+    return quads.exists(serial) ? quads[serial].warp : -1;
+  endfunction
+
   function automatic int quad_beat_cycle(input int serial);
     return quads.exists(serial) ? quads[serial].beat_cycle : -1;
   endfunction

@@ -589,9 +589,77 @@ module qdu_tb;
     end
   endtask
 
+  // One-pair fill
+  // Group n+1 repeats the scoreboard indices of group n in the same primitive, so
+  // it is not held but opens a second warp, and group n+2 fills the warp of n.
+  // The write pair alternates with each accepted group, so n and n+2 sit in one
+  // pair, which the groups after them, one a cycle, write at every other edge.
+  localparam int ONE_PAIR_FOLLOWERS = 12;
+
+  task automatic measure_one_pair_fill(input int phase, output int latency);
+    int primitive_number;
+    int lone_serial;
+    int first_serial;
+    int alias_serial;
+    int fill_serial;
+    int last_serial;
+    int warp;
+    int first_beat;
+    int second_beat;
+    int fill_edge;
+
+    wait_idle("one-pair fill");
+    if (phase == 1) begin
+      push_single(3000, 3000, 4'hF, new_primitive(1), lone_serial);
+      wait_idle("one-pair fill");
+    end
+    primitive_number = new_primitive(1);
+    first_serial = int'(rasterizer.next_serial);
+    push_row(8, 2, 4'hF, primitive_number, 1);
+    alias_serial = int'(rasterizer.next_serial);
+    push_row(40, 2, 4'hF, primitive_number, 1);
+    fill_serial = int'(rasterizer.next_serial);
+    push_row(12, 3, 4'hF, primitive_number, 1);
+    for (int group = 0; group < ONE_PAIR_FOLLOWERS; group++) begin
+      push_row(16 + 4 * (group % 4), 4 + group / 4, 4'hF, new_primitive(1), 1);
+    end
+    last_serial = int'(rasterizer.next_serial) - 1;
+    wait_idle("one-pair fill");
+
+    // Groups back to back, and the measured warp made of n and n+2 alone
+    for (int serial = first_serial; serial <= last_serial; serial += 4) begin
+      if (model.quad_accept_cycle(serial) != model.quad_accept_cycle(first_serial) + (serial - first_serial) / 4 ||
+          model.quad_group(serial) != model.quad_group(first_serial) + (serial - first_serial) / 4) begin
+        fail($sformatf("one-pair fill: group of quad %0d accepted at cycle %0d, not one cycle after the group before it",
+                       serial, model.quad_accept_cycle(serial)));
+      end
+    end
+    warp = model.quad_warp(first_serial);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.quad_warp(first_serial + lane) != warp || model.quad_warp(fill_serial + lane) != warp ||
+          model.quad_warp(alias_serial + lane) == warp) begin
+        fail($sformatf("one-pair fill: lane %0d of groups n, n+1 and n+2 left in warps %0d, %0d and %0d, expected n and n+2 in one warp",
+                       lane, model.quad_warp(first_serial + lane), model.quad_warp(alias_serial + lane),
+                       model.quad_warp(fill_serial + lane)));
+      end
+    end
+    first_beat = model.quad_beat_cycle(first_serial) - 1;
+    second_beat = model.quad_beat_cycle(fill_serial) - 1;
+    if (second_beat < first_beat) begin
+      first_beat = second_beat;
+      second_beat = model.quad_beat_cycle(first_serial) - 1;
+    end
+    fill_edge = model.quad_accept_cycle(fill_serial);
+    latency = second_beat - fill_edge;
+    $display("BENCH one-pair fill, pair phase %0d: groups %0d and %0d in one buffer pair, group %0d in the west register at edge 0, beats at edges %0d and %0d",
+             phase, model.quad_group(first_serial), model.quad_group(fill_serial), model.quad_group(fill_serial),
+             first_beat - fill_edge, latency);
+  endtask
+
   // Fill and release latencies without contention
   task automatic run_latency();
     int fill_worst;
+    int one_pair_worst;
     int grant_worst;
     int serial;
     int first_serial;
@@ -617,6 +685,16 @@ module qdu_tb;
         if (model.last_fill_latency > fill_worst) begin
           fill_worst = model.last_fill_latency;
         end
+      end
+    end
+
+    // Halves from groups n and n+2, which the specification counts as contention
+    one_pair_worst = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int latency;
+      measure_one_pair_fill(phase, latency);
+      if (latency > one_pair_worst) begin
+        one_pair_worst = latency;
       end
     end
 
@@ -686,9 +764,15 @@ module qdu_tb;
     wait_idle("short group stream");
 
     $display("FIGURE fill_latency_cycles %0d", fill_worst);
+    $display("NOTE fill_latency_cycles covers warps whose halves come from consecutive groups");
+    $display("FIGURE fill_latency_one_pair_cycles %0d", one_pair_worst);
+    $display("NOTE fill_latency_one_pair_cycles covers a warp whose halves come from groups n and n+2 under one group a cycle");
     $display("FIGURE grant_latency_cycles %0d", grant_worst);
     if (fill_worst > 8) begin
       fail($sformatf("fill latency %0d cycles, over the specified 8", fill_worst));
+    end
+    if (one_pair_worst > 9) begin
+      fail($sformatf("fill latency %0d cycles for halves in one buffer pair, over the 9 of the specification", one_pair_worst));
     end
     if (grant_worst > 7) begin
       fail($sformatf("grant latency %0d cycles, over the specified 7", grant_worst));
