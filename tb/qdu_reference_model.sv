@@ -152,6 +152,19 @@ module qdu_reference_model
     return quads.exists(serial);
   endfunction
 
+  function automatic int quad_group(input int serial);
+    return quads.exists(serial) ? quads[serial].group : -1;
+  endfunction
+
+  function automatic int quad_accept_cycle(input int serial);
+    return quads.exists(serial) ? quads[serial].accept_cycle : -1;
+  endfunction
+
+  // Model index of the warp that carried a quad, which unlike its ID never repeats
+  function automatic int quad_warp(input int serial);
+    return quads.exists(serial) ? quads[serial].warp : -1;
+  endfunction
+
   function automatic int quad_beat_cycle(input int serial);
     return quads.exists(serial) ? quads[serial].beat_cycle : -1;
   endfunction
@@ -449,7 +462,7 @@ module qdu_reference_model
         fail($sformatf("warp %0d sent where ring order gives %0d", warp_id, expected_id));
       end
       if (id_to_warp[warp_id] >= 0) begin
-        fail($sformatf("warp ID %0d sent again while still in flight", warp_id));
+        fail($sformatf("duplicate warp ID %0d: sent again before the grant of its last warp was taken", warp_id));
       end
       record.id = int'(warp_id);
       record.wait_bit = 1'b0;

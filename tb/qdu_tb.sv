@@ -600,9 +600,77 @@ module qdu_tb;
     end
   endtask
 
+  // One-pair fill
+  // Group n+1 repeats the scoreboard indices of group n in the same primitive, so
+  // it is not held but opens a second warp, and group n+2 fills the warp of n.
+  // The write pair alternates with each accepted group, so n and n+2 sit in one
+  // pair, which the groups after them, one a cycle, write at every other edge.
+  localparam int ONE_PAIR_FOLLOWERS = 12;
+
+  task automatic measure_one_pair_fill(input int phase, output int latency);
+    int primitive_number;
+    int lone_serial;
+    int first_serial;
+    int alias_serial;
+    int fill_serial;
+    int last_serial;
+    int warp;
+    int first_beat;
+    int second_beat;
+    int fill_edge;
+
+    wait_idle("one-pair fill");
+    if (phase == 1) begin
+      push_single(3000, 3000, 4'hF, new_primitive(1), lone_serial);
+      wait_idle("one-pair fill");
+    end
+    primitive_number = new_primitive(1);
+    first_serial = int'(rasterizer.next_serial);
+    push_row(8, 2, 4'hF, primitive_number, 1);
+    alias_serial = int'(rasterizer.next_serial);
+    push_row(40, 2, 4'hF, primitive_number, 1);
+    fill_serial = int'(rasterizer.next_serial);
+    push_row(12, 3, 4'hF, primitive_number, 1);
+    for (int group = 0; group < ONE_PAIR_FOLLOWERS; group++) begin
+      push_row(16 + 4 * (group % 4), 4 + group / 4, 4'hF, new_primitive(1), 1);
+    end
+    last_serial = int'(rasterizer.next_serial) - 1;
+    wait_idle("one-pair fill");
+
+    // Groups back to back, and the measured warp made of n and n+2 alone
+    for (int serial = first_serial; serial <= last_serial; serial += 4) begin
+      if (model.quad_accept_cycle(serial) != model.quad_accept_cycle(first_serial) + (serial - first_serial) / 4 ||
+          model.quad_group(serial) != model.quad_group(first_serial) + (serial - first_serial) / 4) begin
+        fail($sformatf("one-pair fill: group of quad %0d accepted at cycle %0d, not one cycle after the group before it",
+                       serial, model.quad_accept_cycle(serial)));
+      end
+    end
+    warp = model.quad_warp(first_serial);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.quad_warp(first_serial + lane) != warp || model.quad_warp(fill_serial + lane) != warp ||
+          model.quad_warp(alias_serial + lane) == warp) begin
+        fail($sformatf("one-pair fill: lane %0d of groups n, n+1 and n+2 left in warps %0d, %0d and %0d, expected n and n+2 in one warp",
+                       lane, model.quad_warp(first_serial + lane), model.quad_warp(alias_serial + lane),
+                       model.quad_warp(fill_serial + lane)));
+      end
+    end
+    first_beat = model.quad_beat_cycle(first_serial) - 1;
+    second_beat = model.quad_beat_cycle(fill_serial) - 1;
+    if (second_beat < first_beat) begin
+      first_beat = second_beat;
+      second_beat = model.quad_beat_cycle(first_serial) - 1;
+    end
+    fill_edge = model.quad_accept_cycle(fill_serial);
+    latency = second_beat - fill_edge;
+    $display("BENCH one-pair fill, pair phase %0d: groups %0d and %0d in one buffer pair, group %0d in the west register at edge 0, beats at edges %0d and %0d",
+             phase, model.quad_group(first_serial), model.quad_group(fill_serial), model.quad_group(fill_serial),
+             first_beat - fill_edge, latency);
+  endtask
+
   // Fill and release latencies without contention
   task automatic run_latency();
     int fill_worst;
+    int one_pair_worst;
     int grant_worst;
     int serial;
     int first_serial;
@@ -628,6 +696,16 @@ module qdu_tb;
         if (model.last_fill_latency > fill_worst) begin
           fill_worst = model.last_fill_latency;
         end
+      end
+    end
+
+    // Halves from groups n and n+2, which the specification counts as contention
+    one_pair_worst = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int latency;
+      measure_one_pair_fill(phase, latency);
+      if (latency > one_pair_worst) begin
+        one_pair_worst = latency;
       end
     end
 
@@ -697,9 +775,15 @@ module qdu_tb;
     wait_idle("short group stream");
 
     $display("FIGURE fill_latency_cycles %0d", fill_worst);
+    $display("NOTE fill_latency_cycles covers warps whose halves come from consecutive groups");
+    $display("FIGURE fill_latency_one_pair_cycles %0d", one_pair_worst);
+    $display("NOTE fill_latency_one_pair_cycles covers a warp whose halves come from groups n and n+2 under one group a cycle");
     $display("FIGURE grant_latency_cycles %0d", grant_worst);
     if (fill_worst > 8) begin
       fail($sformatf("fill latency %0d cycles, over the specified 8", fill_worst));
+    end
+    if (one_pair_worst > 8) begin
+      fail($sformatf("fill latency %0d cycles for halves in one buffer pair, over the specified 8", one_pair_worst));
     end
     if (grant_worst > 7) begin
       fail($sformatf("grant latency %0d cycles, over the specified 7", grant_worst));
@@ -1872,9 +1956,10 @@ module qdu_tb;
   endtask
 
   // Interlock cases
-  // Selected by +case (letters a to d, all by default). +tags=skip_half leaves the
-  // other half of the tag space out of case d, for a negative run only.
-  string interlock_cases = "abcd";
+  // Selected by +case (letters a to d, all by default), as are the grant cases.
+  // +tags=skip_half leaves the other half of the tag space out of case d, for a
+  // negative run only.
+  string selected_cases = "";
   bit skip_half = 1'b0;
 
   task automatic wait_granted(input int serial, input int limit, input string what);
@@ -2249,17 +2334,225 @@ module qdu_tb;
   endtask
 
   task automatic run_interlock();
-    for (int index = 0; index < interlock_cases.len(); index++) begin
-      case (interlock_cases[index])
+    string letters;
+    letters = (selected_cases == "") ? "abcd" : selected_cases;
+    for (int index = 0; index < letters.len(); index++) begin
+      case (letters[index])
         "a": interlock_speculative();
         "b": interlock_pixel_access();
         "c": interlock_ring_replays();
         "d": interlock_tag_lap();
-        default: fail($sformatf("unknown interlock case %s", interlock_cases.substr(index, index)));
+        default: fail($sformatf("unknown interlock case %s", letters.substr(index, index)));
       endcase
     end
     drain("interlock");
     check_counters("interlock");
+  endtask
+
+  // Grant cases
+  // Case a holds grant_ready low while the ring wraps, case b takes the table port
+  // with a completion at every edge while warps wait to be sent.
+  localparam int WRAP_WARPS = 300;
+  localparam int GRANT_HOLD_CYCLES = 400;
+
+  // Groups of a full-rate stream that overlaps nothing in flight: 256 groups
+  // cover the 1,024 scoreboard indices, and each further 256 take another pixel.
+  // Groups 2k and 2k + 1 fill one warp, on even and odd rows, so in eight banks.
+  task automatic push_disjoint(input int group, input int x_base, input int primitive_number, input int spacing);
+    push_row(x_base + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number, spacing);
+  endtask
+
+  // Grants held while the ring wraps
+  // The partner has room for more than 256 warps, completes every warp in order
+  // with its four credits and takes no grant for GRANT_HOLD_CYCLES. The first
+  // grants fill the grant queue and their IDs pass the tail, then completions
+  // wait and credits stop. With 256 warps held no further warp may leave, and
+  // the shader array model fails on any ID that it still holds. With waits,
+  // warps 200 to 219 hold two quads over quads of warps 50 to 69, so they wait
+  // for every older grant once grant_ready returns, with completions in any
+  // order and grant_ready at 50%.
+  task automatic grants_held_wrap(input bit with_waits);
+    int start_warps;
+    int start_grants;
+    int start_completions;
+    int primitive_number;
+    int last_serial;
+    int held_serial;
+    logic [31:0] ring_before;
+    logic [31:0] ring_after;
+    logic [31:0] status;
+
+    wait_idle("before the grants are held");
+    set_timeout(16);
+    shader_array.configure(100, 0, 300, 1, 4, 1'b0);
+    apb_read(REG_RING_FULL_CYCLES, ring_before);
+    start_warps = model.warps_out;
+    start_grants = model.grants;
+    start_completions = shader_array.completions_sent;
+    primitive_number = new_primitive(1);
+    held_serial = -1;
+    for (int group = 0; group < 2 * WRAP_WARPS; group++) begin
+      if (with_waits && group >= 400 && group < 440) begin
+        int older;
+        older = group - 300;
+        if (held_serial < 0) begin
+          held_serial = int'(rasterizer.next_serial) + 3;
+        end
+        push(4'b1111, quad(2600 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2601 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2602 + 4 * ((group / 32) % 8), group % 32, 4'(1 << ((group / 256) % 4)), primitive_number + group / 8),
+             quad(2603 + 4 * ((older / 32) % 8), older % 32, 4'(1 << ((older / 256) % 4)), primitive_number + group / 8), 1);
+      end else begin
+        push_disjoint(group, 2600, primitive_number + group / 8, 1);
+      end
+    end
+    last_serial = int'(rasterizer.next_serial) - 1;
+    next_primitive = primitive_number + 2 * WRAP_WARPS / 8 + 1;
+
+    // Every ID held by the partner, and nothing further leaves
+    wait_warps(start_warps + 256, 4000, "grants held, 256 warps");
+    core_cycles(GRANT_HOLD_CYCLES);
+    if (model.warps_out != start_warps + 256 || shader_array.held_warps() != 256) begin
+      fail($sformatf("grants held: %0d warps sent and %0d held by the partner after %0d cycles without a grant taken, 256 IDs allow 256",
+                     model.warps_out - start_warps, shader_array.held_warps(), GRANT_HOLD_CYCLES));
+    end
+    if (grant_valid !== 1'b1 || shader_array.credits != 0) begin
+      fail($sformatf("grants held: grant_valid %b and %0d credits with the partner, so the grant queue did not fill",
+                     grant_valid, shader_array.credits));
+    end
+    apb_read(REG_STATUS, status);
+    apb_read(REG_RING_FULL_CYCLES, ring_after);
+    if (ring_after - ring_before < 30) begin
+      fail($sformatf("grants held: RING_FULL_CYCLES rose by %0d in %0d cycles in which no warp could open",
+                     ring_after - ring_before, GRANT_HOLD_CYCLES));
+    end
+    check_counter_rises(REG_RING_FULL_CYCLES, "grants held");
+    if (with_waits && !model.quad_wait(held_serial)) begin
+      fail($sformatf("grants held: quad %0d over an ungranted quad of an older primitive left without warp_wait", held_serial));
+    end
+    $display("BENCH grants held for %0d cycles: %0d completions sent, STATUS %08h, RING_FULL_CYCLES up by %0d",
+             GRANT_HOLD_CYCLES, shader_array.completions_sent - start_completions, status, ring_after - ring_before);
+
+    // grant_ready returns
+    shader_array.configure(100, with_waits ? 50 : 100, 300, 1, 4, with_waits);
+    wait_sent(last_serial, 4000, "grants released, rest of the stream");
+    drain("grants released");
+    if (model.warps_out - start_warps != WRAP_WARPS || model.grants - start_grants != WRAP_WARPS) begin
+      fail($sformatf("grants held: %0d warps sent and %0d grants taken, expected %0d of each",
+                     model.warps_out - start_warps, model.grants - start_grants, WRAP_WARPS));
+    end
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO grants a: %0d warps, %0d of them waiting, with grant_ready low for %0d cycles and each granted once",
+             WRAP_WARPS, with_waits ? 20 : 0, GRANT_HOLD_CYCLES);
+  endtask
+
+  // Completions against table writes
+  // The partner holds back the completions of 160 warps in eight banks each. The
+  // east link then stops while eight more warps fill the dispatch queue and the
+  // open slots, and starts again as the 160 are released, so that a completion
+  // arrives at every edge and its lookup takes the table port from the dispatch
+  // writes. A warp's second beat must wait for its write, and no completion may
+  // find its ID still open and be dropped as stray.
+  localparam int BACKLOG_WARPS = 160;
+  localparam int CONTEST_WARPS = 8;
+
+  int completion_run = 0;
+  int completion_run_warps = 0;
+  int longest_completion_run = 0;
+  int longest_run_warps = 0;
+
+  always @(posedge core_clk) begin
+    if (cmpl_valid === 1'b1 && core_rst_n === 1'b1) begin
+      if (completion_run == 0) begin
+        completion_run_warps = model.warps_out;
+      end
+      completion_run++;
+      if (completion_run > longest_completion_run) begin
+        longest_completion_run = completion_run;
+        longest_run_warps = completion_run_warps;
+      end
+    end else begin
+      completion_run = 0;
+    end
+  end
+
+  task automatic grants_table_port();
+    int start_warps;
+    int contest_warps;
+    int primitive_number;
+    int contest_serial [CONTEST_WARPS];
+    int unsent_at_run;
+    int waited;
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+
+    wait_idle("before completions against table writes");
+    set_timeout(1024);
+    shader_array.configure(100, 100, 300, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    apb_read(REG_STRAY_CMPL, strays_before);
+    start_warps = model.warps_out;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 2 * BACKLOG_WARPS; group++) begin
+      push_disjoint(group, 2400, primitive_number + group / 8, 1);
+    end
+    wait_warps(start_warps + BACKLOG_WARPS, 2000, "completions against table writes, held warps");
+    core_cycles(8);
+
+    // The next warps wait behind the stopped east link
+    shader_array.warp_ready_percent = 0;
+    contest_warps = model.warps_out;
+    for (int warp = 0; warp < CONTEST_WARPS; warp++) begin
+      contest_serial[warp] = int'(rasterizer.next_serial);
+      push_disjoint(2 * (BACKLOG_WARPS + warp), 2400, primitive_number + BACKLOG_WARPS / 4 + warp, 1);
+      push_disjoint(2 * (BACKLOG_WARPS + warp) + 1, 2400, primitive_number + BACKLOG_WARPS / 4 + warp, 1);
+    end
+    next_primitive = primitive_number + BACKLOG_WARPS / 4 + CONTEST_WARPS + 1;
+    core_cycles(60);
+
+    // Release of the held completions and restart of the east link
+    longest_completion_run = 0;
+    shader_array.hold_completions(1'b0);
+    shader_array.warp_ready_percent = 100;
+    waited = 0;
+    while (model.ungranted_count > 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    apb_read(REG_STRAY_CMPL, strays_after);
+    if (strays_after != strays_before) begin
+      fail($sformatf("completions against table writes: STRAY_CMPL rose from %0d to %0d, so a completion found its warp ID not yet written",
+                     strays_before, strays_after));
+    end
+    for (int warp = 0; warp < CONTEST_WARPS; warp++) begin
+      wait_granted(contest_serial[warp], 10, "completions against table writes, every warp granted");
+    end
+    unsent_at_run = contest_warps + CONTEST_WARPS - longest_run_warps;
+    if (longest_completion_run < BACKLOG_WARPS - 20 || unsent_at_run < 4) begin
+      fail($sformatf("completions against table writes: longest run of completions %0d edges, with %0d of %0d warps still to send when it began",
+                     longest_completion_run, unsent_at_run, CONTEST_WARPS));
+    end
+    drain("completions against table writes");
+    set_timeout(TIMEOUT_RESET);
+    $display("INFO grants b: a completion at every edge for %0d edges, %0d of %0d warps still to send when they began, no stray, every warp granted",
+             longest_completion_run, unsent_at_run, CONTEST_WARPS);
+  endtask
+
+  task automatic run_grants();
+    string letters;
+    letters = (selected_cases == "") ? "ab" : selected_cases;
+    for (int index = 0; index < letters.len(); index++) begin
+      case (letters[index])
+        "a": begin
+          grants_held_wrap(1'b0);
+          grants_held_wrap(1'b1);
+        end
+        "b": grants_table_port();
+        default: fail($sformatf("unknown grant case %s", letters.substr(index, index)));
+      endcase
+    end
+    drain("grants");
+    check_counters("grants");
   endtask
 
   // Test selection
@@ -2280,7 +2573,10 @@ module qdu_tb;
     rasterizer.seed(seed_value);
     shader_array.seed(seed_value * 7 + 3);
     next_primitive = 1;
-    void'($value$plusargs("case=%s", interlock_cases));
+    void'($value$plusargs("case=%s", selected_cases));
+    if ($value$plusargs("completion=%s", name)) begin
+      shader_array.complete_at_first_beat = (name == "first_beat");
+    end
     if ($value$plusargs("access=%s", name)) begin
       case (name)
         "kept": shader_array.access_mode = shader_array.ACCESS_KEPT;
@@ -2309,6 +2605,7 @@ module qdu_tb;
       "resets": run_resets();
       "registers": run_registers();
       "interlock": run_interlock();
+      "grants": run_grants();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
