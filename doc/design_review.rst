@@ -3,8 +3,11 @@ Kythira-QDU design review
 =========================
 
 Faults found in the plan before design work (R1 to R10), in the design
-since (R11 to R16), and in a later reading of the plan with the design
-built (R17 to R20), each with the case that shows it. The later cases were
+since (R11 to R16), in a later reading of the plan with the design
+built (R17 to R20), and in the closure after the first sign-off (R21 to
+R25), each with the case that shows it. The changes of R14 and R16 were
+each read again, with only the requirements, the specification and the
+change, before they were routed (R21 and R22 came from that reading). The later cases were
 each run on the design as it stood. Testbench runs are named
 by their plusargs, and model runs by the fault switch whose counterexample
 shows the fault.
@@ -127,9 +130,12 @@ shows the fault.
      - high
      - The half sent second is read only after the table write was taken at
        an earlier edge, and completions follow both beats.
-     - +test=workload, which completes every warp two cycles after its
-       second beat, and +test=random. No run forces the table port to be
-       lost in every cycle.
+     - +test=grants case b, in which a completion arrives at every edge
+       for 163 edges while eight warps are sent, so the table port is
+       contested at every edge. STRAY_CMPL must not move and every warp
+       must be granted. A dispatch that sends the second half before its
+       table write is taken fails it, and the fault script runs the
+       partner's early completion on it.
    * - R12
      - A TIMEOUT write waits for its acknowledge when a 2.5-ns core reset
        occurs. The APB side ends it with ``PSLVERR``, but the core leaves
@@ -155,10 +161,16 @@ shows the fault.
        sit in one pair, which is written at every other edge, so the second
        beat reaches the east register at edge 9.
      - low
-     - None in the design. The limit of 8 edges is stated for halves from
-       consecutive groups, and a one-pair warp counts as port contention.
-     - No run measures this case. +test=latency measures only warps filled
-       by consecutive groups.
+     - A warp offered to the empty dispatch queue is the head in the cycle
+       of the offer, so its first half is read before its pair is written
+       again. The beats of a one-pair warp reach the east register at
+       edges 5 and 7, and those of a warp from consecutive groups at 5 and
+       6. A one-pair warp whose input pauses for one cycle takes 8. A
+       holding register for one deferred write also gave 7, for 521 more
+       registers, and was not taken (run 11's record).
+     - +test=latency, whose one-pair case prints
+       ``fill_latency_one_pair_cycles`` (7, and 9 before the change) and
+       fails above 8.
    * - R15
      - The APB reset asserts in the cycle in which ``apb_pready`` is 1, and
        the access completes while the logic behind the port is in reset. An
@@ -169,19 +181,27 @@ shows the fault.
        synchronized reset.
        The APB side starts an access on ``apb_psel`` whether or not
        ``apb_penable`` is already high.
-     - +test=resets with an access in the first APB cycle after the reset.
-       No run asserts the APB reset in the cycle of ``apb_pready``.
+     - +test=resets, which asserts the APB reset 0.05, 0.5 and 0.95 of a
+       cycle into the cycle of ``apb_pready`` during a TIMEOUT write and
+       an ID read, each followed by an access in the first APB cycle after
+       the reset. A copy without ``apb_pready`` forced low by the pin
+       failed it, and so did one that starts an access only while
+       ``apb_penable`` is low.
    * - R16
      - The grant of warp 7 is decided and its ID freed, but ``grant_ready``
        is low and the grant waits in the grant queue. The ring wraps, ID 7
        opens again and its new warp reaches a shader array that still holds
        the old warp 7, so the next grant for ID 7 is ambiguous.
      - medium
-     - None in the design. The shader array holds at most 240 warps between
-       a warp's first beat and its grant, which the 256 IDs less 4 open
-       warps, 4 queued warps and 5 queued grants allow.
-     - Message model, with switch ``id-free-at-decision``. No testbench run
-       yet, and the bench's shader array does not hold itself to 240 warps.
+     - The tail still passes an ID at its grant decision, but the packer
+       opens it again only after its grant is taken. The release unit
+       compares the next ID with the six places of the grant queue (see
+       R21). The interface no longer limits the shader array to 240 warps.
+     - Message model, whose switch ``id-free-at-decision`` gives the
+       counterexample. +test=grants case a, with 256 warps held and
+       ``grant_ready`` low for 400 cycles. The shader array model fails on
+       any ID that it still holds, in every run. The release unit, packer
+       and top of commit ``c9b2454`` fail it.
    * - R17
      - Entry E holds one quad of primitive A. A quad of primitive B reads E
        and stalls at placement, and at the next edge the decrement of A's
@@ -248,3 +268,56 @@ shows the fault.
        the quad on P waits. The bench checks the tag rule on every quad. The
        fault script runs the lap with one half left out, which must fail on
        the tag rule, and on the wait flag with the tag rule check off.
+   * - R21
+     - The compare of R16 takes ``ring_head`` from the packer through an
+       incrementer to the release unit and back into the gate that decides
+       ``go`` in the placement loop. A trial placement of the two units
+       gave that path 807 ps to the gate, against 440 to 520 ps for the
+       loop's own inputs, and -46 ps at the register.
+     - medium
+     - Both IDs that the packer may want in the next cycle are compared a
+       cycle ahead and registered, and ``open_valid`` picks one. A grant
+       taken at an edge holds its ID one more cycle. The term of the
+       decision register stays, since an ID decided at an edge would
+       otherwise be missing for one cycle after the tail passes it.
+     - +test=grants on the registered compare. Without the decision
+       register's term it fails on a duplicate warp ID 53 at cycle 3,174.
+       The reading's own harness, which the repository does not keep,
+       held ``grant_ready`` low for 4,000 cycles, took grants rarely and
+       at random, reset the core with 256 warps held and checked at every
+       edge that no ID with a waiting grant opened, in 16 runs without an
+       error. Routed in run 12.
+   * - R22
+     - With 256 warps held by the shader array, STATUS reads 251 IDs in
+       use, because five IDs with waiting grants have passed the tail.
+     - low
+     - The interface defines the field as the IDs from the oldest warp
+       whose grant is not decided to the newest opened.
+     - +test=grants case a prints STATUS and does not check it.
+   * - R23
+     - A clock gate whose enable sticks at 1 changes nothing at the ports,
+       so the enable of bank group 3's gate stuck at 1 survived the mutant
+       check, and no run showed that any gate closes.
+     - medium
+     - None in the design. Each gate's edges are counted, through a probe
+       bound into each gate cell, and none may come while its unit is
+       idle. The sign-off bench may not look inside the design, so the
+       mutant check still lists this survivor.
+     - ``make clock-gates`` (in CI and ``make signoff``), on every bench
+       run and a 128-cycle idle stretch at its end. Copies with bank group
+       3's or slot 1's enable tied to 1 fail it.
+   * - R24
+     - The floorplan derived the outline from each netlist at 53%, so a
+       change of the RTL moved the die, which is now a limit of the
+       specification (32,200 to 33,200 um2).
+     - low
+     - The floorplan holds run 08's outline, 4,004 sites by 536 rows
+       (die 32,869 um2), and reports the utilization that results.
+     - ``scripts/check_floorplan.tcl`` holds the outline to that size, and
+       the sign-off run's goal check judges the die area.
+   * - R25
+     - The record of run 10 quoted a sign-off line that named a folder
+       outside the checkout.
+     - low
+     - The record says that no lock stood beside that clone.
+     - None; text only.

@@ -541,7 +541,8 @@ Run                                Content
 ``+test=workload``                 Four quads a cycle with no overlap, gives
                                    ``quads_per_cycle`` and the activity
 ``+test=latency``                  Fill and grant latency, group spacings 1
-                                   to 3, a short group in a stream
+                                   to 3, a short group in a stream, a warp
+                                   from groups n and n+2 in one buffer pair
 ``+test=overlap``                  Overlapping sprites, aliasing, updates 1
                                    to 3 groups apart, groups n and n+2,
                                    releases against input reads, full slots
@@ -562,19 +563,25 @@ Run                                Content
                                    replays on a full ring against
                                    decrements, a full lap of tags at one
                                    port
+``+test=grants``                   ``grant_ready`` low while the ring wraps
+                                   with 256 warps held, then completions at
+                                   every edge against table writes
 =================================  ==========================================
 
 The shader array model of the bench accesses pixels by the rule of O11 in
 every run and checks the access order of each screen pixel. The reference
 model checks the tag rule of the interface on every quad. ``make
 bench-faults`` runs the wrong readings of both rules and needs each to fail
-on its own check.
+on its own check. ``make clock-gates`` runs every run again with a probe in
+each clock gate cell and requires no gated edge while the gate's unit is
+idle.
 
 ======================  ======  ==========  ====================
 Figure                  Result  Target      Run
 ======================  ======  ==========  ====================
 Quads per cycle         4.000   at least 4  ``+test=workload``
-Fill latency (cycles)   7       at most 8   ``+test=latency``
+Fill latency (cycles)   6       at most 8   ``+test=latency``
+One-pair fill (cycles)  7       at most 8   ``+test=latency``
 Grant latency (cycles)  3       at most 7   ``+test=latency``
 ======================  ======  ==========  ====================
 
