@@ -155,16 +155,20 @@ grant is taken.
 A warp closes when both halves are used, when it has been open for TIMEOUT
 core cycles, or when a younger warp closes. The timeout of a warp is the
 value that the core copy of TIMEOUT held in the cycle before the warp
-opened. For the group that fills a warp, with no back-pressure and no warp
-ahead of it, the second beat is in the east register 6 or 7 edges after the
-group was in the west register, against a limit of 8, provided no completion
-took the table port in the cycle of the warp's table write. It takes 8
-edges only when the warp's two halves come from groups an even number apart
-(such as n and n+2) and the group in the west register 3 edges after the
-filling group is an even number of groups after it, which needs a pause in
-the input. A warp closed by timeout leaves with the same pipeline delay
-after it closes. With ``warp_ready`` held high the port sends one beat a
-cycle.
+opened, that is the cycle in which its first sub-group was placed. For the
+group that fills a warp, with no back-pressure and no warp ahead of it, the
+second beat is in the east register 6 or 7 edges after the group was in the
+west register, against a limit of 8, provided the warp's table write was not
+held back by a completion's table read. It takes 8 edges only when the
+warp's two halves come from groups an even number apart (such as n and n+2)
+and the group in the west register 3 edges after the filling group is an
+even number of groups after it, which needs a pause in the input. A warp
+with a warp ahead of it waits for that warp's reads. The input that fills
+one warp from groups n and n+2 also fills a second from n+1 and n+3, which
+waits behind the first and takes up to 9 edges under one group a cycle, and
+up to 10 with pauses. We count that as contention for the quad-buffer port.
+A warp closed by timeout leaves with the same pipeline delay after it
+closes. With ``warp_ready`` held high the port sends one beat a cycle.
 
 Completion input
 ================
@@ -179,6 +183,13 @@ removed from its queue, stray ones included, so every completion earns back
 exactly one credit. With the queue empty the pulse is registered at the
 edge after the one that took the completion. A completion sent without a credit
 breaks the protocol, and the block's behaviour is then not specified.
+
+A warp is in flight from the edge at which the block writes its table entry,
+which is at least one edge before its first beat is offered. A completion
+whose ID was not in flight when the block read it from its queue, or in the
+cycle after, is dropped as stray. A completion sent after the entry was
+written but before the shader array took both beats breaks the protocol, and
+the warp may then be granted early.
 
 Pixel access
 ============
@@ -355,8 +366,9 @@ or resource, or states that the order is free.
    * - Quad-buffer write and beat read on one pair at one edge
      - The write goes first and the read waits a cycle. Only latency
        changes.
-   * - Completion for an ID that is not in flight (never sent, already
-       granted, already completed, or from before a core reset)
+   * - Completion for an ID that is not in flight (its table entry not
+       yet written, already granted, already completed, or from before a
+       core reset)
      - Dropped without a grant or a decrement. STRAY_CMPL counts it and
        its credit is returned.
    * - Second completion for a warp that waits for its turn

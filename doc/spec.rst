@@ -131,8 +131,9 @@ Edge  Registered at this edge
 3     S3 holds the placement. The warp that became full is marked closed.
       In cycle 3 it is offered to the empty dispatch queue, is the head,
       requests its table write and starts its first half read.
-4     Scoreboard write of the placed lanes. Table write taken when the
-      table port has no read in cycle 3 (the ID is now SENT). The warp
+4     Scoreboard write of the placed lanes. Table write taken unless a
+      write is still pending and the table is read in cycle 3 (the ID is
+      now SENT). The warp
       enters the dispatch queue. First half's read address sampled.
 5     First beat in the east register. Second half's read address sampled,
       which needs the table write taken at edge 4 or earlier.
@@ -168,8 +169,10 @@ Edge  Registered at this edge
       sampled. ``cmpl_credit`` is high in cycle 1.
 2     Table data and per-ID state registered, and the decision made. The ID
       becomes FREE (granted) or DONE (waiting), the decrement job of a
-      granted warp is queued, and a completion whose ID was not SENT in
-      cycle 1 is dropped as stray.
+      granted warp is queued, and a completion is dropped as stray unless
+      its ID was SENT both in cycle 1 and in cycle 2. The state is sampled
+      in both cycles, because a table write taken at edge 2 makes the ID
+      SENT in cycle 2 for a warp that has not left.
 3     Grant register (``grant_valid``).
 ====  =========================================================================
 

@@ -125,6 +125,7 @@ module qdu_release
   logic               lookup_from_cmpl;
   logic [ID_BITS-1:0] lookup_id;
   logic               lookup_forward;
+  logic               lookup_was_sent;
   logic [2:0]         grant_count;
   logic [2:0]         dec_count;
   logic               decided_valid;
@@ -205,6 +206,7 @@ module qdu_release
       lookup_from_cmpl <= !tail_read;
       lookup_id <= read_id;
       lookup_forward <= pending_valid ? (pending_id == read_id) : (tw_valid && tw_id == read_id);
+      lookup_was_sent <= (id_state[candidate_id] == SENT);
     end
   end
 
@@ -214,7 +216,10 @@ module qdu_release
   logic                  lookup_is_tail;
 
   assign lookup_entry = lookup_forward ? pending_entry : table_rdata[ENTRY_USED-1:0];
-  assign lookup_stray = lookup_from_cmpl && (id_state[lookup_id] != SENT);
+  // A completion is stray unless its ID was SENT in the read cycle as well. A table
+  // write taken at the read edge makes the ID SENT in the lookup cycle, and the
+  // completion of a warp that has not left must not be granted by it.
+  assign lookup_stray = lookup_from_cmpl && (!lookup_was_sent || id_state[lookup_id] != SENT);
   assign lookup_is_tail = (lookup_id == ring_tail[ID_BITS-1:0]);
   assign lookup_grant = lookup_valid && !lookup_stray
                       && (!lookup_from_cmpl || !lookup_entry[120] || lookup_is_tail);
