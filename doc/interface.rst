@@ -185,7 +185,10 @@ edge after the one that took the completion. A completion sent without a credit
 breaks the protocol, and the block's behaviour is then not specified.
 
 A warp is in flight from the edge at which the block writes its table entry,
-which is at least one edge before its first beat is offered. A completion
+which is at least one edge before its first beat is offered. For a warp with
+no warp ahead of it, that is 4 edges after the group that fills it was in the
+west register. With its queue empty, the block reads a completion in the
+cycle after the edge that took it. A completion
 whose ID was not in flight when the block read it from its queue, or in the
 cycle after, is dropped as stray. A completion sent after the entry was
 written but before the shader array took both beats breaks the protocol, and
