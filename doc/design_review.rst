@@ -5,9 +5,10 @@ Kythira-QDU design review
 Faults found in the plan before design work (R1 to R10), in the design
 since (R11 to R16), in a later reading of the plan with the design
 built (R17 to R20), and in the closure after the first sign-off (R21 to
-R25), each with the case that shows it. The changes of R14 and R16 were
+R26), each with the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
-change, before they were routed (R21 and R22 came from that reading). The later cases were
+change, before they were routed. R21, R22 and R26 and the second warp of R14
+came from those readings. The later cases were
 each run on the design as it stood. Testbench runs are named
 by their plusargs, and model runs by the fault switch whose counterexample
 shows the fault.
@@ -165,12 +166,15 @@ shows the fault.
        of the offer, so its first half is read before its pair is written
        again. The beats of a one-pair warp reach the east register at
        edges 5 and 7, and those of a warp from consecutive groups at 5 and
-       6. A one-pair warp whose input pauses for one cycle takes 8. A
+       6. A one-pair warp whose input pauses for one cycle takes 8. The
+       same input fills a second warp from groups n+1 and n+3, which waits
+       for the first warp's reads and takes up to 9 edges, or 10 with
+       pauses (it was 11). The interface counts that as contention. A
        holding register for one deferred write also gave 7, for 521 more
        registers, and was not taken (run 11's record).
      - +test=latency, whose one-pair case prints
        ``fill_latency_one_pair_cycles`` (7, and 9 before the change) and
-       fails above 8.
+       fails above 8, and prints the queued second warp's figure.
    * - R15
      - The APB reset asserts in the cycle in which ``apb_pready`` is 1, and
        the access completes while the logic behind the port is in reset. An
@@ -321,3 +325,17 @@ shows the fault.
      - low
      - The record says that no lock stood beside that clone.
      - None; text only.
+   * - R26
+     - The shader array sends a completion for the ID of a warp that is
+       filling and has not left. It is read in the cycle in which the
+       warp's table write is taken, so the lookup one cycle later finds the
+       ID SENT and grants the warp before its beats have left. The genuine
+       completion is then dropped as stray.
+     - low
+     - The release unit samples the ID's state in the read cycle too, and
+       a completion is stray unless its ID was SENT in both cycles, as the
+       release path states. The interface says from which edge a warp is
+       in flight.
+     - +test=grants case c, with such a completion taken 0, 1 and 2 edges
+       after the filling group. The release unit before the change fails
+       it.
