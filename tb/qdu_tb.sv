@@ -605,19 +605,24 @@ module qdu_tb;
   // it is not held but opens a second warp, and group n+2 fills the warp of n.
   // The write pair alternates with each accepted group, so n and n+2 sit in one
   // pair, which the groups after them, one a cycle, write at every other edge.
+  // Group n+3 fills the second warp, which then waits behind the first.
   localparam int ONE_PAIR_FOLLOWERS = 12;
 
-  task automatic measure_one_pair_fill(input int phase, output int latency);
+  task automatic measure_one_pair_fill(input int phase, output int latency, output int queued_latency);
     int primitive_number;
     int lone_serial;
     int first_serial;
     int alias_serial;
     int fill_serial;
+    int queued_serial;
     int last_serial;
     int warp;
     int first_beat;
     int second_beat;
     int fill_edge;
+    int queued_first_beat;
+    int queued_second_beat;
+    int queued_edge;
 
     wait_idle("one-pair fill");
     if (phase == 1) begin
@@ -631,6 +636,7 @@ module qdu_tb;
     push_row(40, 2, 4'hF, primitive_number, 1);
     fill_serial = int'(rasterizer.next_serial);
     push_row(12, 3, 4'hF, primitive_number, 1);
+    queued_serial = int'(rasterizer.next_serial);
     for (int group = 0; group < ONE_PAIR_FOLLOWERS; group++) begin
       push_row(16 + 4 * (group % 4), 4 + group / 4, 4'hF, new_primitive(1), 1);
     end
@@ -665,12 +671,32 @@ module qdu_tb;
     $display("BENCH one-pair fill, pair phase %0d: groups %0d and %0d in one buffer pair, group %0d in the west register at edge 0, beats at edges %0d and %0d",
              phase, model.quad_group(first_serial), model.quad_group(fill_serial), model.quad_group(fill_serial),
              first_beat - fill_edge, latency);
+
+    // Warp of n+1 and n+3, sent next after the warp of n and n+2
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.quad_warp(alias_serial + lane) != warp + 1 || model.quad_warp(queued_serial + lane) != warp + 1) begin
+        fail($sformatf("one-pair fill: lane %0d of groups n+1 and n+3 left in warps %0d and %0d, expected both in warp %0d, the next after that of n and n+2",
+                       lane, model.quad_warp(alias_serial + lane), model.quad_warp(queued_serial + lane), warp + 1));
+      end
+    end
+    queued_first_beat = model.quad_beat_cycle(alias_serial) - 1;
+    queued_second_beat = model.quad_beat_cycle(queued_serial) - 1;
+    if (queued_second_beat < queued_first_beat) begin
+      queued_first_beat = queued_second_beat;
+      queued_second_beat = model.quad_beat_cycle(alias_serial) - 1;
+    end
+    queued_edge = model.quad_accept_cycle(queued_serial);
+    queued_latency = queued_second_beat - queued_edge;
+    $display("BENCH one-pair fill, pair phase %0d: warp of groups %0d and %0d behind it, group %0d in the west register at edge 0, beats at edges %0d and %0d",
+             phase, model.quad_group(alias_serial), model.quad_group(queued_serial), model.quad_group(queued_serial),
+             queued_first_beat - queued_edge, queued_latency);
   endtask
 
   // Fill and release latencies without contention
   task automatic run_latency();
     int fill_worst;
     int one_pair_worst;
+    int queued_worst;
     int grant_worst;
     int serial;
     int first_serial;
@@ -701,11 +727,16 @@ module qdu_tb;
 
     // Halves from groups n and n+2, which the specification counts as contention
     one_pair_worst = 0;
+    queued_worst = 0;
     for (int phase = 0; phase < 2; phase++) begin
       int latency;
-      measure_one_pair_fill(phase, latency);
+      int queued_latency;
+      measure_one_pair_fill(phase, latency, queued_latency);
       if (latency > one_pair_worst) begin
         one_pair_worst = latency;
+      end
+      if (queued_latency > queued_worst) begin
+        queued_worst = queued_latency;
       end
     end
 
@@ -778,12 +809,17 @@ module qdu_tb;
     $display("NOTE fill_latency_cycles covers warps whose halves come from consecutive groups");
     $display("FIGURE fill_latency_one_pair_cycles %0d", one_pair_worst);
     $display("NOTE fill_latency_one_pair_cycles covers a warp whose halves come from groups n and n+2 under one group a cycle");
+    $display("FIGURE fill_latency_queued_one_pair_cycles %0d", queued_worst);
+    $display("NOTE fill_latency_queued_one_pair_cycles covers the warp of groups n+1 and n+3 queued behind that warp, which is contention and not held to the limit of 8");
     $display("FIGURE grant_latency_cycles %0d", grant_worst);
     if (fill_worst > 8) begin
       fail($sformatf("fill latency %0d cycles, over the specified 8", fill_worst));
     end
     if (one_pair_worst > 8) begin
       fail($sformatf("fill latency %0d cycles for halves in one buffer pair, over the specified 8", one_pair_worst));
+    end
+    if (queued_worst > 9) begin
+      fail($sformatf("fill latency %0d cycles for the warp queued behind a one-pair warp, over the interface's 9", queued_worst));
     end
     if (grant_worst > 7) begin
       fail($sformatf("grant latency %0d cycles, over the specified 7", grant_worst));
