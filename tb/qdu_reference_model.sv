@@ -194,6 +194,18 @@ module qdu_reference_model
     return id_to_warp[id] >= 0;
   endfunction
 
+  // Both beats taken and the completion seen
+  function automatic bit id_completed(input int id);
+    return id_to_warp[id] >= 0 && !in_warp_id(id[7:0]) && warps[id_to_warp[id]].complete_cycle >= 0;
+  endfunction
+
+  function automatic int quad_complete_cycle(input int serial);
+    if (quads.exists(serial) && quads[serial].warp >= 0 && warps.exists(quads[serial].warp)) begin
+      return warps[quads[serial].warp].complete_cycle;
+    end
+    return -1;
+  endfunction
+
   function automatic bit quad_wait(input int serial);
     return quads.exists(serial) && quads[serial].wait_flag;
   endfunction

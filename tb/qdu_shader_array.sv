@@ -155,12 +155,24 @@ module qdu_shader_array
     extra_completions.push_back(id);
   endtask
 
+  // The same, taken into the block's port register at a given edge of this
+  // model's count. A credit must be held in the cycle before that edge.
+  bit timed_pending = 1'b0;
+  int timed_id = 0;
+  int timed_edge = 0;
+
+  task automatic send_completion_at(input int id, input int edge_number);
+    timed_id = id;
+    timed_edge = edge_number;
+    timed_pending = 1'b1;
+  endtask
+
   function automatic int held_warps();
     return held_count;
   endfunction
 
   function automatic bit quiet();
-    return credits == CREDITS && extra_completions.size() == 0 && !cmpl_valid && accesses.size() == 0;
+    return credits == CREDITS && extra_completions.size() == 0 && !timed_pending && !cmpl_valid && accesses.size() == 0;
   endfunction
 
   function automatic int oldest_held();
@@ -345,6 +357,7 @@ module qdu_shader_array
       end
       arrival.delete();
       extra_completions.delete();
+      timed_pending = 1'b0;
       accesses.delete();
       granted_arrival.delete();
       pending_accesses.delete();
@@ -434,7 +447,16 @@ module qdu_shader_array
       begin
         int id;
         id = -1;
-        if (credits > 0 && extra_completions.size() > 0) begin
+        if (timed_pending && cycle + 1 >= timed_edge) begin
+          if (cycle + 1 > timed_edge) begin
+            fail($sformatf("timed completion for ID %0d: edge %0d had passed when it was asked for", timed_id, timed_edge));
+          end
+          if (credits == 0) begin
+            fail($sformatf("timed completion for ID %0d: no credit held to send it at edge %0d", timed_id, timed_edge));
+          end
+          id = timed_id;
+          timed_pending = 1'b0;
+        end else if (credits > 0 && extra_completions.size() > 0) begin
           id = extra_completions.pop_front();
         end else if (credits > 0) begin
           id = pick_completion();

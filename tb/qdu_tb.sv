@@ -2574,9 +2574,120 @@ module qdu_tb;
              longest_completion_run, unsent_at_run, CONTEST_WARPS);
   endtask
 
+  // Completion for a warp that has not left
+  // The partner completes the ID of the next warp 0 to 3 edges after the group
+  // that fills it was in the west register, with the queue empty and no warp
+  // ahead. The warp's table entry is written at edge 4, so the completion is
+  // read while the ID is not yet in flight and must be dropped as stray. The warp
+  // is then granted once, after both beats and its own completion.
+  localparam int EARLY_FIRST_OFFSET = 0;
+  localparam int EARLY_LAST_OFFSET = 3;
+
+  int early_watch_id = -1;
+  int early_fill_serial = 0;
+  int early_grant_edge = -1;
+
+  // A grant for the watched ID must not be offered before its warp completed
+  always @(negedge core_clk) begin
+    if (early_watch_id >= 0 && core_rst_n === 1'b1 && grant_valid === 1'b1 && int'(grant_id) == early_watch_id) begin
+      if (!model.id_completed(early_watch_id)) begin
+        fail($sformatf("early completion: grant for ID %0d offered at edge %0d after its filling group, before the shader array took both beats and completed the warp",
+                       early_watch_id, model.cycle - model.quad_accept_cycle(early_fill_serial)));
+      end
+      early_grant_edge = model.cycle;
+      early_watch_id = -1;
+    end
+  end
+
+  task automatic grants_early_completion();
+    int repeats;
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+
+    wait_idle("before the early completions");
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    repeats = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int lone_serial;
+      if (phase == 1) begin
+        push_single(3000, 3000, 4'hF, new_primitive(1), lone_serial);
+      end
+      for (int offset = EARLY_FIRST_OFFSET; offset <= EARLY_LAST_OFFSET; offset++) begin
+        int id;
+        int primitive_number;
+        int open_serial;
+        int fill_serial;
+        int fill_edge;
+        int complete_edge;
+        int second_beat_edge;
+        int start_grants;
+        int start_strays;
+
+        wait_idle("early completion");
+        apb_read(REG_STRAY_CMPL, strays_before);
+        start_grants = model.grants;
+        start_strays = model.stray_completions;
+        id = model.expected_id < 0 ? 0 : model.expected_id;
+
+        // Two groups one cycle apart fill the warp, and the second is expected in
+        // the west register three edges from here
+        core_cycles(1);
+        if (shader_array.cycle != model.cycle) begin
+          fail($sformatf("early completion: shader array at cycle %0d, reference model at %0d", shader_array.cycle, model.cycle));
+        end
+        primitive_number = new_primitive(1);
+        open_serial = int'(rasterizer.next_serial);
+        push_row(2800 + 8 * repeats, 10, 4'hF, primitive_number, 1);
+        fill_serial = int'(rasterizer.next_serial);
+        push_row(2804 + 8 * repeats, 11, 4'hF, primitive_number, 1);
+        early_fill_serial = fill_serial;
+        early_grant_edge = -1;
+        early_watch_id = id;
+        shader_array.send_completion_at(id, model.cycle + 3 + offset);
+        wait_idle("early completion");
+
+        // The completion came at the intended edge, for the ID of this warp
+        fill_edge = model.quad_accept_cycle(fill_serial);
+        if (shader_array.timed_edge - fill_edge != offset) begin
+          fail($sformatf("early completion: taken at edge %0d after the filling group, not %0d",
+                         shader_array.timed_edge - fill_edge, offset));
+        end
+        if (model.quad_warp(open_serial) != model.quad_warp(fill_serial) || model.quad_warp_id(fill_serial) != id ||
+            model.quad_accept_cycle(open_serial) != fill_edge - 1) begin
+          fail($sformatf("early completion: groups accepted at cycles %0d and %0d left in warps %0d and %0d, expected one warp with ID %0d",
+                         model.quad_accept_cycle(open_serial), fill_edge, model.quad_warp(open_serial),
+                         model.quad_warp(fill_serial), id));
+        end
+
+        // Dropped as stray, and the warp granted once after its own completion
+        apb_read(REG_STRAY_CMPL, strays_after);
+        if (strays_after - strays_before != 1 || model.stray_completions - start_strays != 1) begin
+          fail($sformatf("early completion at edge %0d: STRAY_CMPL rose by %0d and the model counted %0d strays, expected 1",
+                         offset, strays_after - strays_before, model.stray_completions - start_strays));
+        end
+        second_beat_edge = model.quad_beat_cycle(fill_serial) > model.quad_beat_cycle(open_serial) ?
+                           model.quad_beat_cycle(fill_serial) : model.quad_beat_cycle(open_serial);
+        complete_edge = model.quad_complete_cycle(fill_serial);
+        if (model.grants - start_grants != 1 || complete_edge <= second_beat_edge ||
+            early_grant_edge <= complete_edge || model.quad_grant_cycle(fill_serial) < early_grant_edge) begin
+          fail($sformatf("early completion at edge %0d: %0d grants, second beat taken at edge %0d, completion at edge %0d, grant offered at edge %0d after the filling group",
+                         offset, model.grants - start_grants, second_beat_edge - fill_edge, complete_edge - fill_edge,
+                         early_grant_edge - fill_edge));
+        end
+        $display("BENCH early completion for ID %0d at edge %0d, pair phase %0d: dropped as stray, beats taken at edges %0d and %0d, completed at edge %0d, grant offered at edge %0d",
+                 id, offset, phase, (model.quad_beat_cycle(open_serial) < model.quad_beat_cycle(fill_serial) ?
+                 model.quad_beat_cycle(open_serial) : model.quad_beat_cycle(fill_serial)) - fill_edge,
+                 second_beat_edge - fill_edge, complete_edge - fill_edge, early_grant_edge - fill_edge);
+        repeats++;
+      end
+    end
+    $display("INFO grants c: %0d completions for the next warp at edges %0d to %0d after its filling group, each dropped as stray, every warp granted once after its own completion",
+             repeats, EARLY_FIRST_OFFSET, EARLY_LAST_OFFSET);
+  endtask
+
   task automatic run_grants();
     string letters;
-    letters = (selected_cases == "") ? "ab" : selected_cases;
+    letters = (selected_cases == "") ? "abc" : selected_cases;
     for (int index = 0; index < letters.len(); index++) begin
       case (letters[index])
         "a": begin
@@ -2584,6 +2695,7 @@ module qdu_tb;
           grants_held_wrap(1'b1);
         end
         "b": grants_table_port();
+        "c": grants_early_completion();
         default: fail($sformatf("unknown grant case %s", letters.substr(index, index)));
       endcase
     end
