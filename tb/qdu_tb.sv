@@ -605,19 +605,24 @@ module qdu_tb;
   // it is not held but opens a second warp, and group n+2 fills the warp of n.
   // The write pair alternates with each accepted group, so n and n+2 sit in one
   // pair, which the groups after them, one a cycle, write at every other edge.
+  // Group n+3 fills the second warp, which then waits behind the first.
   localparam int ONE_PAIR_FOLLOWERS = 12;
 
-  task automatic measure_one_pair_fill(input int phase, output int latency);
+  task automatic measure_one_pair_fill(input int phase, output int latency, output int queued_latency);
     int primitive_number;
     int lone_serial;
     int first_serial;
     int alias_serial;
     int fill_serial;
+    int queued_serial;
     int last_serial;
     int warp;
     int first_beat;
     int second_beat;
     int fill_edge;
+    int queued_first_beat;
+    int queued_second_beat;
+    int queued_edge;
 
     wait_idle("one-pair fill");
     if (phase == 1) begin
@@ -631,6 +636,7 @@ module qdu_tb;
     push_row(40, 2, 4'hF, primitive_number, 1);
     fill_serial = int'(rasterizer.next_serial);
     push_row(12, 3, 4'hF, primitive_number, 1);
+    queued_serial = int'(rasterizer.next_serial);
     for (int group = 0; group < ONE_PAIR_FOLLOWERS; group++) begin
       push_row(16 + 4 * (group % 4), 4 + group / 4, 4'hF, new_primitive(1), 1);
     end
@@ -665,12 +671,32 @@ module qdu_tb;
     $display("BENCH one-pair fill, pair phase %0d: groups %0d and %0d in one buffer pair, group %0d in the west register at edge 0, beats at edges %0d and %0d",
              phase, model.quad_group(first_serial), model.quad_group(fill_serial), model.quad_group(fill_serial),
              first_beat - fill_edge, latency);
+
+    // Warp of n+1 and n+3, sent next after the warp of n and n+2
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.quad_warp(alias_serial + lane) != warp + 1 || model.quad_warp(queued_serial + lane) != warp + 1) begin
+        fail($sformatf("one-pair fill: lane %0d of groups n+1 and n+3 left in warps %0d and %0d, expected both in warp %0d, the next after that of n and n+2",
+                       lane, model.quad_warp(alias_serial + lane), model.quad_warp(queued_serial + lane), warp + 1));
+      end
+    end
+    queued_first_beat = model.quad_beat_cycle(alias_serial) - 1;
+    queued_second_beat = model.quad_beat_cycle(queued_serial) - 1;
+    if (queued_second_beat < queued_first_beat) begin
+      queued_first_beat = queued_second_beat;
+      queued_second_beat = model.quad_beat_cycle(alias_serial) - 1;
+    end
+    queued_edge = model.quad_accept_cycle(queued_serial);
+    queued_latency = queued_second_beat - queued_edge;
+    $display("BENCH one-pair fill, pair phase %0d: warp of groups %0d and %0d behind it, group %0d in the west register at edge 0, beats at edges %0d and %0d",
+             phase, model.quad_group(alias_serial), model.quad_group(queued_serial), model.quad_group(queued_serial),
+             queued_first_beat - queued_edge, queued_latency);
   endtask
 
   // Fill and release latencies without contention
   task automatic run_latency();
     int fill_worst;
     int one_pair_worst;
+    int queued_worst;
     int grant_worst;
     int serial;
     int first_serial;
@@ -701,11 +727,16 @@ module qdu_tb;
 
     // Halves from groups n and n+2, which the specification counts as contention
     one_pair_worst = 0;
+    queued_worst = 0;
     for (int phase = 0; phase < 2; phase++) begin
       int latency;
-      measure_one_pair_fill(phase, latency);
+      int queued_latency;
+      measure_one_pair_fill(phase, latency, queued_latency);
       if (latency > one_pair_worst) begin
         one_pair_worst = latency;
+      end
+      if (queued_latency > queued_worst) begin
+        queued_worst = queued_latency;
       end
     end
 
@@ -778,12 +809,17 @@ module qdu_tb;
     $display("NOTE fill_latency_cycles covers warps whose halves come from consecutive groups");
     $display("FIGURE fill_latency_one_pair_cycles %0d", one_pair_worst);
     $display("NOTE fill_latency_one_pair_cycles covers a warp whose halves come from groups n and n+2 under one group a cycle");
+    $display("FIGURE fill_latency_queued_one_pair_cycles %0d", queued_worst);
+    $display("NOTE fill_latency_queued_one_pair_cycles covers the warp of groups n+1 and n+3 queued behind that warp, which is contention and not held to the limit of 8");
     $display("FIGURE grant_latency_cycles %0d", grant_worst);
     if (fill_worst > 8) begin
       fail($sformatf("fill latency %0d cycles, over the specified 8", fill_worst));
     end
     if (one_pair_worst > 8) begin
       fail($sformatf("fill latency %0d cycles for halves in one buffer pair, over the specified 8", one_pair_worst));
+    end
+    if (queued_worst > 9) begin
+      fail($sformatf("fill latency %0d cycles for the warp queued behind a one-pair warp, over the interface's 9", queued_worst));
     end
     if (grant_worst > 7) begin
       fail($sformatf("grant latency %0d cycles, over the specified 7", grant_worst));
@@ -2538,9 +2574,120 @@ module qdu_tb;
              longest_completion_run, unsent_at_run, CONTEST_WARPS);
   endtask
 
+  // Completion for a warp that has not left
+  // The partner completes the ID of the next warp 0 to 3 edges after the group
+  // that fills it was in the west register, with the queue empty and no warp
+  // ahead. The warp's table entry is written at edge 4, so the completion is
+  // read while the ID is not yet in flight and must be dropped as stray. The warp
+  // is then granted once, after both beats and its own completion.
+  localparam int EARLY_FIRST_OFFSET = 0;
+  localparam int EARLY_LAST_OFFSET = 3;
+
+  int early_watch_id = -1;
+  int early_fill_serial = 0;
+  int early_grant_edge = -1;
+
+  // A grant for the watched ID must not be offered before its warp completed
+  always @(negedge core_clk) begin
+    if (early_watch_id >= 0 && core_rst_n === 1'b1 && grant_valid === 1'b1 && int'(grant_id) == early_watch_id) begin
+      if (!model.id_completed(early_watch_id)) begin
+        fail($sformatf("early completion: grant for ID %0d offered at edge %0d after its filling group, before the shader array took both beats and completed the warp",
+                       early_watch_id, model.cycle - model.quad_accept_cycle(early_fill_serial)));
+      end
+      early_grant_edge = model.cycle;
+      early_watch_id = -1;
+    end
+  end
+
+  task automatic grants_early_completion();
+    int repeats;
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+
+    wait_idle("before the early completions");
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    repeats = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int lone_serial;
+      if (phase == 1) begin
+        push_single(3000, 3000, 4'hF, new_primitive(1), lone_serial);
+      end
+      for (int offset = EARLY_FIRST_OFFSET; offset <= EARLY_LAST_OFFSET; offset++) begin
+        int id;
+        int primitive_number;
+        int open_serial;
+        int fill_serial;
+        int fill_edge;
+        int complete_edge;
+        int second_beat_edge;
+        int start_grants;
+        int start_strays;
+
+        wait_idle("early completion");
+        apb_read(REG_STRAY_CMPL, strays_before);
+        start_grants = model.grants;
+        start_strays = model.stray_completions;
+        id = model.expected_id < 0 ? 0 : model.expected_id;
+
+        // Two groups one cycle apart fill the warp, and the second is expected in
+        // the west register three edges from here
+        core_cycles(1);
+        if (shader_array.cycle != model.cycle) begin
+          fail($sformatf("early completion: shader array at cycle %0d, reference model at %0d", shader_array.cycle, model.cycle));
+        end
+        primitive_number = new_primitive(1);
+        open_serial = int'(rasterizer.next_serial);
+        push_row(2800 + 8 * repeats, 10, 4'hF, primitive_number, 1);
+        fill_serial = int'(rasterizer.next_serial);
+        push_row(2804 + 8 * repeats, 11, 4'hF, primitive_number, 1);
+        early_fill_serial = fill_serial;
+        early_grant_edge = -1;
+        early_watch_id = id;
+        shader_array.send_completion_at(id, model.cycle + 3 + offset);
+        wait_idle("early completion");
+
+        // The completion came at the intended edge, for the ID of this warp
+        fill_edge = model.quad_accept_cycle(fill_serial);
+        if (shader_array.timed_edge - fill_edge != offset) begin
+          fail($sformatf("early completion: taken at edge %0d after the filling group, not %0d",
+                         shader_array.timed_edge - fill_edge, offset));
+        end
+        if (model.quad_warp(open_serial) != model.quad_warp(fill_serial) || model.quad_warp_id(fill_serial) != id ||
+            model.quad_accept_cycle(open_serial) != fill_edge - 1) begin
+          fail($sformatf("early completion: groups accepted at cycles %0d and %0d left in warps %0d and %0d, expected one warp with ID %0d",
+                         model.quad_accept_cycle(open_serial), fill_edge, model.quad_warp(open_serial),
+                         model.quad_warp(fill_serial), id));
+        end
+
+        // Dropped as stray, and the warp granted once after its own completion
+        apb_read(REG_STRAY_CMPL, strays_after);
+        if (strays_after - strays_before != 1 || model.stray_completions - start_strays != 1) begin
+          fail($sformatf("early completion at edge %0d: STRAY_CMPL rose by %0d and the model counted %0d strays, expected 1",
+                         offset, strays_after - strays_before, model.stray_completions - start_strays));
+        end
+        second_beat_edge = model.quad_beat_cycle(fill_serial) > model.quad_beat_cycle(open_serial) ?
+                           model.quad_beat_cycle(fill_serial) : model.quad_beat_cycle(open_serial);
+        complete_edge = model.quad_complete_cycle(fill_serial);
+        if (model.grants - start_grants != 1 || complete_edge <= second_beat_edge ||
+            early_grant_edge <= complete_edge || model.quad_grant_cycle(fill_serial) < early_grant_edge) begin
+          fail($sformatf("early completion at edge %0d: %0d grants, second beat taken at edge %0d, completion at edge %0d, grant offered at edge %0d after the filling group",
+                         offset, model.grants - start_grants, second_beat_edge - fill_edge, complete_edge - fill_edge,
+                         early_grant_edge - fill_edge));
+        end
+        $display("BENCH early completion for ID %0d at edge %0d, pair phase %0d: dropped as stray, beats taken at edges %0d and %0d, completed at edge %0d, grant offered at edge %0d",
+                 id, offset, phase, (model.quad_beat_cycle(open_serial) < model.quad_beat_cycle(fill_serial) ?
+                 model.quad_beat_cycle(open_serial) : model.quad_beat_cycle(fill_serial)) - fill_edge,
+                 second_beat_edge - fill_edge, complete_edge - fill_edge, early_grant_edge - fill_edge);
+        repeats++;
+      end
+    end
+    $display("INFO grants c: %0d completions for the next warp at edges %0d to %0d after its filling group, each dropped as stray, every warp granted once after its own completion",
+             repeats, EARLY_FIRST_OFFSET, EARLY_LAST_OFFSET);
+  endtask
+
   task automatic run_grants();
     string letters;
-    letters = (selected_cases == "") ? "ab" : selected_cases;
+    letters = (selected_cases == "") ? "abc" : selected_cases;
     for (int index = 0; index < letters.len(); index++) begin
       case (letters[index])
         "a": begin
@@ -2548,6 +2695,7 @@ module qdu_tb;
           grants_held_wrap(1'b1);
         end
         "b": grants_table_port();
+        "c": grants_early_completion();
         default: fail($sformatf("unknown grant case %s", letters.substr(index, index)));
       endcase
     end
