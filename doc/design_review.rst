@@ -336,6 +336,7 @@ shows the fault.
        a completion is stray unless its ID was SENT in both cycles, as the
        release path states. The interface says from which edge a warp is
        in flight.
-     - +test=grants case c, with such a completion taken 0, 1 and 2 edges
+     - +test=grants case c, with such a completion taken 0 to 3 edges
        after the filling group. The release unit before the change fails
-       it.
+       it at 3 edges, by a grant offered before the shader array took both
+       beats.

@@ -170,9 +170,9 @@ Edge  Registered at this edge
 2     Table data and per-ID state registered, and the decision made. The ID
       becomes FREE (granted) or DONE (waiting), the decrement job of a
       granted warp is queued, and a completion is dropped as stray unless
-      its ID was SENT both in cycle 1 and in cycle 2. The state is sampled
-      in both cycles, because a table write taken at edge 2 makes the ID
-      SENT in cycle 2 for a warp that has not left.
+      its ID was SENT both in cycle 0, when it was read, and in cycle 1.
+      The state is sampled in both cycles, because a table write taken at
+      edge 1 makes the ID SENT in cycle 1 for a warp that has not left.
 3     Grant register (``grant_valid``).
 ====  =========================================================================
 
