@@ -156,7 +156,10 @@ in cycles 3 and 5 and the second beat arrives at edge 7. If the input pauses
 for one cycle before group n+3 or n+4, group n+4 is in the west register at
 edge 3. The pair is then written in cycles 3 and 5, the reads go in cycles 4
 and 6, and the second beat arrives at edge 8. This is the worst case without
-contention.
+contention. The input that fills one warp from groups n and n+2 also fills a
+second warp from n+1 and n+3, which waits for the first warp's reads and
+whose second beat arrives 9 edges after n+3, or 10 with a pause. That warp
+has a warp ahead of it, so we count it as contention.
 
 Release path
 ------------
@@ -585,6 +588,7 @@ Figure                  Result  Target      Run
 Quads per cycle         4.000   at least 4  ``+test=workload``
 Fill latency (cycles)   6       at most 8   ``+test=latency``
 One-pair fill (cycles)  7       at most 8   ``+test=latency``
+Queued one-pair fill    9       none        ``+test=latency``
 Grant latency (cycles)  3       at most 7   ``+test=latency``
 ======================  ======  ==========  ====================
 
