@@ -196,10 +196,12 @@ module qdu_tb;
   realtime apb_fall_time = 0.0;
   bit core_fall_seen = 1'b0;
   bit apb_fall_seen = 1'b0;
+  int core_reset_falls = 0;
 
   always @(negedge core_rst_n) begin
     core_fall_time = $realtime;
     core_fall_seen = 1'b1;
+    core_reset_falls++;
   end
 
   always @(posedge core_rst_n) begin
@@ -442,21 +444,26 @@ module qdu_tb;
   endtask
 
   // Counters only count up between core resets
+  // A read that ends OKAY although the core reset pin fell during it was acknowledged before
+  // that reset, and a read that starts after a fall returns values from after it. Each read
+  // therefore counts the falls as it starts, and only reads with equal counts are compared.
   int counter_last [16];
   int counter_resets [16];
 
   task automatic check_counter_rises(input logic [11:0] address, input string what);
     int index;
+    int resets_at_start;
     logic [31:0] value;
     index = int'(address[5:2]);
+    resets_at_start = core_reset_falls;
     apb_read(address, value);
     if (!apb_call_error && !apb_call_aborted) begin
-      if (counter_resets[index] == model.core_resets && value < counter_last[index]) begin
-        fail($sformatf("%s: counter %03h fell from %0d to %0d without a core reset", what, address,
-                       counter_last[index], value));
+      if (counter_resets[index] == resets_at_start && value < counter_last[index]) begin
+        fail($sformatf("%s: counter %03h fell from %0d to %0d without a core reset before the second read started (%0d resets, %0d by its end)",
+                       what, address, counter_last[index], value, resets_at_start, core_reset_falls));
       end
       counter_last[index] = int'(value);
-      counter_resets[index] = model.core_resets;
+      counter_resets[index] = resets_at_start;
     end
   endtask
 
