@@ -171,7 +171,7 @@ shows the fault.
        for the first warp's reads and takes up to 9 edges, or 10 with
        pauses (it was 11). The interface counts that as contention. A
        holding register for one deferred write also gave 7, for 521 more
-       registers, and was not taken (run 11's record).
+       registers, and was not taken (record of runs 11 and 12).
      - +test=latency, whose one-pair case prints
        ``fill_latency_one_pair_cycles`` (7, and 9 before the change) and
        fails above 8, and prints the queued second warp's figure.
