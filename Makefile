@@ -156,16 +156,18 @@ $(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
 	CORNER=$$(echo $* | tr a-z A-Z) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
-	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
+$(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
 
+# OpenROAD writes the constraint views, as flow/views_sdc.tcl says why.
 $(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
-	@mkdir -p $(LOG_DIR)
-	MODE=$* $(call layout,$(FLOW_DIR)/views_sdc.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
-		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	@mkdir -p $(LOG_DIR) $(@D)
+	MODE=$* openroad -no_init -no_splash -exit -threads $(NUM_THREADS) $(FLOW_DIR)/views_sdc.tcl \
+		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-# Constraint views read back on the routed DEF against their mode's constraints
-check-views: $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
+# Every view read back: LEF and Liberty against the routed DEF, constraint views against
+# their mode's constraints
+check-views: $(VIEW_LIBS) $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
 	tclsh scripts/check_views.tcl
 
 # Continuous integration

@@ -1,4 +1,7 @@
-# Constraint view of one mode, written from the routed database
+# Constraint view of one mode, written from the routed layout
+# OpenROAD writes these views, since the router's timer picked a reference register
+# behind a clock gate in the shift mode, which a reader's timer leaves unclocked.
+# OpenROAD reads the layout as DEF.
 source $::env(FLOW_DIR)/lib.tcl
 
 set mode $::env(MODE)
@@ -6,7 +9,7 @@ set folder $::env(RESULTS_DIR)/views
 file mkdir $folder
 
 read_platform SS
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_def $::env(RESULTS_DIR)/6_final.def
 source $::platform(rc_setup)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
