@@ -13,8 +13,8 @@ from the outline and the macro sizes, and finds macros and ports by query.
    :width: 100%
    :alt: Floorplan of qdu with its macros, cell area, pins and M9 straps
 
-The picture shows the routed layout of run 08 (rebuilt unchanged in runs 09 and 10)
-without its signal wiring. ``make picture`` draws it from ``build/qdu/6_final.def``
+The picture shows the routed layout of run 13, the release layout, without its
+signal wiring. ``make picture`` draws it from ``build/qdu/6_final.def``
 with ``flow/floorplan_picture.py`` into ``build/qdu/floorplan.png``, and
 ``make doc-pictures`` copies it here. Each macro carries its instance name, and each
 group of pins is marked outside the edge that it sits on.

@@ -8,12 +8,24 @@ with RVT and LVT cells only. Quads enter from the rasterizer on its west edge,
 warps leave for the shader-core array and completions and grants cross on its
 east edge, and the APB link, clocks, resets and scan sit on its north edge.
 
-Every figure in these notes comes from a run recorded in ``runs/``, and a
-figure that no run has made yet is not given. In the first full layout run
-the core is 215.2 x 142.6 um and the die 219.5 x 146.9 um, with 13 SRAM
-macros and 40,850 cells from synthesis. The block is not yet signed off, and
-``signoff/pending`` lists each check that is still open. Timing, power and
-IR-drop figures for the cluster follow from the sign-off run.
+Every figure in these notes comes from run 13, ``make signoff`` on commit
+``4436e01`` (see ``runs/``), which gave ``SIGNOFF PASS``. The timing,
+power and IR-drop figures rest on the memories' typical-only views, so they
+are estimates wherever a path or a current passes through a memory.
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Die                    220.536 x 149.040 um (32,869 um2), origin at the
+                       south-west corner
+Core                   216.216 x 144.720 um, 2.16 um inside the die on each side
+Macros                 4 ``fakeram7_64x256``, 8 ``fakeregfile_128x64``, 1
+                       ``fakeram_256x128``
+Cells                  51,880 placed standard cells, 55.1% of the core with
+                       the macros and taps
+Supplies               ``VDD`` 0.7 V nominal (0.63 V at SS) and ``VSS``, on M9
+Layers                 signals M1 to M7, M8 and M9 supply only
+=====================  ==========================================================
 
 Clocks and resets
 =================
@@ -80,7 +92,9 @@ in the core domain and chain 15 in the APB domain. In functional mode
 Pins
 ====
 
-The floorplan script writes the full pin order, with each pin's layer and
+Quads enter on the west edge, warps, completions and grants use the east
+edge, and the APB link, clocks, resets and scan sit on the north edge. The
+south edge has no signal pin. The floorplan script writes the full pin order, with each pin's layer and
 position, to ``build/qdu/pin_order.txt``, and ``make pin-order`` copies it to
 ``doc/pin_order.txt``, where the order of the signed-off layout is kept. Each line gives the edge, the
 layer, the position in um and the port, with west and east positions
@@ -110,37 +124,113 @@ sits one strip west of them: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide in
 pairs every 43.2 um, extended to the block edge. M8 and M9 carry power only,
-and signals stay on M2 to M7. The static IR-drop limit of 3% a rail counts
-from the M9 pins down, so the cluster must keep its own share of the drop
-above them.
+and signals stay on M2 to M7. The static IR drop within the block is
+2.71% (19.0 mV) at SS, fed with ideal supplies at the M9 strap shapes,
+against a limit of 3% a rail. The limit counts from the cluster's bumps, so
+the cluster keeps at most 0.29% (1.8 mV at 0.63 V) for its own
+grid above the M9 pins. The figure is an estimate, because the memories'
+currents are the stated 4, 3 and 2 mW for each warp table, buffer and
+scoreboard macro.
+
+Timing
+======
+
+The sign-off command timed the routed layout with its own extraction, 5%
+OCV, 35 ps of setup and 8 ps of hold uncertainty, one corner a session. The
+worst slack in ps, over every path of the mode:
+
+=======  ======  ==========  ==========
+Mode     Corner  Setup       Hold
+=======  ======  ==========  ==========
+func     SS      +166.3      +37.2
+func     TT      +310.2      +22.0
+func     FF      +376.4      +11.7
+shift    SS      +6,344.2    +37.2
+shift    TT      +6,549.4    +22.0
+shift    FF      +6,663.8    +11.7
+=======  ======  ==========  ==========
+
+The functional mode runs ``core_clk`` at 800 MHz and ``apb_clk`` at 100 MHz,
+and the shift mode both at 100 MHz. SS is 0.63 V and 100 C, TT 0.70 V and 25
+C, FF 0.77 V and 0 C. Paths through the memories use their typical view with
+a 10% derate, so they are estimates. The core clock reaches the registers
+184 ps after the pin at SS and 107 ps at FF, with 23 ps of skew.
+The port registers of each link sit within 11 ps of their link's mean
+arrival, and the cluster balances the partners' registers to that arrival.
+The worst paths are described in the release run's record.
+
+Threshold voltage and power
+===========================
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Vt mix                 48,389 RVT (93.3%), 3,491 LVT, 0 SLVT
+                       standard cells; fill and taps left out
+Power on the workload  94.6 mW at TT, estimate: memories 75.8, registers 9.1,
+                       logic 5.9 and clock tree 3.8 mW; leakage 1.7 mW of the
+                       total
+=====================  ==========================================================
+
+The workload is ``+test=workload``, four quads a cycle with no overlap. The
+memories' power is the stated static power, not a measured figure.
+
+Latency
+=======
+
+Latencies are counted in core cycles from the port register at one edge to
+the port register at the other, with every partner ready.
+
+===============================================  =======  ==========
+Case                                             Cycles   Limit
+===============================================  =======  ==========
+Fill, warp from consecutive groups               6        8
+Fill, warp from groups n and n+2 (one pair)      7        8
+Fill, the warp queued behind a one-pair warp     9        none, contention
+Completion to grant, warp without wait           3        7
+===============================================  =======  ==========
+
+A one-pair warp whose input pauses for one cycle takes 8. The queued warp
+takes up to 10 with pauses, so the rasterizer's queue for this cluster must
+cover 10 cycles of fill latency in that case. A waiting warp is granted
+with the same latency once every older warp has been granted, and a chain of
+waiting warps is granted one every three cycles.
 
 Hand-off views
 ==============
 
 ``make gds views`` builds every view from a checkout, running synthesis and
-the layout stages first. The Liberty models are written one corner a session from the routed
-database and its extracted parasitics.
+the layout stages first. The timing models are written one corner a session
+from the routed database and its extracted parasitics, and the constraint
+views one mode a session. ``make check-views`` reads the views back, and
+``make signoff`` runs it after the sign-off command.
 
-===============  ==========================================  =============
-View             File                                        Make target
-===============  ==========================================  =============
-GDS              ``build/qdu/6_final.gds``                   ``gds``
-LEF (abstract)   ``build/qdu/views/qdu.lef``                 ``views``
-Liberty          ``build/qdu/views/qdu_ss.lib``,             ``views``
-                 ``qdu_tt.lib``, ``qdu_ff.lib``
-Netlist          ``build/qdu/6_final.v``                     ``final``
-SPEF             ``build/qdu/6_final.spef``                  ``final``
-SDC              ``build/qdu/views/qdu.sdc``                 ``views``
-===============  ==========================================  =============
+===============  ==========================================  =============  ======================================
+View             File                                        Make target    Read back with
+===============  ==========================================  =============  ======================================
+GDS              ``build/qdu/6_final.gds``                   ``gds``        the sign-off command's DRC and LVS
+LEF (abstract)   ``build/qdu/views/qdu.lef``                 ``views``      ``check-views``: size and pins
+                                                                            against the routed DEF
+Liberty          ``build/qdu/views/qdu_ss.lib``,             ``views``      ``check-views``: read, with every
+                 ``qdu_tt.lib``, ``qdu_ff.lib``                             port as a pin
+Netlist          ``build/qdu/6_final.v``                     ``final``      the sign-off command's equivalence,
+                                                                            gate-level bench runs and LVS
+SPEF             ``build/qdu/6_final.spef``                  ``final``      ``check-views``, with both SDC views;
+                                                                            the sign-off command extracts its own
+SDC, functional  ``build/qdu/views/qdu_func.sdc``            ``views``      ``check-views``: same worst setup,
+                                                                            hold and TNS as the constraints
+SDC, shift       ``build/qdu/views/qdu_shift.sdc``           ``views``      ``check-views``, as the functional one
+SDC, models      ``build/qdu/views/qdu.sdc``                 ``views``      not read back
+===============  ==========================================  =============  ======================================
 
-The SDC is the functional constraints without their boundary driving cell,
-so that the cluster's own drivers count instead. ``make views`` also writes
-each mode's full constraints from the routed database as a standalone view,
-``build/qdu/views/qdu_func.sdc`` and ``qdu_shift.sdc``. The constraints by mode
-(functional and scan shift) stand in ``constraints/``. They assume these
-external delays on each link's own clock: 500 ps on the quad input, 625 ps on
-the warp output and the completion input, 560 ps on the grant output and
-4.0 ns each way on the APB link.
+The two mode views are written from the routed database and stand alone:
+they source no other file and name no file outside the view. The models'
+SDC is the functional constraints without their boundary driving cell, the
+form that the timing models were written from, so that the cluster's own
+drivers count instead. The constraints by mode stand in ``constraints/``.
+They assume these external delays on each link's own clock: 500 ps on the
+quad input, 625 ps on the warp output and the completion input, 560 ps on
+the grant output and 4.0 ns each way on the APB link.
 
 Limits the partners keep
 ========================
@@ -161,3 +251,9 @@ Limits the partners keep
   completes after it.
 - The APB master abandons an access on its own reset and accepts any number
   of wait states.
+
+The shader array may hold any number of warps and keep ``grant_ready`` low
+for any time. A warp ID opens again only after its grant has been taken, and
+with all 256 IDs held no warp leaves until a grant is taken. The block
+cannot see whether the partners keep the rules above, so pixel order rests
+on them.

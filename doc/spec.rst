@@ -870,8 +870,9 @@ Input hold is checked with a zero minimum delay.
 RTL freeze
 ==========
 
-The RTL is frozen from commit ``8bca655``, whose layout signed off in run 08
+The RTL was frozen at commit ``8bca655``, whose layout signed off in run 08
 (see the run records). A later change to ``rtl/`` needs a reason from a
 sign-off report, a review finding or a failing test, and goes through the
-same review as the plan. Coverage of lines and branches runs in CI from the
+same review as the plan. Since the freeze the RTL changed for review rows
+R14, R16, R21 and R26, and release 1.0 signs off the result in run 13. Coverage of lines and branches runs in CI from the
 freeze on.

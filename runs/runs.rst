@@ -26,12 +26,16 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 08     reset pin buffers, margins      PASS       +106    0    +17.3    0         0    7,158 um2
 09     clean checkout of 08            PASS       +106    0    +17.3    0         0    7,158 um2
 10     clean checkout, interlock run   PASS       +106    0    +17.3    0         0    7,158 um2
+11     ID held to its grant, outline   FAIL (1)   +138    0    +16.8    0         0    7,182 um2
+12     registered compare, one-pair    FAIL (1)   +91     0    +16.6    0         0    7,183 um2
+13     stray check, record written     PASS       +166    0    +11.7    0         0    7,224 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
 the removal check of the old reset synchronizer in the shift mode. The
 sign-off verdict of run 05 failed four checks and run 07 one, as record 04
-describes.
+describes. Runs 11 and 12 failed only the record check, whose figures had
+moved with the RTL, and run 13 wrote the new figures.
 
 Records:
 
@@ -46,7 +50,11 @@ Records:
   and the CI run of the same commit.
 - ``06-interlock-cases.rst``: ``make signoff`` from a clean checkout after
   the later plan cases, with the new bench run (run 10), and its CI run.
+- ``07-closure.rst``: runs 11 and 12 after the closure changes, and the two
+  fixes of the one-pair fill that were placed.
+- ``08-release.rst``: run 13, which wrote the release figures, the worst
+  setup and hold paths, and the release run from a clean checkout.
 
-``signoff.csv`` holds the main figures of run 08, which the sign-off
+``signoff.csv`` holds the main figures of run 13, which the sign-off
 command's ``record`` check compares each later run against. It was written by
 ``signoff run signoff/qdu.toml --record``.
