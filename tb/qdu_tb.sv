@@ -1022,6 +1022,77 @@ module qdu_tb;
     set_timeout(TIMEOUT_RESET);
   endtask
 
+  // All four slots open with a free half, and the next groups fit them
+  // Groups 0 to 3 sit on one block in four primitives, so each is held and
+  // opens a warp. Groups 4 to 7 are rows on free positions, so each goes into
+  // the oldest open warp with a free half and fills it. No warp may close
+  // early, since every later group has a place.
+  task automatic fitting_groups();
+    int first_serial [8];
+    int start_warps;
+    int start_empty;
+    logic [31:0] start_stalls;
+    logic [31:0] stalls;
+
+    wait_idle("fitting groups");
+    set_timeout(4000);
+    start_warps = model.warps_out;
+    start_empty = model.warps_with_empty_half;
+    apb_read(REG_STALL_CYCLES, start_stalls);
+
+    // Four warps with half 0 used
+    for (int group = 0; group < 4; group++) begin
+      first_serial[group] = int'(rasterizer.next_serial);
+      push_block(1100, 1100, 4'hF, new_primitive(1), 1);
+    end
+    core_cycles(60);
+    if (model.warps_out != start_warps) begin
+      fail($sformatf("fitting groups: %0d warps left while four warps were open with TIMEOUT 4000",
+                     model.warps_out - start_warps));
+    end
+
+    // Group 4 fits the oldest warp
+    first_serial[4] = int'(rasterizer.next_serial);
+    push_row(1120, 1104, 4'hF, new_primitive(1), 1);
+    wait_sent(first_serial[4] + 3, 200, "fitting groups");
+    core_cycles(60);
+    if (model.warps_out != start_warps + 1) begin
+      fail($sformatf("fitting groups: %0d warps left after a group that fits the oldest of four open warps, expected 1",
+                     model.warps_out - start_warps));
+    end
+
+    // Groups 5 to 7 fill the other three in turn
+    for (int group = 5; group < 8; group++) begin
+      first_serial[group] = int'(rasterizer.next_serial);
+      push_row(1120 + 4 * (group - 4), 1104, 4'hF, new_primitive(1), 1);
+    end
+    wait_sent(first_serial[7] + 3, 200, "fitting groups");
+    core_cycles(20);
+
+    // Warp k holds groups k and k + 4, in ring order
+    for (int group = 0; group < 8; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (model.quad_warp(first_serial[group] + lane) != model.quad_warp(first_serial[0]) + group % 4) begin
+          fail($sformatf("fitting groups: lane %0d of group %0d left in warp %0d (ID %0d), expected warp %0d, the one of group %0d",
+                         lane, group, model.quad_warp(first_serial[group] + lane),
+                         model.quad_warp_id(first_serial[group] + lane),
+                         model.quad_warp(first_serial[0]) + group % 4, group % 4));
+        end
+      end
+    end
+    if (model.warps_out != start_warps + 4 || model.warps_with_empty_half != start_empty) begin
+      fail($sformatf("fitting groups: %0d warps left, %0d of them with an empty half, expected 4 full warps",
+                     model.warps_out - start_warps, model.warps_with_empty_half - start_empty));
+    end
+    apb_read(REG_STALL_CYCLES, stalls);
+    if (stalls != start_stalls) begin
+      fail($sformatf("fitting groups: STALL_CYCLES rose from %0d to %0d, although every group had a place",
+                     start_stalls, stalls));
+    end
+    set_timeout(TIMEOUT_RESET);
+    drain("fitting groups");
+  endtask
+
   task automatic run_overlap();
     shader_array.configure(100, 100, 64, 1, 6, 1'b1);
     overlap_sprites(60);
@@ -1031,6 +1102,7 @@ module qdu_tb;
     release_against_input();
     shared_banks();
     full_slots();
+    fitting_groups();
     shader_array.configure(90, 90, 8, 1, 30, 1'b1);
     overlap_sprites(80);
     drain("overlap");
