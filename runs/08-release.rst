@@ -45,8 +45,13 @@ Mutants caught           28 of 30     27 of 30
 =======================  ===========  ===========
 
 The mutant check drew a new mutant in the packer, whose text had changed,
-and it survived: ``~existing_ok`` stuck at 1 in the forced close. The bench
-got a case for it before the release run.
+and it survived: ``~existing_ok`` stuck at 1 in the forced close. A new case
+of ``+test=overlap`` fills all four slots and sends a group that fits the
+oldest warp, but the mutant passes it too. Every placement into an open warp
+fills and closes that warp, and so counts every older warp as closed, so the
+forced close of the oldest warp repeats a close that happens anyway. The
+testbench notes argue it, and a model-checker comparison of the two packers
+did not finish in 8 minutes.
 
 Worst setup path
 ----------------
