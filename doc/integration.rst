@@ -155,8 +155,11 @@ and the shift mode both at 100 MHz. SS is 0.63 V and 100 C, TT 0.70 V and 25
 C, FF 0.77 V and 0 C. Paths through the memories use their typical view with
 a 10% derate, so they are estimates. The core clock reaches the registers
 184 ps after the pin at SS and 107 ps at FF, with 23 ps of skew.
-The port registers of each link sit within 11 ps of their link's mean
-arrival, and the cluster balances the partners' registers to that arrival.
+The port registers of the four core links are clocked 193 to 213 ps after
+the pin at SS (means 200 to 203 ps) and 111 to 125 ps at FF, each within 12
+ps of its link's mean, and the APB registers 59 to 60 ps at SS
+(``scripts/clock_report.tcl``). The cluster balances the partners' registers
+to those arrivals.
 The worst paths are described in the release run's record.
 
 Threshold voltage and power

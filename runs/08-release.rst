@@ -99,3 +99,47 @@ hold paths are the same kind of quad input (+11.9 to +12.2 ps). More margin
 would come from a hold margin of 20 ps in the flow's repair, one more delay
 cell on each quad input, or from moving the west port registers to an
 earlier branch of the tree.
+
+Run 14
+------
+
+Run 14 was ``make release`` in a fresh clone of commit ``4c9e0d4``, with its
+build folder empty and the lock beside it, with 8 threads. It rebuilt the
+platform, synthesis and every layout stage, the GDS, views and pictures,
+then ran the sign-off command with ``--release`` and the project's checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 588 s
+    PASS  gatesim      22 of 22 items passed, 1165 s
+    PASS  mutants      2 of 2 items passed, 1740 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release run, with no check left unrun. Every
+figure of the record equalled run 13's: setup +166.3 ps at SS, hold +11.7 ps
+at FF, 7,223.5 um2 of cells, 94.6 mW, and the bench figures 6, 7, 9, 3 and
+4.0. The layout of the same RTL and scripts at 8 threads repeats exactly.
+The mutant check caught 27 of 30 and 18 of 20, with the five survivors
+that the testbench notes argue.
+
+The project's checks printed, in order::
+
+    info utilization 53.2% at the floorplan, 54.3% now (53.0% when the outline was set)
+    ok   outline            216.216 x 144.720 um (216.216 x 144.720 held), 1.49:1 west to east
+    floorplan check passed
+    VT MIX PASS
+    CLOCK REPORT DONE
+    SCAN SHIFT PASS (build/qdu/6_final.v)
+    RESET XCHECK PASS (rtl)
+    CLOCK GATES PASS
+    CHECK VIEWS PASS
+    RESET XCHECK PASS (netlist)
+
+``make release`` ended with exit status 0. The utilization that the floorplan
+check reports counts cells, taps and macros over the core, and the sign-off
+command's 55.1% counts the routed design with its own rule.
+
+The commits after ``4c9e0d4`` change only documents and run records, which
+no stage of the build reads. The release commit itself was run again from a
+clean checkout, as the next section records.

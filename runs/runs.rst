@@ -29,6 +29,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 11     ID held to its grant, outline   FAIL (1)   +138    0    +16.8    0         0    7,182 um2
 12     registered compare, one-pair    FAIL (1)   +91     0    +16.6    0         0    7,183 um2
 13     stray check, record written     PASS       +166    0    +11.7    0         0    7,224 um2
+14     clean checkout, make release    PASS       +166    0    +11.7    0         0    7,224 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
