@@ -143,3 +143,40 @@ command's 55.1% counts the routed design with its own rule.
 The commits after ``4c9e0d4`` change only documents and run records, which
 no stage of the build reads. The release commit itself was run again from a
 clean checkout, as the next section records.
+
+Run 15
+------
+
+Run 15 was ``make release`` in a fresh clone of the release commit
+``b456a31``, tagged ``v1.0``, with its build folder empty, the lock beside
+it and 8 threads. It differs from run 14 only in documents and run records,
+and it gave the same result::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1715 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    floorplan check passed
+    VT MIX PASS
+    SCAN SHIFT PASS (build/qdu/6_final.v)
+    RESET XCHECK PASS (rtl)
+    CLOCK GATES PASS
+    CHECK VIEWS PASS
+    RESET XCHECK PASS (netlist)
+
+``make release`` ended with exit status 0, and every recorded figure equalled
+run 13's. ``.ci/run`` passed in another fresh clone of the same commit, with
+an empty ``HOME``, in 13 minutes 48 seconds, while run 15 shared the machine:
+lock, design, bench, coverage and mutants, ``BENCH FAULTS PASS``, ``CLOCK
+GATES PASS``, synthesis to placement with the flow check in both modes, the
+equivalence proof of the placed netlist (``EQUIVALENT``), the early sign-off
+run on the placed DEF and the floorplan check.
+
+Not checked
+-----------
+
+The memories are black boxes in DRC and LVS and have typical views only, so
+power, IR drop and the paths through them are estimates. Equivalence covers
+the functional mode only. The held-write fix of the one-pair fill was not
+routed. The fifth surviving mutant is argued, not proved.

@@ -30,6 +30,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 12     registered compare, one-pair    FAIL (1)   +91     0    +16.6    0         0    7,183 um2
 13     stray check, record written     PASS       +166    0    +11.7    0         0    7,224 um2
 14     clean checkout, make release    PASS       +166    0    +11.7    0         0    7,224 um2
+15     release commit, make release    PASS       +166    0    +11.7    0         0    7,224 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
@@ -54,7 +55,8 @@ Records:
 - ``07-closure.rst``: runs 11 and 12 after the closure changes, and the two
   fixes of the one-pair fill that were placed.
 - ``08-release.rst``: run 13, which wrote the release figures, the worst
-  setup and hold paths, and the release run from a clean checkout.
+  setup and hold paths, and the release runs 14 and 15 from clean checkouts,
+  with the CI run of the release commit.
 
 ``signoff.csv`` holds the main figures of run 13, which the sign-off
 command's ``record`` check compares each later run against. It was written by
