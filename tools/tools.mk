@@ -59,6 +59,9 @@ log_file: 'eqcheck.log'
 endef
 export equiv_job
 
+# Router for the project's scripts that read layout databases
+export LAYOUT_TOOL := $(LAYPNR)
+
 # Simulator command lines for the project's own reset and scan checks
 export SIMULATOR := $(POPPY) sim --seed 1 --timescale 1ns/1ps
 export GATE_SIMULATOR := $(POPPY) sim --seed 1 --timescale 1ns/1ps -nospecify

@@ -1,0 +1,4 @@
+# ECO stage: laypnr's repair on extracted wires, which routes what it changes, extracts
+# again and takes back a round that loses; margins from flow/margins.tcl
+repair_routed_timing -rounds 2 -setup_margin $::margin(eco,setup) -hold_margin $::margin(eco,hold) \
+  -extract_args [list -ext_model_file $::platform(rcx_rules)]
