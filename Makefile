@@ -35,9 +35,10 @@ include tools/tools.mk
 
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
-FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(wildcard tools/hooks/*.tcl)
+FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/branches.tcl $(FLOW_DIR)/scan_order.tcl \
+	$(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all setup synth floorplan place cts route final gds picture doc-pictures pin-order views check-views test \
+.PHONY: correlate cell-kinds all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
 	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
@@ -75,6 +76,9 @@ $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 
 # Layout stages
 # Stage N reads the database of stage N-1 from the results folder and writes its own.
+# The route stage ends at the routed database, and the ECO stage repairs it on
+# extracted wires and recovers threshold voltage, so that it can be run again from
+# the routed database alone.
 STAGE_INPUTS := $(FLOW_LIBRARY) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SETUP_STAMP) $(PLATFORM)
 
 define layout_stage
@@ -90,12 +94,14 @@ $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(RESULTS_DIR)/2
 $(eval $(call layout_stage,place,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
 $(eval $(call layout_stage,cts,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
 $(eval $(call layout_stage,route,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
-$(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
+$(eval $(call layout_stage,eco,eco,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_eco.odb))
+$(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_eco.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 
 # Stream-out
@@ -169,6 +175,45 @@ $(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
 # their mode's constraints
 check-views: $(VIEW_LIBS) $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
 	tclsh scripts/check_views.tcl
+
+# Correlation of the flow's endpoint slack with the sign-off command's timing
+# Needs the final layout and a whole sign-off run of it in build/signoff/qdu, and
+# does not rebuild either. Each table takes one session: the final database, one
+# mode, one corner and one way of reading the wires (placement or global-route
+# estimate, or extraction). runs/09-correlation.rst explains the tables.
+CORRELATION_DIR := $(RESULTS_DIR)/correlation
+CORRELATION_DB ?= $(RESULTS_DIR)/6_final.odb
+SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+CORRELATION_WIRES := placement global_route extraction
+CORRELATION_CASES := func:SS:max func:FF:min shift:SS:max shift:FF:min
+CORRELATION_TABLES := $(foreach wires,$(CORRELATION_WIRES),$(foreach case,$(CORRELATION_CASES),\
+	$(CORRELATION_DIR)/$(wires)_$(subst :,_,$(case)).txt))
+
+correlate: $(CORRELATION_TABLES)
+	@for case in $(CORRELATION_CASES); do \
+		IFS=: read -r mode corner check <<< "$$case"; \
+		facts=$(SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv; \
+		[[ -s $$facts ]] || { echo "correlate: $$facts is missing; run the sign-off command first"; exit 1; }; \
+		args=(); \
+		for wires in $(CORRELATION_WIRES); do \
+			args+=("$$mode $$([[ $$check == max ]] && echo setup || echo hold) at $$corner, $$wires" \
+				$(CORRELATION_DIR)/$${wires}_$${mode}_$${corner}_$${check}.txt $$facts:$$check); \
+		done; \
+		python3 scripts/correlate.py --rst --fail-on-unmatched "$${args[@]}"; \
+		python3 scripts/correlate.py --rst --near=$$([[ $$check == max ]] && echo 250 || echo 40) "$${args[@]}"; \
+	done | tee $(CORRELATION_DIR)/correlation.txt
+
+$(CORRELATION_DIR)/%.txt: scripts/endpoint_slack.tcl
+	@mkdir -p $(@D)
+	[[ -f $(CORRELATION_DB) ]] || { echo "correlate: $(CORRELATION_DB) is missing"; exit 1; }
+	IFS=_ read -r mode corner check <<< "$$(echo $* | sed -E 's/^(placement|global_route|extraction)_//')"; \
+	wires=$$(echo $* | sed -E 's/^(placement|global_route|extraction)_.*/\1/'); \
+	ES_MODE=$$mode ES_CORNER=$$corner ES_CHECK=$$check ES_WIRES=$$wires ES_DB=$(CORRELATION_DB) ES_OUT=$@ \
+		$(call layout,scripts/endpoint_slack.tcl,$(CORRELATION_DIR)/$*.log) > /dev/null
+
+# Placed cells by kind at each stage's database, with the hold buffers each stage added
+cell-kinds:
+	scripts/cell_kinds.sh $(RESULTS_DIR) place=3_place.odb cts=4_cts.odb route=5_route.odb eco=5_eco.odb final=6_final.odb
 
 # Continuous integration
 test: ci

@@ -1,5 +1,6 @@
 # Clock trees, then setup and hold repair on the propagated clocks
 source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/margins.tcl
 
 set_thread_count $::env(NUM_THREADS)
 load_stage 3_place {SS FF}
@@ -21,6 +22,21 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -max_skew 30
 
+# Trials of earlier tree branches, not taken
+# CTS_BRANCH_TRIAL=ports hangs each leaf buffer that clocks only quad port
+# registers one level up the tree, and CTS_BRANCH_TRIAL=memories takes each
+# memory's clock pin from the input of its leaf buffer. Both made the quad inputs'
+# hold worse, not better (runs/10-release-1.1.rst), so the flow runs neither.
+source $::env(FLOW_DIR)/branches.tcl
+set branch_trial [expr {[info exists ::env(CTS_BRANCH_TRIAL)] ? $::env(CTS_BRANCH_TRIAL) : ""}]
+if {$branch_trial eq "ports"} {
+  hang_leaves_up [port_registers {quad_valid* quad_data*}]
+} elseif {$branch_trial eq "memories"} {
+  hang_macro_clocks_up
+} elseif {$branch_trial ne ""} {
+  error "CTS_BRANCH_TRIAL must be ports or memories, not $branch_trial"
+}
+
 # Port budgets follow the tree
 # The constraints are read again with the tree built, so each port delay counts from
 # the mean clock arrival at its registers.
@@ -28,13 +44,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Quad inputs before any hold repair
+report_checks -path_delay min -from [get_ports quad_*] -group_path_count 3 -format full_clock_expanded \
+  > $::env(RESULTS_DIR)/reports/cts_quad_inputs.rpt
+
+# Scan chains in clock order
+source $::env(FLOW_DIR)/scan_order.tcl
+order_chains 16 5.0
+estimate_parasitics -placement
 write_report cts_skew.rpt {report_clock_skew}
 write_report cts_latency.rpt {report_clock_latency -include_internal_latency}
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin $::margin(cts,setup)
+repair_timing -hold -hold_margin $::margin(cts,hold)
 detailed_placement
 check_placement -verbose
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/lib.tcl
 
 set_thread_count $::env(NUM_THREADS)
 set ::clock_tree_built 1
-set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}]
+set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}]
 load_stage $stage {SS FF}
 set_propagated_clock [all_clocks]
 
@@ -14,8 +14,10 @@ write_verilog $::env(RESULTS_DIR)/6_final.v
 write_verilog -include_pwr_gnd $::env(RESULTS_DIR)/6_final_pg.v
 
 # Extracted timing
+# The extraction reaches the timer only through the SPEF file.
 extract_parasitics -ext_model_file $::platform(rcx_rules)
 write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
 write_report final_timing.rpt {
   report_worst_slack -max
   report_worst_slack -min

@@ -293,6 +293,29 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 # sees one known load and drive whatever the logic behind it.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Quad input delay
+# The quad inputs come with no minimum delay into registers clocked near the tree's
+# mean, so each needs some 15 to 30 ps of hold delay at FF. Its port buffer is the
+# largest delay cell, which gives that delay in one cell where release 1.0 had a
+# buffer and one to three hold cells behind it; dont_touch keeps the repairs from
+# sizing it back. runs/10-release-1.1.rst gives the figures.
+set quad_delay_cell HB4xp67_ASAP7_75t_R
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {![string match quad_valid* [$bterm getName]] && ![string match quad_data* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $quad_delay_cell]
+      $inst setDoNotTouch 1
+      incr delayed
+    }
+  }
+}
+puts "quad inputs: $delayed port buffers are $quad_delay_cell"
+
 # The reset pins feed the kept bypass cells, which buffer_ports leaves alone, so
 # their buffers are put in by hand beside the pins.
 foreach port_name {core_rst_n apb_rst_n} {

@@ -1,6 +1,10 @@
-# Global route, repair on routed estimates, detailed route and fill
+# Global route, repair on routed estimates and detailed route
+#
+# The stage ends at the routed database. Hold is repaired here only where the
+# global-route estimate fails by more than it can be wrong (runs/09-correlation.rst):
+# the rest waits for the extracted wires of the ECO stage.
 source $::env(FLOW_DIR)/lib.tcl
-source $::env(FLOW_DIR)/hooks.tcl
+source $::env(FLOW_DIR)/margins.tcl
 
 set_thread_count $::env(NUM_THREADS)
 set ::clock_tree_built 1
@@ -29,8 +33,8 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $::margin(route,setup)
+repair_timing -hold -hold_margin $::margin(route,hold)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -50,10 +54,6 @@ detailed_route \
   -output_drc $::env(RESULTS_DIR)/reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-run_hook post_route
-
-# Fill
-filler_placement $::platform(fill_cells)
 global_connect
 check_placement -verbose
 
