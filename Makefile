@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/branches.tcl $(FLOW_DIR)/scan_order.tcl \
 	$(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: correlate cell-kinds all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
+.PHONY: correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
 	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
@@ -210,6 +210,12 @@ $(CORRELATION_DIR)/%.txt: scripts/endpoint_slack.tcl
 	wires=$$(echo $* | sed -E 's/^(placement|global_route|extraction)_.*/\1/'); \
 	ES_MODE=$$mode ES_CORNER=$$corner ES_CHECK=$$check ES_WIRES=$$wires ES_DB=$(CORRELATION_DB) ES_OUT=$@ \
 		$(call layout,scripts/endpoint_slack.tcl,$(CORRELATION_DIR)/$*.log) > /dev/null
+
+# Cells between the quad input pins and their registers, with area and the sign-off
+# command's power by instance (after a whole sign-off run)
+quad-input-cost:
+	python3 scripts/quad_input_cost.py $(RESULTS_DIR)/6_final.v build/signoff/$(TOP)/power/instances.tsv \
+		$$(echo 'source $(PLATFORM); puts $$::platform(std_lefs)' | tclsh)
 
 # Placed cells by kind at each stage's database, with the hold buffers each stage added
 cell-kinds:
