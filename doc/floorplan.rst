@@ -13,7 +13,7 @@ from the outline and the macro sizes, and finds macros and ports by query.
    :width: 100%
    :alt: Floorplan of qdu with its macros, cell area, pins and M9 straps
 
-The picture shows the routed layout of run 13, the release layout, without its
+The picture shows the routed layout of run 19, the release 1.1 layout, without its
 signal wiring. ``make picture`` draws it from ``build/qdu/6_final.def``
 with ``flow/floorplan_picture.py`` into ``build/qdu/floorplan.png``, and
 ``make doc-pictures`` copies it here. Each macro carries its instance name, and each
@@ -179,11 +179,26 @@ chains by location:
 With the trial netlist the core chains hold 585 or 586 flops each and the APB chain
 83. The tree has 546 buffers on three levels.
 
+Once the clock tree is built, the clock tree stage (``flow/scan_order.tcl``) orders
+each chain again by clock arrival. A chain keeps its flops, its first and its last
+flop; the flops between them go latest clock first, in bins of 5 ps of arrival at SS,
+and by location within a bin, alternating south and north. A shift path then runs
+from a later or equal clock to an earlier one except within a bin, so it needs no hold
+delay cells; in release 1.0 scan inputs took 2,242 of the 3,499 hold cells. A
+synchronizer's first stage stays just ahead of its second stage, buffers and
+inverter pairs that the placement's repair had put on a chain's link are dropped
+from it, and a chain whose traced length differs from the placement stage's report
+stops the stage. ``runs/10-release-1.1.rst`` gives the figures.
+
 Placement and its checks
 ------------------------
 
 Global placement runs at a target density of 0.60 with signals on M2 to M7, first
 plainly for the chain order, then incrementally, timing-driven and routability-driven.
+Every port that switches gets a buffer beside its pin. Those of the quad inputs are the
+largest delay cell, ``HB4xp67``, since a quad input has no minimum delay and its
+register needs 15 to 30 ps of hold delay at FF; release 1.0 used a buffer there and
+added one to three hold cells behind it.
 Design repair, legalization, an annealing pass and a second repair follow. With the
 trial netlist, placement took under a minute on eight threads. At SS with 35 ps of
 setup uncertainty and the 5% derate, the worst setup slack was +89 ps with ideal

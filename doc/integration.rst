@@ -8,10 +8,12 @@ with RVT and LVT cells only. Quads enter from the rasterizer on its west edge,
 warps leave for the shader-core array and completions and grants cross on its
 east edge, and the APB link, clocks, resets and scan sit on its north edge.
 
-Every figure in these notes comes from run 13, ``make signoff`` on commit
-``4436e01`` (see ``runs/``), which gave ``SIGNOFF PASS``. The timing,
-power and IR-drop figures rest on the memories' typical-only views, so they
-are estimates wherever a path or a current passes through a memory.
+Every figure in these notes comes from run 19, ``make signoff`` on commit
+``bc6e25d`` (see ``runs/``), which gave ``SIGNOFF PASS``; this is the layout
+of release 1.1, with the function, pins, outline and power grid of release
+1.0. The timing, power and IR-drop figures rest on the memories'
+typical-only views, so they are estimates wherever a path or a current
+passes through a memory.
 
 =====================  ==========================================================
 Item                   Value
@@ -21,7 +23,7 @@ Die                    220.536 x 149.040 um (32,869 um2), origin at the
 Core                   216.216 x 144.720 um, 2.16 um inside the die on each side
 Macros                 4 ``fakeram7_64x256``, 8 ``fakeregfile_128x64``, 1
                        ``fakeram_256x128``
-Cells                  51,880 placed standard cells, 55.1% of the core with
+Cells                  47,696 placed standard cells, 54.3% of the core with
                        the macros and taps
 Supplies               ``VDD`` 0.7 V nominal (0.63 V at SS) and ``VSS``, on M9
 Layers                 signals M1 to M7, M8 and M9 supply only
@@ -128,9 +130,9 @@ and signals stay on M2 to M7. The static IR drop within the block is
 2.71% (19.0 mV) at SS, fed with ideal supplies at the M9 strap shapes,
 against a limit of 3% a rail. The limit counts from the cluster's bumps, so
 the cluster keeps at most 0.29% (1.8 mV at 0.63 V) for its own
-grid above the M9 pins. The figure is an estimate, because the memories'
-currents are the stated 4, 3 and 2 mW for each warp table, buffer and
-scoreboard macro.
+grid above the M9 pins. The figure is an estimate, because each memory's
+current is what its typical Liberty view gives on the workload plus the
+stated 4, 3 or 2 mW for a warp table, buffer or scoreboard macro.
 
 Timing
 ======
@@ -142,22 +144,23 @@ worst slack in ps, over every path of the mode:
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +166.3      +37.2
-func     TT      +310.2      +22.0
-func     FF      +376.4      +11.7
-shift    SS      +6,344.2    +37.2
-shift    TT      +6,549.4    +22.0
-shift    FF      +6,663.8    +11.7
+func     SS      +63.5       +38.3
+func     TT      +234.3      +21.1
+func     FF      +318.3      +8.6
+shift    SS      +6,340.0    +38.3
+shift    TT      +6,546.7    +21.1
+shift    FF      +6,662.4    +8.6
 =======  ======  ==========  ==========
 
 The functional mode runs ``core_clk`` at 800 MHz and ``apb_clk`` at 100 MHz,
 and the shift mode both at 100 MHz. SS is 0.63 V and 100 C, TT 0.70 V and 25
 C, FF 0.77 V and 0 C. Paths through the memories use their typical view with
 a 10% derate, so they are estimates. The core clock reaches the registers
-184 ps after the pin at SS and 107 ps at FF, with 23 ps of skew.
-The port registers of the four core links are clocked 193 to 213 ps after
-the pin at SS (means 200 to 203 ps) and 111 to 125 ps at FF, each within 12
-ps of its link's mean, and the APB registers 59 to 60 ps at SS
+192 ps after the pin at SS and 112 ps at FF, with 25 ps of skew.
+The port registers of the four core links are clocked 200 to 221 ps after
+the pin at SS (means 207 to 212 ps) and 114 to 136 ps at FF, each within 12
+ps of its link's mean at SS and 16 ps at FF (15.1 ps for the warp link), and
+the APB registers 59 to 61 ps at SS
 (``scripts/clock_report.tcl``). The cluster balances the partners' registers
 to those arrivals.
 The worst paths are described in the release run's record.
@@ -168,15 +171,24 @@ Threshold voltage and power
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Vt mix                 48,389 RVT (93.3%), 3,491 LVT, 0 SLVT
-                       standard cells; fill and taps left out
-Power on the workload  94.6 mW at TT, estimate: memories 75.8, registers 9.1,
-                       logic 5.9 and clock tree 3.8 mW; leakage 1.7 mW of the
-                       total
+Vt mix                 46,818 RVT (98.2%), 878 LVT, 0 SLVT
+                       standard cells; fill and taps left out. 475 of the LVT
+                       cells are clock-tree buffers
+Power on the workload  94.4 mW at TT, estimate: memories 75.8, registers 9.1,
+                       logic 5.7 and clock tree 3.8 mW; leakage 1.68 mW of
+                       the total, of which the standard cells' is 7 uW
 =====================  ==========================================================
 
 The workload is ``+test=workload``, four quads a cycle with no overlap. The
-memories' power is the stated static power, not a measured figure.
+memories' 75.8 mW is the sum of two parts. The sign-off command's power
+analysis gives each memory what its typical Liberty view yields on the
+workload's activity, 43.8 mW for the 13 memories (41.8 mW internal power of
+their clock and access arcs, 0.3 mW switching of their pins and 1.7 mW
+Liberty leakage), and adds the static power that the specification states
+for each memory, 4 mW for the warp table, 3 mW for each quad buffer bank and
+2 mW for each scoreboard bank, 32 mW in all. Neither part is a measured
+figure. Release 1.0's notes gave the memories' power as the stated static
+power alone, which was wrong.
 
 Latency
 =======

@@ -728,8 +728,9 @@ domain. No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses bo
 synchronizers so that the reset pins drive the resets directly, and
 ``scan_en`` drives the test enable of every clock gate. In the RTL
 ``scan_out`` is 0 and ``scan_in`` is unused. The layout flow swaps the flops
-for scan flops and stitches the chains by location, as described in the
-Floorplan document, section Scan chains.
+for scan flops, stitches the chains by location and, once the clock tree is
+built, orders each chain by clock arrival, as described in the Floorplan
+document, section Scan chains.
 
 There are eight clock gates (``ICGx1_ASAP7_75t_R``). Each open-warp slot has
 one, enabled while the slot is written. Each scoreboard bank group (banks 2g

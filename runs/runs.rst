@@ -6,8 +6,10 @@ netlist of ``OPEN_WARPS`` 4. Setup and hold are the worst slack in ps. Where a
 whole sign-off run timed the layout, the figures are the sign-off command's
 (setup at SS in the functional mode, hold over SS, TT and FF in both modes).
 Otherwise they are the router's own extraction after its last repair (marked
-r) or the final stage's extraction (marked f), and n/r means that the figure
-was not read before the next run replaced the layout. Overflow counts the
+r) or the final stage's report (marked f), and n/r means that the figure
+was not read before the next run replaced the layout. Until release 1.1 the
+final stage's report timed the design without its wire parasitics
+(``09-correlation.rst``), so the figures marked f are of unloaded wires. Overflow counts the
 gcell edges that the global router left with no free track. DRC is the
 router's count of violations left after detailed routing. Cell area is the
 standard-cell area without fill and taps, as the sign-off command counts it.
@@ -31,7 +33,17 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 13     stray check, record written     PASS       +166    0    +11.7    0         0    7,224 um2
 14     clean checkout, make release    PASS       +166    0    +11.7    0         0    7,224 um2
 15     release commit, make release    PASS       +166    0    +11.7    0         0    7,224 um2
+16     1.0 on this machine, signoff    PASS       +166    0    +11.7    0         0    7,224 um2
+17     ECO stage, margins, scan order  PART (2)   +60     0    +8.8     n/r       n/r  7,096 um2
+18     quad delay cells, missed ends   PART (2)   +63     0    +8.6     n/r       n/r  6,980 um2
+19     release 1.1, record written     PASS       +63     0    +8.6     0         0    6,980 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
+
+Runs 17 and 18 ran only the sign-off command's slack and electrical checks
+(PART: a partial run, with the number of checks, all passed); their cell area
+is the flow's own count, which equals the sign-off command's on the runs that
+have both. Run 18 built the layout of run 19 in a scratch copy. Run 16
+repeated run 13's figures from a fresh clone with an empty build folder.
 
 Run 01 is also the layout of the first whole sign-off run; its hold figure is
 the removal check of the old reset synchronizer in the shift mode. The
@@ -57,6 +69,13 @@ Records:
 - ``08-release.rst``: run 13, which wrote the release figures, the worst
   setup and hold paths, and the release runs 14 and 15 from clean checkouts,
   with the CI run of the release commit.
+- ``09-correlation.rst``: run 16, release 1.0 rebuilt from a fresh clone, and the
+  correlation of the flow's slack with the sign-off command's on its
+  endpoints, from which release 1.1 takes its repair margins
+  (``correlation-1.0.txt``).
+- ``10-release-1.1.rst``: runs 17 to 20 of release 1.1, the table of 1.0
+  against 1.1, the aims, the quad-input, clock tree, scan order and threshold
+  trials, and the memory power (``correlation-1.1.txt``).
 
 ``signoff.csv`` holds the main figures of run 13, which the sign-off
 command's ``record`` check compares each later run against. It was written by
