@@ -163,7 +163,8 @@ ps of its link's mean at SS and 16 ps at FF (15.1 ps for the warp link), and
 the APB registers 59 to 61 ps at SS
 (``scripts/clock_report.tcl``). The cluster balances the partners' registers
 to those arrivals.
-The worst paths are described in the release run's record.
+The worst paths are described in the release record,
+``runs/10-release-1.1.rst``.
 
 Threshold voltage and power
 ===========================
@@ -173,7 +174,7 @@ Item                   Value
 =====================  ==========================================================
 Vt mix                 46,818 RVT (98.2%), 878 LVT, 0 SLVT
                        standard cells; fill and taps left out. 475 of the LVT
-                       cells are clock-tree buffers
+                       cells drive the clock tree (its buffers and gates)
 Power on the workload  94.4 mW at TT, estimate: memories 75.8, registers 9.1,
                        logic 5.7 and clock tree 3.8 mW; leakage 1.68 mW of
                        the total, of which the standard cells' is 7 uW

@@ -35,8 +35,8 @@ Runs
 
 Run 17 laid out the flow of commit ``bc6e25d`` without the delay-cell port
 buffers and with the first form of the ECO hook, which also padded ends that
-met the margin, in the working folder. It placed 49,510 cells, 1,620 of them hold cells, all added
-by the ECO stage on 558 ends. ``signoff run --only slack,electrical`` read
+met the margin, in the working folder. It placed 49,510 cells, 1,620 of them
+hold cells, all added by the ECO stage on 558 ends. ``signoff run --only slack,electrical`` read
 +59.8 ps of setup at SS and +8.8 ps of hold at FF and passed both checks.
 
 Run 18 laid out the flow of commit ``bc6e25d`` in a scratch copy, in the
@@ -172,7 +172,10 @@ register at FF.
 
 Three changes of the clock tree were tried at the clock tree stage, before
 any hold repair, reading the worst quad-input hold slack on the placement
-estimate (``build/qdu/reports/cts_quad_inputs.rpt``):
+estimate (``build/qdu/reports/cts_quad_inputs.rpt``). The first three rows
+ran the clock tree stage alone, with 4 threads, on run 18's placement; the
+last ran it with 6 threads on run 17's placement, which has 1.0's port
+buffers, against the same stage with 8 threads and the skew limit of 30 ps:
 
 =========================================  ==================  ==========================
 Trial                                      Worst quad hold     Cost
@@ -198,11 +201,13 @@ branch trials stay in ``flow/cts.tcl`` behind ``CTS_BRANCH_TRIAL``.
 
 The delay is therefore given where the input meets the block. The port
 buffer that every input gets is the largest delay cell: with 1.0's port
-buffer (``BUFx4``, which the repairs sized to ``HB1xp67`` on most pins by the
-end of the flow), the worst quad input read -14.3 ps before hold repair; with ``HB3xp67`` +5.0 ps, with ``HB4xp67``
-+19.0 ps. The cost of the cells between the quad pins and their registers,
-from ``make quad-input-cost`` (``scripts/quad_input_cost.py``) on the final
-netlist and the sign-off command's power by instance:
+buffer (``BUFx4``, which the repairs sized to ``HB1xp67`` on most pins by
+the end of the flow), the worst quad input read -14.3 ps before hold repair;
+with ``HB3xp67`` +5.0 ps and with ``HB4xp67`` +19.0 ps (these two from the
+place and clock tree stages with 4 threads). The cost of the cells between
+the quad pins and their registers, from ``make quad-input-cost``
+(``scripts/quad_input_cost.py``) on the final netlist and the sign-off
+command's power by instance:
 
 ====================  ==========================================  ==========================================
                       1.0 (run 16)                                1.1 (run 19)
@@ -225,7 +230,8 @@ A shift path from a flop with an early clock to one with a late clock needs
 hold delay. The chains are stitched by location before the tree exists, so
 in 1.0 2,242 hold cells sat on scan inputs. Three orders were laid out with
 the rest of the 1.1 flow and timed by the sign-off command (slack,
-electrical, routing and power checks, all passed):
+electrical, routing and power checks, all passed); the two scratch copies
+ran the layout with 6 threads:
 
 ==============================================  ======  =====  ==========  =========  ======  ======
 Order                                           Placed  Hold   Wire        Power      Setup   Hold
@@ -241,8 +247,7 @@ Clock arrival, by y in a bin, alternating       47,696  147    615,882 um  94.44
 With the new margins, location order alone already needs only 229 hold
 cells at the ECO stage. Ordering by clock arrival saves 359 more cells and
 57 um2, at 2.8% more wire, since within a bin a chain goes by y across both
-halves of its strip.
-The flow keeps the last order, which has the fewest cells and the least cell
+halves of its strip. The flow keeps the last order, which has the fewest cells and the least cell
 area; the three differ by 0.11 mW of power, within what the activity of the
 scan nets moves.
 
@@ -252,7 +257,7 @@ Leakage and downsizing
 The threshold recovery took 2,584 of the 2,987 LVT cells outside the clock
 tree to RVT and kept 403, where the setup slack on extracted wires would
 have fallen under 55 ps; it stopped at +55.3 ps (from +78.5 ps after the
-ECO repair). The 475 LVT cells of the clock tree stay as built: the tree
+ECO repair). The 475 LVT cells that drive the clock tree stay as built: the tree
 buffers are LVT so that its insertion delay stays short, and a swap there
 would move the skew that the hold repair has just settled. The two flavours
 of a cell share their layout, so no wire moved.
@@ -283,8 +288,10 @@ to ``u_scoreboard.s2_full[1]``, with +63.5 ps::
 
 The register behind the clock gate is clocked 29 ps after the endpoint, and
 five of the path's cells are LVT, kept so by the threshold recovery. In 1.0
-this path was not among the worst; the recovery has spent the slack down to
-its floor across many paths, and the next ones are within a few ps.
+this endpoint had +218.5 ps. The recovery spent the slack down to its floor
+across many paths: the next endpoints are within 7 ps (the scoreboard's
+``s2_wait`` and ``s2_full``, the dispatch's skid count and warp data, the
+release unit's decision count), and 114 endpoints have under 80 ps.
 
 At FF the worst hold path is a write data input of the warp table memory,
 with +8.6 ps in both modes::
@@ -319,13 +326,39 @@ stated static power alone, which was wrong; the notes now give the sum.
 Run 20
 ------
 
-(recorded after the run)
+Run 20 was ``make release`` in a fresh clone of the release commit
+``0894392``, with its build folder empty, the lock beside it and 8 threads.
+It rebuilt the platform, synthesis, every layout stage, the GDS, views and
+pictures, then ran the sign-off command with its release bars and the
+project's checks, in 24 minutes 37 seconds::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 220 s
+    PASS  gatesim      22 of 22 items passed, 699 s
+    PASS  drc          3 of 3 items passed, 865 s
+    PASS  mutants      2 of 2 items passed, 944 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    floorplan check passed
+    VT MIX PASS
+    CLOCK REPORT DONE
+    SCAN SHIFT PASS (build/qdu/6_final.v)
+    RESET XCHECK PASS (rtl)
+    CLOCK GATES PASS
+    CHECK VIEWS PASS
+    RESET XCHECK PASS (netlist)
+
+The report marks it as a release run with no check left unrun, and every
+figure of its report equals run 19's. ``make release`` ended with exit status
+0. Commits after ``0894392`` change only documents and run records.
 
 Not checked
 -----------
 
 The memories are black boxes with typical-only views, so power, IR drop and
 the paths through them remain estimates. The correlation covers SS and FF,
-not TT. The scan order trials and the port-buffer trials were run once
-each, at 8 threads, in scratch copies; their figures come from those runs
-alone.
+not TT. The scan order, clock tree and port-buffer trials were run once
+each, in scratch copies, with the thread counts given above; their figures
+come from those runs alone.

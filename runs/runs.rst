@@ -37,6 +37,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 17     ECO stage, margins, scan order  PART (2)   +60     0    +8.8     n/r       n/r  7,096 um2
 18     quad delay cells, missed ends   PART (2)   +63     0    +8.6     n/r       n/r  6,980 um2
 19     release 1.1, record written     PASS       +63     0    +8.6     0         0    6,980 um2
+20     1.1 release commit, release     PASS       +63     0    +8.6     0         0    6,980 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
