@@ -20,7 +20,10 @@ threads. It took 28 minutes 15 seconds and gave::
 
 Every project check passed and ``make`` ended with exit status 0. The figures
 equal run 13's: setup +166.3 ps at SS, hold +11.7 ps at FF, 51,880 placed
-cells, 7,223.5 um2 of cells, 94.57 mW and 1.686 mW of leakage.
+cells, 7,223.5 um2 of cells, 94.57 mW and 1.686 mW of leakage. The mutant
+check differed: it drew the same mutants and caught 28 of 30, where run 13
+caught 27, because it reported the packer's forced-close mutant (number 28)
+as proved equivalent instead of surviving.
 
 Method
 ------

@@ -59,12 +59,23 @@ minutes 35 seconds::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS qdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+On the routed database of run 19 the ECO stage found, on extracted wires,
+no slew, capacitance or fanout violation and +78.5 ps of setup, and 93
+ends under its 10.5 ps hold margin, the worst at -3.0 ps (``eco_before.rpt``
+and an endpoint table of the routed database; the repair's own extraction
+counted 91). Its repair added 96 hold cells in two rounds and
+routed them; the final extraction read +10.57 ps of hold and, after the
+threshold recovery and fill, +54.0 ps of setup (``eco_after.rpt``).
+
 Every project check passed: ``floorplan check passed``, ``VT MIX PASS``
 (98.16% RVT), ``CLOCK REPORT DONE``, ``SCAN SHIFT PASS`` through the 16
 reordered chains, ``RESET XCHECK PASS`` on the RTL and the netlist,
 ``CLOCK GATES PASS`` and ``CHECK VIEWS PASS``; ``make`` ended with exit
-status 0. The mutant check caught 27 of 30 and 18 of 20, with the survivors
-of release 1.0.
+status 0. The mutant check caught 28 of 30 and 18 of 20. Its survivors are
+four of release 1.0's five (8, 15, 95 and 100); the fifth, the forced close
+of the packer with ``~existing_ok`` stuck at 1 (number 28), which release
+1.0's runs 13 to 15 left surviving and the testbench notes argue by hand, is
+now reported as proved equivalent, as it was in run 16 on 1.0's layout.
 
 Run 20 is ``make release`` from a clean checkout of the release commit,
 recorded below.
@@ -353,6 +364,13 @@ project's checks, in 24 minutes 37 seconds::
 The report marks it as a release run with no check left unrun, and every
 figure of its report equals run 19's. ``make release`` ended with exit status
 0. Commits after ``0894392`` change only documents and run records.
+
+``.ci/run`` then passed in another fresh clone of ``0894392``, with an empty
+``HOME``, in 8 minutes 20 seconds: lock, design, bench, coverage and mutants
+(28 of 30 and 18 of 20), ``BENCH FAULTS PASS``, ``CLOCK GATES PASS``,
+synthesis to placement with the flow check in both modes, the equivalence
+proof of the placed netlist (``EQUIVALENT``), the early sign-off run on the
+placed DEF and ``floorplan check passed``.
 
 Not checked
 -----------
