@@ -35,7 +35,7 @@ include tools/tools.mk
 
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
-FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/branches.tcl $(FLOW_DIR)/scan_order.tcl \
+FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl \
 	$(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
 
 .PHONY: correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \

@@ -22,21 +22,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -max_skew 30
 
-# Trials of earlier tree branches, not taken
-# CTS_BRANCH_TRIAL=ports hangs each leaf buffer that clocks only quad port
-# registers one level up the tree, and CTS_BRANCH_TRIAL=memories takes each
-# memory's clock pin from the input of its leaf buffer. Both made the quad inputs'
-# hold worse, not better (runs/10-release-1.1.rst), so the flow runs neither.
-source $::env(FLOW_DIR)/branches.tcl
-set branch_trial [expr {[info exists ::env(CTS_BRANCH_TRIAL)] ? $::env(CTS_BRANCH_TRIAL) : ""}]
-if {$branch_trial eq "ports"} {
-  hang_leaves_up [port_registers {quad_valid* quad_data*}]
-} elseif {$branch_trial eq "memories"} {
-  hang_macro_clocks_up
-} elseif {$branch_trial ne ""} {
-  error "CTS_BRANCH_TRIAL must be ports or memories, not $branch_trial"
-}
-
 # Port budgets follow the tree
 # The constraints are read again with the tree built, so each port delay counts from
 # the mean clock arrival at its registers.

@@ -207,8 +207,9 @@ which reaches the west edge only through the tree's trunk, so the port
 registers and half the tree came later, not earlier. Only 12 of the 50
 leaves that clock quad port registers clock nothing else; the other 38 are
 shared. A tighter skew limit lengthened the whole tree and barely moved the
-port registers. The tree stays as the tree builder makes it, and the two
-branch trials stay in ``flow/cts.tcl`` behind ``CTS_BRANCH_TRIAL``.
+port registers. The tree stays as the tree builder makes it. The two
+branch trials ran from ``flow/branches.tcl`` behind ``CTS_BRANCH_TRIAL`` in
+``flow/cts.tcl`` at commit bc6e25d; release 1.2 removed both from the flow.
 
 The delay is therefore given where the input meets the block. The port
 buffer that every input gets is the largest delay cell: with 1.0's port
