@@ -348,6 +348,9 @@ improve_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+
+# Spare cell groups, on free sites of the legal placement
+source $::env(FLOW_DIR)/spares.tcl
 check_placement
 global_connect
 

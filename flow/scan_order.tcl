@@ -58,13 +58,13 @@ proc chain_flops {index} {
 }
 
 # Buffers and inverters that drive nothing once the chains are stitched again are
-# removed.
+# removed. Spare cells, which drive nothing by design, are dont_touch and stay.
 proc remove_idle_buffers {} {
   set removed 0
   while {1} {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set out [[$inst findITerm Y] getNet]
