@@ -9,19 +9,33 @@ TOP := qdu
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
+# Levels: the base layout (qdu) and the metal-only ECO on it (qdu_eco1)
+LEVEL ?= qdu
+ECO := qdu_eco1
+ECO_DIR := build/$(ECO)
+ECO_SOURCE := $(ECO_DIR)/source
+ifeq ($(LEVEL),$(TOP))
+DESIGN_JSON := design.json
+else ifeq ($(LEVEL),$(ECO))
+DESIGN_JSON := $(ECO_SOURCE)/design.json
+else
+$(error LEVEL must be $(TOP) or $(ECO))
+endif
+
 PLATFORM_DIR := build/platform
-RESULTS_DIR := build/$(TOP)
+RESULTS_DIR := build/$(LEVEL)
 SETUP_STAMP := build/hash/setup.sha
 HASH_DIR := $(RESULTS_DIR)/hash
 LOG_DIR := $(RESULTS_DIR)/logs
 FLOW_DIR := flow
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-export PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+CHECK_DIR := build/checks/$(LEVEL)
+export PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR
 
 # Sources and bench, as design.json lists them
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design = $(shell [[ -f $(DESIGN_JSON) ]] && python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 RTL_FILES := $(call design," ".join(d["files"]))
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
@@ -35,11 +49,11 @@ include tools/tools.mk
 
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
-FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl \
+FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
-	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
+.PHONY: eco-source eco1 correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
+	signoff-level ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
 
@@ -66,7 +80,7 @@ $(PLATFORM): $(SETUP_STAMP)
 synth: $(SYNTH_NETLIST)
 
 $(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
-	$(call content_stamp,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SETUP_STAMP) $(PLATFORM))
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SETUP_STAMP) $(PLATFORM))
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(@D)
@@ -90,12 +104,55 @@ $(4) &: $(HASH_DIR)/$(1).sha
 	$$(call layout,$(FLOW_DIR)/$(2).tcl,$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
 endef
 
+ifeq ($(LEVEL),$(TOP))
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
 $(eval $(call layout_stage,cts,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
 $(eval $(call layout_stage,route,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
 $(eval $(call layout_stage,eco,eco,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_eco.odb))
 $(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_eco.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
+endif
+
+# ECO 1: STATUS[24:16] counts the IDs whose grants wait (release 1.2)
+# The patches in eco/ apply, in the order of their names, to a copy of the RTL and
+# bench under build/, so that the base keeps release 1.1's sources and rebuilds and
+# signs off as before. The ECO script then changes the base's final database in
+# metal only, on spare cells.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BASE_DIR := build/$(TOP)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_DIR)/hash/source.sha: FORCE
+	$(call content_stamp,design.json $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv) $(ECO_PATCHES))
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/hash/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	python3 -c 'import json, sys; \
+		d = json.load(open("design.json")); source = sys.argv[1]; \
+		local = lambda path: f"{source}/{path}" if path.startswith(("rtl/", "tb/")) else path; \
+		d["files"] = [local(path) for path in d["files"]]; \
+		d["bench"]["files"] = [local(path) for path in d["bench"]["files"]]; \
+		d["model"] = local(d["model"]); \
+		print(json.dumps(d, indent=2))' $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+ifeq ($(LEVEL),$(ECO))
+$(HASH_DIR)/eco.sha: $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef FORCE
+	$(call content_stamp,eco/status_count.tcl $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef $(STAGE_INPUTS))
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef &: $(HASH_DIR)/eco.sha
+	@mkdir -p $(LOG_DIR)
+	BASE_DIR=$(BASE_DIR) $(call layout,eco/status_count.tcl,$(LOG_DIR)/eco.log) > /dev/null || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
+
+final: $(RESULTS_DIR)/6_final.odb
+endif
+
+eco1: final eco-source
+	$(MAKE) --no-print-directory final LEVEL=$(ECO)
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -293,7 +350,7 @@ lint:
 
 sim:
 	@mkdir -p $(RESULTS_DIR)/sim
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r run; do \
 		log=$(RESULTS_DIR)/sim/$$(echo "$$run" | tr -d '+' | tr ' =' ',=').log; \
 		if $(call simulate,$$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]]; then \
@@ -310,7 +367,7 @@ CLOCK_GATE_PROBE := tb/qdu_clock_gate_probe.sv
 
 clock-gates:
 	@mkdir -p $(RESULTS_DIR)/clock_gates
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r run; do \
 		log=$(RESULTS_DIR)/clock_gates/$$(echo "$$run" | tr -d '+' | tr ' =' ',=').log; \
 		if $(call simulate,$(CLOCK_GATE_PROBE) $$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]] \
@@ -331,28 +388,44 @@ model:
 	$(MAKE) -C model
 
 # Sign-off from a clean checkout to GDS, then the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Both levels are built and signed off: the base layout, then the ECO on it. Every
+# check of a level runs even when an earlier one fails, the ECO level runs even
+# when the base's checks fail, and the target fails if any did.
 SIGNOFF_FLAGS ?=
+ifeq ($(LEVEL),$(TOP))
+PLACED_DB := $(RESULTS_DIR)/3_place.odb
+SCAN_REPORT := $(RESULTS_DIR)/reports/scan_chains.rpt
+else
+PLACED_DB := $(RESULTS_DIR)/6_final.odb
+SCAN_REPORT := $(BASE_DIR)/reports/scan_chains.rpt
+endif
 
-signoff: gds views picture
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=$(TOP) || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory eco-source && \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$(ECO) || failed="$$failed $(ECO)"; \
+	if [[ -n "$$failed" ]]; then echo "levels failed:$$failed"; exit 1; fi
+
+signoff-level: gds views picture $(SYNTH_NETLIST)
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
+	PLACED_DB=$(PLACED_DB) $(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
 	VT_MIX_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/vt_mix.tcl || failed="$$failed vt_mix"; \
 	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
-	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v || failed="$$failed scan_shift"; \
+	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v $(SCAN_REPORT) || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 	$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
-	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
+	if [[ -n "$$failed" ]]; then echo "$(LEVEL) failed:$$failed"; exit 1; fi
 
 # Release: the same run with the release bars, so that nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
-	rm -rf $(RESULTS_DIR) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
+	rm -rf build/$(TOP) $(ECO_DIR) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
 
 FORCE:

@@ -23,8 +23,8 @@ done
 
 # Sources as design.json lists them
 python3 -c '
-import glob, json
-design = json.load(open("design.json"))
+import glob, json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 print("\n".join(design["files"] + sorted(glob.glob("rtl/models/*.v")) + design["bench"]["files"]))
 ' >"$work/files.f"
 

@@ -76,7 +76,7 @@ main() {
   if [[ -z $netlist ]]; then
     local cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
     {
-      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+      python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))'
       ls rtl/models/*.v
       # The RTL instantiates the kit's clock gate, whose model needs the latch primitive.
       echo "-v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
