@@ -283,11 +283,7 @@ Offset  Name              Access  Reset       Meaning
                                               0 stores 1, which then reads back
 0x008   STATUS            RO      0           [0] fill path ready (cleared and
                                               configured), [10:8] open warps,
-                                              [24:16] IDs from the oldest warp
-                                              whose grant is not decided to
-                                              the newest opened, which leaves
-                                              out IDs whose grants wait at
-                                              the grant port
+                                              [24:16] IDs in use, 0 to 256
 0x010   QUADS_IN          RO      0           Quads taken at the west port
 0x014   WARPS_OUT         RO      0           Warps sent (second beat taken)
 0x018   GRANTS            RO      0           Grants taken
@@ -309,6 +305,27 @@ cycle in which it is performed and applies to every warp that opens after
 it. Warps already open keep their own timeout. Reads of TIMEOUT return the
 core copy. The APB side keeps a master copy, which changes only on a write
 that ends OKAY and is sent to the core after either reset.
+
+The IDs in use, STATUS[24:16], are the warps opened since the last core
+reset whose grant has not been taken at the grant port. An ID counts from
+shortly after its warp opens, and at the latest from the edge before the
+warp's first beat is offered. It no longer counts from the third edge after
+the edge that takes its grant. A warp that is open, or closed and not yet
+sent, therefore counts before it is seen at the warp port. With the quad
+input idle and every warp sent, the field equals the warps sent less the
+grants taken, as WARPS_OUT and GRANTS give them modulo 512, and it reads 256
+while the shader array holds every ID with its grants waiting. The field
+reads 0 from the end of a core reset until the first warp opens, and an
+access performed during a core reset is refused as described below. An APB
+reset does not touch it.
+
+Release 1.1 read [24:16] as the IDs from the oldest warp whose grant was not
+decided to the newest opened. It left out IDs whose grants waited at the
+grant port, so with 256 warps held and five grants waiting it read 251, and
+it counted an ID that was granted ahead of an older warp until every older
+warp had been decided. Software that waited on release 1.1 for the field to
+reach 0 before it wrote TIMEOUT or stopped the core clock could take the
+block for drained while grants still waited.
 
 An access ends with ``apb_pslverr`` 1 only because of a core reset, and then
 nothing was performed. It ends so without a wait state when the APB side
