@@ -190,6 +190,68 @@ inverter pairs that the placement's repair had put on a chain's link are dropped
 from it, and a chain whose traced length differs from the placement stage's report
 stops the stage. ``runs/10-release-1.1.rst`` gives the figures.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a functional fix
+after release can be made in metal only. The changes that we expect on this
+block are counts, compares and selects on registers that already exist: IDs and
+ring pointers are 9 bits wide, and the status and counter registers sit in the
+configuration unit. A group is sized for that work, with buffers and a delay
+cell to mend slew and hold on the new wires, since a metal-only change can use
+no other cells:
+
+======================  =====  ==========================================
+Cell                    Count  For
+======================  =====  ==========================================
+``INVx2``               3      senses, and repeaters on long operand wires
+``NAND2xp5``            2      compare and carry terms
+``NOR2xp67``            2      compare terms, synchronous reset gates
+``XOR2xp5``             1      sums and compares
+``XNOR2xp5``            1      sums and compares
+``AOI21xp5``            1      carry and enable terms
+``OAI21xp5``            1      carry and enable terms
+``AOI22xp5``            1      two-way select with an inverted output
+``AO22x1``              1      two-way select (the kit has no 2:1 mux)
+``HAxp5``               1      counter bits
+``FAx1``                4      adder and counter bits
+``BUFx2``               2      repeaters and slew repair
+``HB1xp67``             1      hold repair
+``TIELOx1``             1      ties every input of the group low
+======================  =====  ==========================================
+
+Four full adders a group is more than a plain mix would hold. In the first
+trial of the release 1.2 ECO, with two full adders a group, the 9-bit
+difference spread its carry chain over five groups and missed setup at SS by
+237 ps; with four, the seven stages take two neighbouring groups
+(``runs/11-release-1.2.rst``).
+
+The groups stand on a lattice of 27.0 x 24.12 um, eight columns by six rows
+over the 216.2 x 144.7 um core, so that no point of a lattice cell is more than
+18.1 um from its centre. Each lattice cell that holds standard-cell area (the
+row segments outside the channels' soft blockages) gets one group at the point
+of that area nearest its centre. A point of the standard-cell area left more
+than 20 um from every group would get a group of its own; with this floorplan
+there is none, and the farthest point, sampled every 2 um along every fourth
+row, lies 18.4 um from a group. Three more groups stand at the placed centres of
+the configuration and status unit, the release unit and the dispatch stage,
+which a register change most likely touches. That makes 36 groups of 22 cells,
+792 cells in all (about 1.6% of the placed cells).
+
+The placement stage adds them (``flow/spares.tcl``) once the cells are legally
+placed, before the clock tree. It finds the rows, channels and anchors by query,
+and each cell of a group takes the free sites nearest its anchor within eight
+rows; no group spreads more than 2.4 um from its anchor. Every input is tied to
+the group's tie cell and no output is connected. The cells are locked and
+dont_touch, so the clock tree and the repairs work around them and neither size
+nor remove them, and ``reports/spares.rpt`` lists the groups. The scan reorder
+after the clock tree removes buffers that drive nothing, and it skips
+dont_touch cells for this reason. The sign-off command's structure and
+equivalence checks and the equivalence proof in CI accept the unconnected
+outputs without an entry. There are no spare flops: a flop would add a sink to
+the clock tree, which a metal-only change keeps as it is, and it would need a
+place in a scan chain.
+
 Placement and its checks
 ------------------------
 
