@@ -283,6 +283,8 @@ test: ci
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
+	$(MAKE) eco-source
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,faults -j $(NUM_THREADS)
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
 	$(MAKE) ci-flow

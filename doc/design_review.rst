@@ -295,9 +295,14 @@ shows the fault.
      - With 256 warps held by the shader array, STATUS reads 251 IDs in
        use, because five IDs with waiting grants have passed the tail.
      - low
-     - The interface defines the field as the IDs from the oldest warp
-       whose grant is not decided to the newest opened.
-     - +test=grants case a prints STATUS and does not check it.
+     - Release 1.1 defined the field as the IDs from the oldest warp whose
+       grant is not decided to the newest opened. Release 1.2 counts the
+       warps opened less the grants taken, made as a metal-only ECO on
+       spare cells (level ``qdu_eco1``).
+     - +test=grants case a of the release 1.2 bench checks that the field
+       reads 256 with 256 warps held; every run judges every STATUS read
+       against the interface's bounds. Routed and signed off in
+       ``runs/11-release-1.2.rst``.
    * - R23
      - A clock gate whose enable sticks at 1 changes nothing at the ports,
        so the enable of bank group 3's gate stuck at 1 survived the mutant
