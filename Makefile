@@ -83,6 +83,7 @@ $(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
 	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SETUP_STAMP) $(PLATFORM))
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
+	@[[ -n "$(RTL_FILES)" ]] || { echo "no RTL files in $(DESIGN_JSON); at the ECO level run make eco-source first"; exit 1; }
 	@mkdir -p $(LOG_DIR) $(@D)
 	rm -rf $(RESULTS_DIR)/synth/stages
 	$(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }

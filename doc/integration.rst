@@ -8,10 +8,13 @@ with RVT and LVT cells only. Quads enter from the rasterizer on its west edge,
 warps leave for the shader-core array and completions and grants cross on its
 east edge, and the APB link, clocks, resets and scan sit on its north edge.
 
-Every figure in these notes comes from run 19, ``make signoff`` on commit
-``bc6e25d`` (see ``runs/``), which gave ``SIGNOFF PASS``; this is the layout
-of release 1.1, with the function, pins, outline and power grid of release
-1.0. The timing, power and IR-drop figures rest on the memories'
+Every figure in these notes comes from run 22, ``make signoff`` with the
+record written (see ``runs/``), which gave ``SIGNOFF PASS`` at both levels.
+The block is handed over as the level ``qdu_eco1``, the layout of release
+1.2: the base layout ``qdu`` with spare cells in its base layers, and a
+metal-only ECO on them that changes STATUS[24:16] (section STATUS in release
+1.2 below). Function, pins, outline and power grid are release 1.0's
+otherwise. The timing, power and IR-drop figures rest on the memories'
 typical-only views, so they are estimates wherever a path or a current
 passes through a memory.
 
@@ -23,8 +26,9 @@ Die                    220.536 x 149.040 um (32,869 um2), origin at the
 Core                   216.216 x 144.720 um, 2.16 um inside the die on each side
 Macros                 4 ``fakeram7_64x256``, 8 ``fakeregfile_128x64``, 1
                        ``fakeram_256x128``
-Cells                  47,696 placed standard cells, 54.3% of the core with
-                       the macros and taps
+Cells                  48,570 placed standard cells, 792 of them spare cells
+                       in 36 groups, 54.6% of the core with the macros and
+                       taps
 Supplies               ``VDD`` 0.7 V nominal (0.63 V at SS) and ``VSS``, on M9
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
@@ -144,27 +148,27 @@ worst slack in ps, over every path of the mode:
 =======  ======  ==========  ==========
 Mode     Corner  Setup       Hold
 =======  ======  ==========  ==========
-func     SS      +63.5       +38.3
-func     TT      +234.3      +21.1
-func     FF      +318.3      +8.6
-shift    SS      +6,340.0    +38.3
-shift    TT      +6,546.7    +21.1
-shift    FF      +6,662.4    +8.6
+func     SS      +66.6       +32.6
+func     TT      +274.0      +17.9
+func     FF      +345.1      +8.5
+shift    SS      +6,343.2    +32.6
+shift    TT      +6,548.8    +17.9
+shift    FF      +6,663.7    +8.5
 =======  ======  ==========  ==========
 
 The functional mode runs ``core_clk`` at 800 MHz and ``apb_clk`` at 100 MHz,
 and the shift mode both at 100 MHz. SS is 0.63 V and 100 C, TT 0.70 V and 25
 C, FF 0.77 V and 0 C. Paths through the memories use their typical view with
 a 10% derate, so they are estimates. The core clock reaches the registers
-192 ps after the pin at SS and 112 ps at FF, with 25 ps of skew.
-The port registers of the four core links are clocked 200 to 221 ps after
-the pin at SS (means 207 to 212 ps) and 114 to 136 ps at FF, each within 12
-ps of its link's mean at SS and 16 ps at FF (15.1 ps for the warp link), and
-the APB registers 59 to 61 ps at SS
-(``scripts/clock_report.tcl``). The cluster balances the partners' registers
-to those arrivals.
-The worst paths are described in the release record,
-``runs/10-release-1.1.rst``.
+189 ps after the pin at SS and 109 ps at FF, with 13 ps of skew.
+The port registers of the four core links are clocked at means of 201 to
+204 ps after the pin at SS and 116 to 118 ps at FF, each within 12.4 ps of
+its link's mean at SS and 11.6 ps at FF, and the APB registers at 60.5 ps at
+SS (``scripts/clock_report.tcl``). The cluster balances the partners'
+registers to those arrivals. The ECO's new paths end at the status
+register and keep +77.7 ps of setup at SS and +91.7 ps of hold at FF; the
+release record, ``runs/11-release-1.2.rst``, gives them and the timing of
+the base beside the ECO's.
 
 Threshold voltage and power
 ===========================
@@ -172,20 +176,24 @@ Threshold voltage and power
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Vt mix                 46,818 RVT (98.2%), 878 LVT, 0 SLVT
-                       standard cells; fill and taps left out. 475 of the LVT
-                       cells drive the clock tree (its buffers and gates)
-Power on the workload  94.4 mW at TT, estimate: memories 75.8, registers 9.1,
+Vt mix                 46,477 RVT (95.7%), 2,093 LVT, 0 SLVT
+                       standard cells, the spare cells (all RVT) included;
+                       fill and taps left out. 478 of the LVT cells drive
+                       the clock tree (its buffers and gates)
+Power on the workload  93.5 mW at TT, estimate: memories 74.9, registers 9.1,
                        logic 5.7 and clock tree 3.8 mW; leakage 1.68 mW of
-                       the total, of which the standard cells' is 7 uW
+                       the total
 =====================  ==========================================================
 
 The workload is ``+test=workload``, four quads a cycle with no overlap. The
-memories' 75.8 mW is the sum of two parts. The sign-off command's power
+release 1.2 bench also reads STATUS every four APB cycles, which lengthens
+the run from 4,036 to 4,153 ns, so its average power is not comparable with
+release 1.1's 94.4 mW (its energy rose from 381.5 to 388.3 nJ). The
+memories' 74.9 mW is the sum of two parts. The sign-off command's power
 analysis gives each memory what its typical Liberty view yields on the
-workload's activity, 43.8 mW for the 13 memories (41.8 mW internal power of
-their clock and access arcs, 0.3 mW switching of their pins and 1.7 mW
-Liberty leakage), and adds the static power that the specification states
+workload's activity, 42.9 mW for the 13 memories (nearly all of it
+internal power of their clock and access arcs, with 1.7 mW of Liberty
+leakage), and adds the static power that the specification states
 for each memory, 4 mW for the warp table, 3 mW for each quad buffer bank and
 2 mW for each scoreboard bank, 32 mW in all. Neither part is a measured
 figure. Release 1.0's notes gave the memories' power as the stated static
@@ -215,28 +223,30 @@ waiting warps is granted one every three cycles.
 Hand-off views
 ==============
 
-``make gds views`` builds every view from a checkout, running synthesis and
-the layout stages first. The timing models are written one corner a session
-from the routed database and its extracted parasitics, and the constraint
-views one mode a session. ``make check-views`` reads the views back, and
+The views of release 1.2 are the ECO level's. ``make gds views
+LEVEL=qdu_eco1`` builds them after ``make eco1``, which runs synthesis, the
+base's layout stages and the ECO script first; without ``LEVEL`` the same
+targets build the base's views under ``build/qdu``. The timing models are
+written one corner a session from the routed database and its extracted
+parasitics, and the constraint views one mode a session. ``make check-views`` reads the views back, and
 ``make signoff`` runs it after the sign-off command.
 
 ===============  ==========================================  =============  ======================================
 View             File                                        Make target    Read back with
 ===============  ==========================================  =============  ======================================
-GDS              ``build/qdu/6_final.gds``                   ``gds``        the sign-off command's DRC and LVS
-LEF (abstract)   ``build/qdu/views/qdu.lef``                 ``views``      ``check-views``: size and pins
+GDS              ``build/qdu_eco1/6_final.gds``              ``gds``        the sign-off command's DRC and LVS
+LEF (abstract)   ``build/qdu_eco1/views/qdu.lef``            ``views``      ``check-views``: size and pins
                                                                             against the routed DEF
-Liberty          ``build/qdu/views/qdu_ss.lib``,             ``views``      ``check-views``: read, with every
+Liberty          ``build/qdu_eco1/views/qdu_ss.lib``,        ``views``      ``check-views``: read, with every
                  ``qdu_tt.lib``, ``qdu_ff.lib``                             port as a pin
-Netlist          ``build/qdu/6_final.v``                     ``final``      the sign-off command's equivalence,
+Netlist          ``build/qdu_eco1/6_final.v``                ``final``      the sign-off command's equivalence,
                                                                             gate-level bench runs and LVS
-SPEF             ``build/qdu/6_final.spef``                  ``final``      ``check-views``, with both SDC views;
+SPEF             ``build/qdu_eco1/6_final.spef``             ``final``      ``check-views``, with both SDC views;
                                                                             the sign-off command extracts its own
-SDC, functional  ``build/qdu/views/qdu_func.sdc``            ``views``      ``check-views``: same worst setup,
+SDC, functional  ``build/qdu_eco1/views/qdu_func.sdc``       ``views``      ``check-views``: same worst setup,
                                                                             hold and TNS as the constraints
-SDC, shift       ``build/qdu/views/qdu_shift.sdc``           ``views``      ``check-views``, as the functional one
-SDC, models      ``build/qdu/views/qdu.sdc``                 ``views``      not read back
+SDC, shift       ``build/qdu_eco1/views/qdu_shift.sdc``      ``views``      ``check-views``, as the functional one
+SDC, models      ``build/qdu_eco1/views/qdu.sdc``            ``views``      not read back
 ===============  ==========================================  =============  ======================================
 
 The two mode views are written from the routed database and stand alone:
@@ -247,6 +257,22 @@ drivers count instead. The constraints by mode stand in ``constraints/``.
 They assume these external delays on each link's own clock: 500 ps on the
 quad input, 625 ps on the warp output and the completion input, 560 ps on
 the grant output and 4.0 ns each way on the APB link.
+
+STATUS in release 1.2
+=====================
+
+From release 1.2, STATUS[24:16] counts every warp ID that has been opened
+since the last core reset and whose grant has not been taken at the grant
+port, 0 to 256. Releases 1.0 and 1.1 read the IDs from the oldest warp whose
+grant was not decided to the newest opened: they left out IDs whose grants
+waited at the grant port (256 warps held with five grants waiting read 251)
+and counted an ID granted ahead of an older warp until every older warp had
+been decided. Software that waits for the field to reach 0 before it writes
+TIMEOUT or stops the core clock now sees the block drained only when no
+grant waits. The field follows the ports by a few core cycles and is exact
+at idle, where it equals WARPS_OUT less GRANTS modulo 512; the Kythira-QDU
+interface, section Registers, gives the lags and the behaviour around each
+reset. No other register or port changed.
 
 Limits the partners keep
 ========================

@@ -40,7 +40,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Driver of a net, through buffers and delay cells, to the first cell of logic
+# Output pin that drives a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -48,19 +48,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc logic_root {net} {
-  set iterm [driver_of $net]
-  while {$iterm ne "" && [is_buffer [$iterm getInst]]} {
-    set net [[[$iterm getInst] findITerm A] getNet]
-    set iterm [driver_of $net]
-  }
-  return $net
 }
 
 # Operands
@@ -290,10 +277,15 @@ while {[llength $queue] > 0} {
 }
 note "cells left unused by the change: [dict size $unused]"
 
-# Setup slack at SS of the worst path through a net of the base
+# Setup slack at SS of the worst path through a net of the base. A net that the
+# timer cannot find counts as having none, so that it is never chosen; a net on
+# no timed path has all the slack there is.
 proc net_slack {net} {
-  if {[catch {set paths [find_timing_paths -path_delay max -through [get_nets [$net getName]] -group_path_count 1]}] \
-      || [llength $paths] == 0} {
+  if {[catch {get_nets [$net getName]} found] || [llength $found] == 0} {
+    return -1e9
+  }
+  set paths [find_timing_paths -path_delay max -through $found -group_path_count 1]
+  if {[llength $paths] == 0} {
     return 1e9
   }
   return [get_property [lindex $paths 0] slack]

@@ -34,10 +34,12 @@ figure = "cells_resized"
 max = 0
 
 # Rerouted nets: only those whose pins the change touches. The 9-bit difference
-# makes at most 57 new nets (18 operand crossings, 28 inside the adder, 9 status
+# makes at most 57 new nets (18 operand crossings, 21 inside the adder, 9 status
 # inputs and up to 9 sums driven across by a buffer). It moves pins on 28 nets of
 # the base (18 operand sources, the core reset and the 9 old status inputs) and
 # on the tie nets of the spare groups it draws from, at most one per group (36).
+# The detailed router may also move a neighbour's pin access beside a new wire;
+# run 21 moved one such net and rerouted 93 in all.
 [[goal]]
 figure = "nets_rerouted"
 max = 121
