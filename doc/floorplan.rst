@@ -13,10 +13,11 @@ from the outline and the macro sizes, and finds macros and ports by query.
    :width: 100%
    :alt: Floorplan of qdu with its macros, cell area, pins and M9 straps
 
-The picture shows the routed layout of run 19, the release 1.1 layout, without its
-signal wiring. ``make picture`` draws it from ``build/qdu/6_final.def``
-with ``flow/floorplan_picture.py`` into ``build/qdu/floorplan.png``, and
-``make doc-pictures`` copies it here. Each macro carries its instance name, and each
+The picture shows the routed layout of run 22, the release 1.2 layout (the ECO
+level ``qdu_eco1``), without its signal wiring. ``make picture LEVEL=qdu_eco1``
+draws it from ``build/qdu_eco1/6_final.def`` with ``flow/floorplan_picture.py``
+into ``build/qdu_eco1/floorplan.png``, and ``make doc-pictures LEVEL=qdu_eco1``
+copies it here. Each macro carries its instance name, and each
 group of pins is marked outside the edge that it sits on.
 
 Outline

@@ -877,3 +877,10 @@ sign-off report, a review finding or a failing test, and goes through the
 same review as the plan. Since the freeze the RTL changed for review rows
 R14, R16, R21 and R26, and release 1.0 signs off the result in run 13. Coverage of lines and branches runs in CI from the
 freeze on.
+
+Release 1.2 changes the RTL once more, for review row R22, as a metal-only
+ECO: the status register's IDs in use become the ring head less the low nine
+bits of the grant counter, so that IDs whose grants wait at the grant port
+count (the Kythira-QDU interface, section Registers). The change stands as a
+patch in ``eco/`` that make applies to a copy, and ``rtl/`` keeps release
+1.1's sources, from which the base layout with its spare cells is built.
