@@ -185,9 +185,18 @@ gates, view read-back). A change of the tool hooks in the middle of the run
 made make rebuild the base layout while the project checks ran; the
 rebuilt layout equals the signed-off one, as run 22 shows.
 
-Run 22 is ``make signoff SIGNOFF_FLAGS=--record``, which wrote both levels'
-figures into ``runs/signoff.csv``. Run 23 is ``make release`` from a clean
-checkout of the release commit. Their results follow below.
+Run 22 was ``make signoff SIGNOFF_FLAGS=--record`` in the working folder,
+after the documents and a change of the ECO script that left its result as
+it was (the same cells, nets and slack). It rebuilt no stage and took 37
+minutes, and it wrote both levels' figures into ``runs/signoff.csv``; every
+figure equals run 21's::
+
+    SIGNOFF PASS qdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS qdu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every project check passed on both layouts. Run 23 is ``make release`` from a
+clean checkout of the release commit; its result is at the end of this
+record.
 
 Power and the workload
 ----------------------

@@ -38,6 +38,10 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 18     quad delay cells, missed ends   PART (2)   +63     0    +8.6     n/r       n/r  6,980 um2
 19     release 1.1, record written     PASS       +63     0    +8.6     0         0    6,980 um2
 20     1.1 release commit, release     PASS       +63     0    +8.6     0         0    6,980 um2
+21     spare cells, base level         PASS       +66     0    +8.5     0         0    7,076 um2
+21e    STATUS ECO on run 21            FAIL (1)   +67     0    +8.5     n/r       0    7,076 um2
+22     base, record written            PASS       +66     0    +8.5     0         0    7,076 um2
+22e    ECO, record written             PASS       +67     0    +8.5     n/r       0    7,076 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -50,7 +54,11 @@ Run 01 is also the layout of the first whole sign-off run; its hold figure is
 the removal check of the old reset synchronizer in the shift mode. The
 sign-off verdict of run 05 failed four checks and run 07 one, as record 04
 describes. Runs 11 and 12 failed only the record check, whose figures had
-moved with the RTL, and run 13 wrote the new figures.
+moved with the RTL, and run 13 wrote the new figures. From run 21 each run
+signs off two levels: the base layout ``qdu`` and the metal-only ECO
+``qdu_eco1`` on it (rows marked e). The ECO routes only the nets it touches
+in an incremental global route, whose overflow is not reported (n/r); run
+21e failed only the record check, which had no figures for the new level.
 
 Records:
 
@@ -77,7 +85,12 @@ Records:
 - ``10-release-1.1.rst``: runs 17 to 20 of release 1.1, the table of 1.0
   against 1.1, the aims, the quad-input, clock tree, scan order and threshold
   trials, and the memory power (``correlation-1.1.txt``).
+- ``11-release-1.2.rst``: runs 21 to 23 of release 1.2, the spare cells and
+  their placement trial, the STATUS ECO with its cells, rerouted nets, frozen
+  check, timing before and after, new paths and the trials of the script.
 
-``signoff.csv`` holds the main figures of run 13, which the sign-off
-command's ``record`` check compares each later run against. It was written by
-``signoff run signoff/qdu.toml --record``.
+``signoff.csv`` holds the main figures of both levels from run 22, which
+the sign-off command's ``record`` check compares each later run against. It
+was written by ``make signoff SIGNOFF_FLAGS=--record``, which runs
+``signoff run signoff/qdu.toml --record`` and then the same for
+``signoff/qdu_eco1.toml``.
