@@ -194,9 +194,8 @@ figure equals run 21's::
     SIGNOFF PASS qdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS qdu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Every project check passed on both layouts. Run 23 is ``make release`` from a
-clean checkout of the release commit; its result is at the end of this
-record.
+Every project check passed on both layouts. Run 23, ``make release`` from a
+clean checkout of the release commit, is recorded in a later commit.
 
 Power and the workload
 ----------------------
