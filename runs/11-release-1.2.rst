@@ -194,8 +194,25 @@ figure equals run 21's::
     SIGNOFF PASS qdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS qdu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Every project check passed on both layouts. Run 23, ``make release`` from a
-clean checkout of the release commit, is recorded in a later commit.
+Every project check passed on both layouts.
+
+Run 23 was ``make release`` in a fresh clone of the release commit
+``635a7a7``, with an empty build folder and the lock beside it, on 8
+threads. It rebuilt the platform, both syntheses, the base layout and the
+ECO, and signed off both levels with the release bars in 41 minutes; make
+exited 0::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       8 of 8 items passed, 124 s
+    PASS  faults       3 of 3 items passed, 49 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qdu_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every project check passed on both layouts (floorplan, Vt mix, clock report,
+scan shift, reset check on RTL and netlist, clock gates, view read-back),
+and every figure of both levels equals run 22's; only the bench's run time
+differs.
 
 Power and the workload
 ----------------------
@@ -205,6 +222,18 @@ The figures are not comparable: the release 1.2 bench reads STATUS every
 four APB cycles in every run, which lengthens ``+test=workload`` from 4,036
 to 4,153 ns, and its energy rose from 381.5 to 388.3 nJ. Both rest on the
 memories' typical-only views and are estimates.
+
+Tests of the new count
+----------------------
+
+The release 1.2 bench judges every STATUS read in every run against the
+interface's bounds and checks 256 in case a of ``+test=grants``
+(``tb/README.rst``, section Release 1.2). The sign-off command's mutant check
+on the patched copy caught 28 of 30 and 18 of 20, with the survivors of 1.1
+(8, 15, 95 and 100); its draw put no mutant on the new count. The three
+faults in ``signoff/qdu_eco1.toml`` therefore drop the grant term, drop the
+ring head and hold bit 0 of the grant term, and its faults check caught all
+three in runs 21 and 22 (``PASS faults 3 of 3``).
 
 What is not covered
 -------------------

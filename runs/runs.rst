@@ -42,6 +42,8 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 21e    STATUS ECO on run 21            FAIL (1)   +67     0    +8.5     n/r       0    7,076 um2
 22     base, record written            PASS       +66     0    +8.5     0         0    7,076 um2
 22e    ECO, record written             PASS       +67     0    +8.5     n/r       0    7,076 um2
+23     1.2 release commit, release     PASS       +66     0    +8.5     0         0    7,076 um2
+23e    ECO of run 23                   PASS       +67     0    +8.5     n/r       0    7,076 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
