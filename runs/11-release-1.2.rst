@@ -214,6 +214,15 @@ scan shift, reset check on RTL and netlist, clock gates, view read-back),
 and every figure of both levels equals run 22's; only the bench's run time
 differs.
 
+``.ci/run`` passed on ``635a7a7`` in another fresh clone with an empty home
+folder in 10 minutes 27 seconds. Beside the base's checks it built the
+patched copy and ran the sign-off command on the ECO level's lock, design,
+bench, mutants and faults::
+
+    PASS  mutants      2 of 2 items passed, 159 s
+    PASS  faults       3 of 3 items passed, 44 s
+    SIGNOFF PARTIAL qdu_eco1 (not signed off): 5 passed; not run: coverage, gatesim, ...
+
 Power and the workload
 ----------------------
 
