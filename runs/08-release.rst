@@ -148,7 +148,7 @@ Run 15
 ------
 
 Run 15 was ``make release`` in a fresh clone of the release commit
-``b456a31``, tagged ``v1.0``, with its build folder empty, the lock beside
+``b456a31``, with its build folder empty, the lock beside
 it and 8 threads. It differs from run 14 only in documents and run records,
 and it gave the same result::
 
