@@ -394,7 +394,6 @@ module qdu
     .fill_ready    (fill_ready),
     .open_warps    (open_warps),
     .ring_head     (ring_head),
-    .ring_tail     (ring_tail),
     .ev_quads_in   (ev_quads_in),
     .ev_warp_sent  (ev_warp_sent),
     .ev_grant      (ev_grant),

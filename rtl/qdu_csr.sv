@@ -31,7 +31,6 @@ module qdu_csr
   input  logic                    fill_ready,
   input  logic [2:0]              open_warps,
   input  logic [ID_BITS:0]        ring_head,
-  input  logic [ID_BITS:0]        ring_tail,
 
   // Events
   input  logic [2:0]              ev_quads_in,
@@ -131,7 +130,20 @@ module qdu_csr
 
   assign cfg_loaded = !need_config;
 
+  // Event counters
+  logic [31:0] quads_in_count;
+  logic [31:0] warps_out_count;
+  logic [31:0] grants_count;
+  logic [31:0] held_quads_count;
+  logic [31:0] stray_count;
+  logic [31:0] stall_count;
+  logic [31:0] ring_full_count;
+
   // Event and status registers
+  // IDs in use are the warps opened, which the ring head counts, less the grants
+  // taken. Both counts wrap at 512 and at most 256 IDs are in use, so the 9-bit
+  // difference is exact. The ring tail is not used: it passes an ID only when
+  // every older ID is decided, and a grant may still wait after it has passed.
   logic [2:0]       quads_in_event;
   logic             warp_sent_event;
   logic             grant_event;
@@ -165,19 +177,11 @@ module qdu_csr
       ring_full_event <= ev_ring_full;
       fill_ready_status <= fill_ready;
       open_warps_status <= open_warps;
-      ids_in_use_status <= ring_head - ring_tail;
+      ids_in_use_status <= ring_head - grants_count[ID_BITS:0];
     end
   end
 
   // Counters
-  logic [31:0] quads_in_count;
-  logic [31:0] warps_out_count;
-  logic [31:0] grants_count;
-  logic [31:0] held_quads_count;
-  logic [31:0] stray_count;
-  logic [31:0] stall_count;
-  logic [31:0] ring_full_count;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quads_in_count <= '0;

@@ -114,6 +114,20 @@ module qdu_reference_model
   // Off for phases whose wait flags are not predictable
   bit check_false_wait = 1'b1;
 
+  // Bounds on STATUS[24:16] at each core edge
+  // An ID counts at the latest from the edge before its first beat is offered
+  // and stops counting by the third edge after its grant is taken. So the field
+  // holds at least the warps whose first beat has been offered and whose grant
+  // has not been taken. Every other warp that counts is either granted within
+  // the last GRANT_LAG edges or not yet offered, and a warp that is not offered
+  // holds at least one quad that was taken and not sent, which bounds it from
+  // above together with the 256 IDs.
+  localparam int GRANT_LAG = 3;
+  localparam int BOUND_HISTORY = 8192;
+  int ids_lower [BOUND_HISTORY];
+  int ids_upper [BOUND_HISTORY];
+  int recent_grants [$];
+
   // Tag rule and primitive order at the west port
   bit check_tag_rule = 1'b1;
   bit last_tag_valid = 1'b0;
@@ -126,11 +140,38 @@ module qdu_reference_model
     for (int id = 0; id < 256; id++) begin
       id_to_warp[id] = -1;
     end
+    for (int point = 0; point < BOUND_HISTORY; point++) begin
+      ids_lower[point] = 0;
+      ids_upper[point] = 0;
+    end
   end
 
   task automatic fail(input string message);
     $display("BENCH FAIL model cycle %0d time %0t: %s", cycle, $time, message);
     $finish;
+  endtask
+
+  task automatic record_id_bounds(input bit first_beat_waiting);
+    int upper;
+    while (recent_grants.size() > 0 && recent_grants[0] < cycle - GRANT_LAG) begin
+      void'(recent_grants.pop_front());
+    end
+    upper = ungranted_count + unsent_count + recent_grants.size();
+    ids_lower[cycle % BOUND_HISTORY] = ungranted_count + first_beat_waiting;
+    ids_upper[cycle % BOUND_HISTORY] = upper > 256 ? 256 : upper;
+  endtask
+
+  // Least lower and greatest upper bound over the core edges first to last
+  task automatic id_bounds(input int first, input int last, output int lower, output int upper);
+    if (last < first || last - first >= BOUND_HISTORY || last > cycle) begin
+      fail($sformatf("IDs in use asked for core edges %0d to %0d, which the model does not keep", first, last));
+    end
+    lower = 256;
+    upper = 0;
+    for (int point = first; point <= last; point++) begin
+      lower = ids_lower[point % BOUND_HISTORY] < lower ? ids_lower[point % BOUND_HISTORY] : lower;
+      upper = ids_upper[point % BOUND_HISTORY] > upper ? ids_upper[point % BOUND_HISTORY] : upper;
+    end
   endtask
 
   function automatic bit idle();
@@ -252,6 +293,7 @@ module qdu_reference_model
     last_tag_valid = 1'b0;
     last_primitive = -1;
     covered_quads_sent = 0;
+    recent_grants.delete();
   endtask
 
   // Definitely not granted when the quad that meets it reads the scoreboard
@@ -673,6 +715,7 @@ module qdu_reference_model
     warps[warp].grant_cycle = cycle;
     id_to_warp[grant_id] = -1;
     ungranted_count--;
+    recent_grants.push_back(cycle);
     grants++;
     last_grant_latency = (grant_present_cycle - 1) - record.complete_cycle;
     last_completion_warp = record.id;
@@ -687,7 +730,9 @@ module qdu_reference_model
 
   // Sampling at every core edge, before the edge's updates
   always @(posedge clk) begin
+    bit first_beat_offered;
     cycle++;
+    first_beat_offered = 1'b0;
     if (rst_n !== 1'b1 || release_edges > 0) begin
       if (reset_acted && (quad_ready !== 1'b0 || warp_valid !== 1'b0 || grant_valid !== 1'b0 || cmpl_credit !== 1'b0)) begin
         fail($sformatf("handshake output active in core reset: quad_ready %b warp_valid %b grant_valid %b cmpl_credit %b",
@@ -742,6 +787,7 @@ module qdu_reference_model
       if (warp_valid && !beat_pending) begin
         beat_present_cycle = cycle;
       end
+      first_beat_offered = warp_valid === 1'b1 && !in_warp && warp_ready !== 1'b1;
       if (grant_valid && !grant_pending) begin
         grant_present_cycle = cycle;
       end
@@ -774,6 +820,7 @@ module qdu_reference_model
       grant_pending = grant_valid && !grant_ready;
       pending_grant_id = grant_id;
     end
+    record_id_bounds(first_beat_offered);
   end
 
 endmodule

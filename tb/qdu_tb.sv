@@ -363,6 +363,31 @@ module qdu_tb;
   endtask
 
   // Register access
+  // Requesters take the bus one access at a time. A test that needs the first
+  // access after a reset reserves it, so that no waiting requester starts first.
+  bit apb_busy = 1'b0;
+  bit apb_reserved = 1'b0;
+
+  task automatic claim_apb();
+    while (apb_busy || apb_reserved) begin
+      wait (!apb_busy && !apb_reserved);
+    end
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic claim_apb_first();
+    apb_reserved = 1'b1;
+    while (apb_busy) begin
+      wait (!apb_busy);
+    end
+    apb_busy = 1'b1;
+    apb_reserved = 1'b0;
+  endtask
+
+  task automatic free_apb();
+    apb_busy = 1'b0;
+  endtask
+
   bit apb_pending = 1'b0;
   bit apb_call_write = 1'b0;
   logic [11:0] apb_call_address = '0;
@@ -371,6 +396,7 @@ module qdu_tb;
   logic [31:0] apb_call_read_data = '0;
   bit apb_call_error = 1'b0;
   bit apb_call_aborted = 1'b0;
+  int apb_call_resets = 0;
   bit apb_call_check = 1'b0;
   bit apb_tolerant = 1'b0;
   logic [31:0] apb_call_expected = '0;
@@ -379,6 +405,7 @@ module qdu_tb;
   initial begin
     forever begin
       wait (apb_pending);
+      apb_call_resets = core_reset_falls;
       apb.access(apb_call_write, apb_call_address, apb_call_data, apb_call_strobes, apb_call_read_data,
                  apb_call_error, apb_call_aborted);
       if ((apb_call_error || apb_call_aborted) && !apb_tolerant) begin
@@ -398,15 +425,18 @@ module qdu_tb;
   end
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    claim_apb();
     apb_call_write = 1'b1;
     apb_call_address = address;
     apb_call_data = data;
     apb_call_strobes = strobes;
     apb_pending = 1'b1;
     wait (!apb_pending);
+    free_apb();
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    claim_apb();
     apb_call_write = 1'b0;
     apb_call_address = address;
     apb_call_data = '0;
@@ -414,9 +444,11 @@ module qdu_tb;
     apb_pending = 1'b1;
     wait (!apb_pending);
     data = apb_call_read_data;
+    free_apb();
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    claim_apb();
     apb_call_write = 1'b0;
     apb_call_address = address;
     apb_call_data = '0;
@@ -426,6 +458,7 @@ module qdu_tb;
     apb_call_what = what;
     apb_pending = 1'b1;
     wait (!apb_pending);
+    free_apb();
   endtask
 
   task automatic set_timeout(input int value);
@@ -455,8 +488,8 @@ module qdu_tb;
     int resets_at_start;
     logic [31:0] value;
     index = int'(address[5:2]);
-    resets_at_start = core_reset_falls;
     apb_read(address, value);
+    resets_at_start = apb_call_resets;
     if (!apb_call_error && !apb_call_aborted) begin
       if (counter_resets[index] == resets_at_start && value < counter_last[index]) begin
         fail($sformatf("%s: counter %03h fell from %0d to %0d without a core reset before the second read started (%0d resets, %0d by its end)",
@@ -473,6 +506,118 @@ module qdu_tb;
     if (status[0] !== 1'b1 || status[10:8] !== 3'd0 || status[24:16] !== 9'd0) begin
       fail($sformatf("%s: STATUS %08h at idle, expected ready with no open warp and no ID in use", what, status));
     end
+  endtask
+
+  // IDs in use on every STATUS read
+  // The core performs a read at one of its edges between the setup phase and
+  // PREADY, so the field must lie within the model's least lower and greatest
+  // upper bound over those edges. A read that a core reset met, or that ended
+  // with PSLVERR, may hold values from before the reset and is not judged.
+  localparam int STATUS_POLL_GAP = 4;
+
+  string status_what = "IDs in use";
+  bit status_open = 1'b0;
+  int status_first_cycle = 0;
+  int status_falls = 0;
+  int status_reads = 0;
+  int status_exact_reads = 0;
+  int status_widest = 0;
+  int status_lower = 0;
+  int status_upper = 0;
+
+  task automatic check_status_read(input logic [31:0] status, input int first, input int last);
+    int lower;
+    int upper;
+    int ids;
+    if ($isunknown(status)) begin
+      fail($sformatf("%s: STATUS read returned unknown bits %h", status_what, status));
+    end
+    if (status[31:25] != 0 || status[15:11] != 0 || status[7:1] != 0) begin
+      fail($sformatf("%s: STATUS %08h sets unused bits", status_what, status));
+    end
+    model.id_bounds(first, last, lower, upper);
+    ids = int'(status[24:16]);
+    if (ids < lower || ids > upper) begin
+      fail($sformatf("%s: STATUS %08h shows %0d IDs in use, the ports allow %0d to %0d over core cycles %0d to %0d",
+                     status_what, status, ids, lower, upper, first, last));
+    end
+    status_lower = lower;
+    status_upper = upper;
+    status_reads++;
+    status_exact_reads += (lower == upper);
+    status_widest = upper - lower > status_widest ? upper - lower : status_widest;
+  endtask
+
+  // The setup phase is taken from the moment the requester drives it, which
+  // may be mid-cycle, and the end from the middle of the cycle that ends the access.
+  always @(apb_psel or apb_penable or apb_pwrite or apb_paddr) begin
+    if (apb_psel === 1'b1 && apb_penable !== 1'b1) begin
+      status_open = apb_pwrite === 1'b0 && apb_paddr[11:2] == REG_STATUS[11:2];
+      status_first_cycle = model.cycle;
+      status_falls = core_reset_falls;
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_rst_n !== 1'b1) begin
+      status_open = 1'b0;
+    end else if (status_open && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      status_open = 1'b0;
+      if (apb_pslverr === 1'b0 && core_reset_falls == status_falls && core_rst_n === 1'b1) begin
+        check_status_read(apb_prdata, status_first_cycle, model.cycle);
+      end
+    end
+  end
+
+  // Background STATUS reads through every run, unless +status_poll=off
+  bit status_poll_enabled = 1'b1;
+  bit status_polling = 1'b0;
+
+  initial begin
+    forever begin
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      wait (status_polling);
+      apb_cycles(STATUS_POLL_GAP);
+      claim_apb();
+      if (status_polling) begin
+        apb.access(1'b0, REG_STATUS, 0, 0, value, error, aborted);
+      end
+      free_apb();
+    end
+  end
+
+  task automatic stop_status_polling();
+    status_polling = 1'b0;
+    claim_apb();
+    free_apb();
+  endtask
+
+  // First access after a reset: STATUS, until it ends OKAY
+  // After a core reset the APB side refuses accesses for a few cycles, so the
+  // read is repeated. After an APB reset the first one must end OKAY. The
+  // caller holds the bus.
+  task automatic status_after_reset(input string what, input bit core_domain, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    int checked;
+    status_what = what;
+    checked = status_reads;
+    error = 1'b1;
+    aborted = 1'b0;
+    for (int attempt = 0; attempt < (core_domain ? 20 : 1) && (error || aborted); attempt++) begin
+      apb.access(1'b0, REG_STATUS, 0, 0, value, error, aborted);
+    end
+    if (error || aborted) begin
+      fail($sformatf("%s: STATUS reads kept ending with error %0d, aborted %0d", what, error, aborted));
+    end
+    if (status_reads != checked + 1) begin
+      fail($sformatf("%s: the STATUS read that ended OKAY was not judged against the model", what));
+    end
+    $display("BENCH %s: STATUS %08h, %0d IDs in use, %0d to %0d allowed", what, value, value[24:16], status_lower,
+             status_upper);
+    status_what = "IDs in use";
   endtask
 
   // A lone quad opens a warp that only the timeout closes
@@ -1460,7 +1605,10 @@ module qdu_tb;
   endtask
 
   // Either domain reset at random times; registers and traffic go on
+  // The first access that starts after each reset reads STATUS. Accesses in
+  // flight at the reset go on as before.
   task automatic random_resets();
+    logic [31:0] status;
     while (!traffic_done) begin
       core_cycles(700 + random_below(1500));
       if (traffic_done) begin
@@ -1470,10 +1618,15 @@ module qdu_tb;
         $display("BENCH APB reset at core cycle %0d", model.cycle);
         apb_reset(0.1 + 0.8 * real'(random_below(100)) / 100.0, MINIMUM_RESET_CYCLES + random_below(3));
         timeout_setting = TIMEOUT_RESET;
+        claim_apb_first();
+        status_after_reset("first read after a random APB reset", 1'b0, status);
       end else begin
         $display("BENCH core reset at core cycle %0d", model.cycle);
         core_reset(0.05 + 0.9 * real'(random_below(100)) / 100.0, MINIMUM_RESET_CYCLES + random_below(20));
+        claim_apb_first();
+        status_after_reset("first read after a random core reset", 1'b1, status);
       end
+      free_apb();
     end
   endtask
 
@@ -1521,12 +1674,15 @@ module qdu_tb;
       shader_array.configure(90, 90, 16, 1, 10, 1'b1);
       traffic_background(200);
       core_cycles(150 + 37 * round);
+      claim_apb();
       fork
         core_reset(phases[round], 10 + round);
         apb.access(1'b0, REG_QUADS_IN, 0, 0, value, error, aborted);
       join
       // Offered from the first cycle after the reset ends, enough to reuse every buffer slot
       traffic_background(160);
+      status_after_reset($sformatf("first read after a core reset in traffic, phase %0.2f", phases[round]), 1'b1, value);
+      free_apb();
       wait_fill_ready("core reset in traffic");
       core_cycles(3);
       if (round == 1) begin
@@ -1540,6 +1696,7 @@ module qdu_tb;
 
   task automatic saturated_pixel_reset();
     int serial;
+    logic [31:0] status;
     set_timeout(16);
     shader_array.configure(100, 100, 64, 1, 1, 1'b0);
     shader_array.hold_completions(1'b1);
@@ -1547,7 +1704,10 @@ module qdu_tb;
       push_single(3600, 3600, 4'hF, new_primitive(1), serial);
     end
     core_cycles(400);
+    claim_apb();
     core_reset(0.45, 6);
+    status_after_reset("first read after a core reset with a saturated pixel", 1'b1, status);
+    free_apb();
     wait_fill_ready("reset after a saturated pixel");
     shader_array.hold_completions(1'b0);
     expect_timeout(16, "core copy after a core reset");
@@ -1559,6 +1719,7 @@ module qdu_tb;
   task automatic apb_reset_in_traffic();
     int start_groups;
     int stalls;
+    logic [31:0] status;
     set_timeout(96);
     shader_array.configure(100, 100, 256, 1, 1, 1'b0);
     for (int group = 0; group < 600; group++) begin
@@ -1567,8 +1728,12 @@ module qdu_tb;
     core_cycles(100);
     start_groups = model.groups_accepted_total;
     stalls = 0;
+    claim_apb();
     fork
-      apb_reset(0.55, MINIMUM_RESET_CYCLES);
+      begin
+        apb_reset(0.55, MINIMUM_RESET_CYCLES);
+        status_after_reset("first read after an APB reset in a full-rate stream", 1'b0, status);
+      end
       repeat (300) begin
         @(posedge core_clk);
         if (quad_ready !== 1'b1) begin
@@ -1576,6 +1741,7 @@ module qdu_tb;
         end
       end
     join
+    free_apb();
     if (stalls != 0) begin
       fail($sformatf("APB reset alone: quad_ready fell for %0d cycles of a full-rate stream", stalls));
     end
@@ -1586,6 +1752,35 @@ module qdu_tb;
     wait_idle("APB reset in traffic");
     expect_register(REG_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after an APB reset");
     expect_timeout(TIMEOUT_RESET, "core copy after an APB reset");
+  endtask
+
+  // APB reset alone while the partner holds 40 warps, so the count is known
+  task automatic apb_reset_with_ids_held();
+    int start_warps;
+    int primitive_number;
+    logic [31:0] status;
+    wait_idle("APB reset with IDs held");
+    set_timeout(16);
+    shader_array.configure(100, 100, 64, 1, 1, 1'b0);
+    shader_array.hold_completions(1'b1);
+    start_warps = model.warps_out;
+    primitive_number = new_primitive(1);
+    for (int group = 0; group < 80; group++) begin
+      push_row(3500 + 4 * ((group / 32) % 8), group % 32, 4'hF, primitive_number + group / 8, 1);
+    end
+    next_primitive = primitive_number + 11;
+    wait_warps(start_warps + 40, 2000, "APB reset with IDs held");
+    core_cycles(20);
+    claim_apb();
+    apb_reset(0.25, MINIMUM_RESET_CYCLES);
+    timeout_setting = TIMEOUT_RESET;
+    status_after_reset("first read after an APB reset with 40 warps held", 1'b0, status);
+    free_apb();
+    if (status[24:16] != 9'(model.ungranted_count)) begin
+      fail($sformatf("APB reset with IDs held: STATUS %08h shows %0d IDs in use, expected the %0d warps held",
+                     status, status[24:16], model.ungranted_count));
+    end
+    drain("APB reset with IDs held");
   endtask
 
   // APB reset asserted in the cycle in which apb_pready is 1, then an access that
@@ -1609,6 +1804,7 @@ module qdu_tb;
       cut_write = (round % 2 == 0);
       wait_idle("APB reset at PREADY");
       set_timeout(96);
+      claim_apb();
       @(posedge apb_clk);
       #(apb_period * 0.2);
       fork
@@ -1639,6 +1835,7 @@ module qdu_tb;
       first_waits = apb.wait_states;
       apb.access(!cut_write, REG_TIMEOUT, 200, 4'hF, first_data, first_error, first_aborted);
       first_waits = apb.wait_states - first_waits;
+      free_apb();
       if (first_error || first_aborted) begin
         fail($sformatf("first access after an APB reset at PREADY: error %0d, aborted %0d", first_error,
                        first_aborted));
@@ -1732,6 +1929,7 @@ module qdu_tb;
           delay = apb_period * (0.3 + 0.45 * step);
           error = 1'b0;
           aborted = 1'b0;
+          claim_apb();
           @(posedge apb_clk);
           #(apb_period * 0.2);
           fork
@@ -1776,6 +1974,7 @@ module qdu_tb;
               fail("accesses after a core reset kept ending with PSLVERR");
             end
           end
+          free_apb();
 
           if (write == 1) begin
             if (domain == 1) begin
@@ -1880,6 +2079,7 @@ module qdu_tb;
     core_reset_in_traffic();
     saturated_pixel_reset();
     apb_reset_in_traffic();
+    apb_reset_with_ids_held();
     minimum_width_resets();
     resets_across_access();
     stray_completions();
@@ -1893,16 +2093,20 @@ module qdu_tb;
   // the core's load and the APB capture changes with the clock ratio.
   task automatic reads_at_clock_ratios();
     for (int ratio = 8; ratio <= 10; ratio++) begin
+      claim_apb();
       apb_cycles(1);
       apb_period = ratio * core_period;
       apb_cycles(2);
+      free_apb();
       expect_register(REG_ID, ID_VALUE, $sformatf("ID with the APB clock at %0d core periods", ratio));
       expect_register(REG_TIMEOUT, 32'(timeout_setting), $sformatf("TIMEOUT with the APB clock at %0d core periods", ratio));
       check_counters($sformatf("APB clock at %0d core periods", ratio));
     end
+    claim_apb();
     apb_cycles(1);
     apb_period = 10.0;
     apb_cycles(2);
+    free_apb();
   endtask
 
   // An access whose setup phase meets the core reset
@@ -1917,6 +2121,7 @@ module qdu_tb;
     realtime start_edge;
     realtime reset_edge;
     wait_idle("before a reset that meets an access");
+    claim_apb();
     @(posedge apb_clk);
     start_edge = $realtime + apb_period;
     reset_edge = core_edge_time + $floor((start_edge - core_edge_time) / core_period) * core_period;
@@ -1938,6 +2143,7 @@ module qdu_tb;
         core_rst_n = 1'b1;
       end
     join
+    free_apb();
     if (!error || aborted || apb.wait_states - waits_before != 2) begin
       fail($sformatf("ID read starting as the core reset lands: error %0d, aborted %0d after %0d wait states, expected PSLVERR after 2",
                      error, aborted, apb.wait_states - waits_before));
@@ -2045,6 +2251,7 @@ module qdu_tb;
     end
 
     // Access during a long core reset ends with PSLVERR and does nothing
+    claim_apb();
     fork
       begin
         @(posedge core_clk);
@@ -2061,6 +2268,7 @@ module qdu_tb;
         end
       end
     join
+    free_apb();
     wait_fill_ready("register test reset");
     expect_register(REG_TIMEOUT, 32'h0000_0010, "TIMEOUT after a write refused in core reset");
     check_counters("counters after a core reset");
@@ -2526,6 +2734,7 @@ module qdu_tb;
 
     // Every ID held by the partner, and nothing further leaves
     wait_warps(start_warps + 256, 4000, "grants held, 256 warps");
+    status_what = "grants held with 256 warps held by the partner";
     core_cycles(GRANT_HOLD_CYCLES);
     if (model.warps_out != start_warps + 256 || shader_array.held_warps() != 256) begin
       fail($sformatf("grants held: %0d warps sent and %0d held by the partner after %0d cycles without a grant taken, 256 IDs allow 256",
@@ -2536,6 +2745,11 @@ module qdu_tb;
                      grant_valid, shader_array.credits));
     end
     apb_read(REG_STATUS, status);
+    status_what = "IDs in use";
+    if (status[24:16] != 9'd256) begin
+      fail($sformatf("grants held: STATUS %08h shows %0d IDs in use with all 256 held by the partner and grants waiting, expected 256",
+                     status, status[24:16]));
+    end
     apb_read(REG_RING_FULL_CYCLES, ring_after);
     if (ring_after - ring_before < 30) begin
       fail($sformatf("grants held: RING_FULL_CYCLES rose by %0d in %0d cycles in which no warp could open",
@@ -2818,9 +3032,13 @@ module qdu_tb;
     if ($value$plusargs("tags=%s", name)) begin
       skip_half = (name == "skip_half");
     end
+    if ($value$plusargs("status_poll=%s", name)) begin
+      status_poll_enabled = (name != "off");
+    end
     $display("BENCH test %s seed %0d core period %0.3f ns", test_name, seed_value, core_period);
 
     power_on_reset();
+    status_polling = status_poll_enabled;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
@@ -2837,6 +3055,7 @@ module qdu_tb;
     endcase
 
     wait_idle("end of test");
+    stop_status_polling();
     clock_gates.idle_stretch(128, {"the end of ", test_name});
     clock_gates.report();
     if (shader_array.accessed_quads != model.covered_quads_sent) begin
@@ -2850,6 +3069,8 @@ module qdu_tb;
              model.quads_accepted_total, model.quads_sent_total, model.warps_out, model.grants,
              model.held_quads, model.stray_completions, model.cycle);
     $display("BENCH %0d register accesses with %0d wait states", apb.accesses, apb.wait_states);
+    $display("BENCH %0d STATUS reads judged, %0d of them exact, widest range %0d IDs", status_reads,
+             status_exact_reads, status_widest);
     $display("BENCH PASS");
     $finish;
   end
