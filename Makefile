@@ -9,29 +9,22 @@ TOP := qdu
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-# Levels: the base layout (qdu) and the metal-only ECO on it (qdu_eco1)
-LEVEL ?= qdu
-ECO := qdu_eco1
-ECO_DIR := build/$(ECO)
-ECO_SOURCE := $(ECO_DIR)/source
-ifeq ($(LEVEL),$(TOP))
+# One layout, closed at 1 GHz and signed off at both grades: qdu with the
+# specification's 800 MHz limits and qdu_1g with the 1 GHz grade's
+GRADE := qdu_1g
 DESIGN_JSON := design.json
-else ifeq ($(LEVEL),$(ECO))
-DESIGN_JSON := $(ECO_SOURCE)/design.json
-else
-$(error LEVEL must be $(TOP) or $(ECO))
-endif
+GRADE_DESIGN := build/$(GRADE)/design.json
 
 PLATFORM_DIR := build/platform
-RESULTS_DIR := build/$(LEVEL)
+RESULTS_DIR := build/$(TOP)
 SETUP_STAMP := build/hash/setup.sha
 HASH_DIR := $(RESULTS_DIR)/hash
 LOG_DIR := $(RESULTS_DIR)/logs
 FLOW_DIR := flow
-SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_FUNC := constraints/$(GRADE)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-CHECK_DIR := build/checks/$(LEVEL)
+SDC_FILES := constraints/$(TOP)_func.sdc $(SDC_FUNC) $(SDC_SHIFT)
+CHECK_DIR := build/checks/$(TOP)
 export PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR
 
 # Sources and bench, as design.json lists them
@@ -50,10 +43,10 @@ include tools/tools.mk
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
-	$(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
+	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
 
-.PHONY: eco-source eco1 correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
-	signoff-level ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
+.PHONY: grade-design correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
+	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
 
 all: final
 
@@ -80,10 +73,9 @@ $(PLATFORM): $(SETUP_STAMP)
 synth: $(SYNTH_NETLIST)
 
 $(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
-	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SETUP_STAMP) $(PLATFORM))
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SETUP_STAMP) $(PLATFORM))
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
-	@[[ -n "$(RTL_FILES)" ]] || { echo "no RTL files in $(DESIGN_JSON); at the ECO level run make eco-source first"; exit 1; }
 	@mkdir -p $(LOG_DIR) $(@D)
 	rm -rf $(RESULTS_DIR)/synth/stages
 	$(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
@@ -94,7 +86,7 @@ $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 # The route stage ends at the routed database, and the ECO stage repairs it on
 # extracted wires and recovers threshold voltage, so that it can be run again from
 # the routed database alone.
-STAGE_INPUTS := $(FLOW_LIBRARY) tools/tools.mk $(SDC_FUNC) $(SDC_SHIFT) $(SETUP_STAMP) $(PLATFORM)
+STAGE_INPUTS := $(FLOW_LIBRARY) tools/tools.mk $(SDC_FILES) $(SETUP_STAMP) $(PLATFORM)
 
 define layout_stage
 $(HASH_DIR)/$(1).sha: $(3) FORCE
@@ -105,55 +97,29 @@ $(4) &: $(HASH_DIR)/$(1).sha
 	$$(call layout,$(FLOW_DIR)/$(2).tcl,$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-ifeq ($(LEVEL),$(TOP))
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,place,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
 $(eval $(call layout_stage,cts,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
 $(eval $(call layout_stage,route,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
 $(eval $(call layout_stage,eco,eco,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_eco.odb))
 $(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_eco.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
-endif
 
-# ECO 1: STATUS[24:16] counts the IDs whose grants wait (release 1.2)
-# The patches in eco/ apply, in the order of their names, to a copy of the RTL and
-# bench under build/, so that the base keeps release 1.1's sources and rebuilds and
-# signs off as before. The ECO script then changes the base's final database in
-# metal only, on spare cells.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BASE_DIR := build/$(TOP)
+# Description of the 1 GHz grade
+# The bench runs at the first clock's period and the power workload at the
+# constraints' period, so the grade's description is design.json with the core
+# clock at 1.0 ns and the grade's functional constraints.
+grade-design: $(GRADE_DESIGN)
 
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_DIR)/hash/source.sha: FORCE
-	$(call content_stamp,design.json $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv) $(ECO_PATCHES))
-
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/hash/source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	python3 -c 'import json, sys; \
-		d = json.load(open("design.json")); source = sys.argv[1]; \
-		local = lambda path: f"{source}/{path}" if path.startswith(("rtl/", "tb/")) else path; \
-		d["files"] = [local(path) for path in d["files"]]; \
-		d["bench"]["files"] = [local(path) for path in d["bench"]["files"]]; \
-		d["model"] = local(d["model"]); \
-		print(json.dumps(d, indent=2))' $(ECO_SOURCE) > $@.new
+$(GRADE_DESIGN): design.json Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json; \
+		d = json.load(open("design.json")); \
+		core = d["clocks"][0]; \
+		assert core["port"] == "core_clk", "the first clock of design.json is not core_clk"; \
+		core["period_ns"] = 1.0; core["target_ns"] = 1.0; \
+		d["flow"]["sdc"] = ["$(SDC_FUNC)"]; \
+		print(json.dumps(d, indent=2))' > $@.new
 	mv $@.new $@
-
-ifeq ($(LEVEL),$(ECO))
-$(HASH_DIR)/eco.sha: $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef FORCE
-	$(call content_stamp,eco/status_count.tcl $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef $(STAGE_INPUTS))
-
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef &: $(HASH_DIR)/eco.sha
-	@mkdir -p $(LOG_DIR)
-	BASE_DIR=$(BASE_DIR) $(call layout,eco/status_count.tcl,$(LOG_DIR)/eco.log) > /dev/null || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
-
-final: $(RESULTS_DIR)/6_final.odb
-endif
-
-eco1: final eco-source
-	$(MAKE) --no-print-directory final LEVEL=$(ECO)
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -205,8 +171,9 @@ doc-pictures: $(PICTURES)
 
 # Hand-off views
 # The timing models take one session a corner, the constraint views one a mode.
+# Each grade gets its functional constraint view; the shift mode is common.
 VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift
+VIEW_MODES := func 1g_func shift
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(TOP)_$(mode).sdc)
 
@@ -282,10 +249,9 @@ cell-kinds:
 # Continuous integration
 test: ci
 
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
-	$(MAKE) eco-source
-	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,faults -j $(NUM_THREADS)
+ci: $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS)
+	signoff run signoff/$(GRADE).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/$(GRADE).ci
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
 	$(MAKE) ci-flow
@@ -331,9 +297,10 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 	echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	$(equiv_check)
 
-# Constraints and taps of the placed design against the specification's limits
-early: $(RESULTS_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(TOP).early -j $(NUM_THREADS)
+# Constraints and taps of the placed design against the limits of both grades
+early: $(RESULTS_DIR)/3_place.def $(GRADE_DESIGN)
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/$(TOP).early -j $(NUM_THREADS)
+	signoff run signoff/$(GRADE).toml --early $< --out build/signoff/$(GRADE).early -j $(NUM_THREADS)
 
 # RTL lint and bench
 # The clock gate cell gets a port-level stand-in for lint; simulation reads the kit's model in place.
@@ -391,44 +358,33 @@ model:
 	$(MAKE) -C model
 
 # Sign-off from a clean checkout to GDS, then the project's own checks
-# Both levels are built and signed off: the base layout, then the ECO on it. Every
-# check of a level runs even when an earlier one fails, the ECO level runs even
-# when the base's checks fail, and the target fails if any did.
+# The one layout is signed off as qdu, against the specification's limits at
+# 800 MHz, and as qdu_1g, against the 1 GHz grade's; the project's checks run once
+# on it. Every check runs even when an earlier one fails, and the target fails if
+# any did.
 SIGNOFF_FLAGS ?=
-ifeq ($(LEVEL),$(TOP))
-PLACED_DB := $(RESULTS_DIR)/3_place.odb
-SCAN_REPORT := $(RESULTS_DIR)/reports/scan_chains.rpt
-else
-PLACED_DB := $(RESULTS_DIR)/6_final.odb
-SCAN_REPORT := $(BASE_DIR)/reports/scan_chains.rpt
-endif
 
-signoff:
-	failed=""; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=$(TOP) || failed="$$failed $(TOP)"; \
-	$(MAKE) --no-print-directory eco-source && \
-		$(MAKE) --no-print-directory signoff-level LEVEL=$(ECO) || failed="$$failed $(ECO)"; \
-	if [[ -n "$$failed" ]]; then echo "levels failed:$$failed"; exit 1; fi
-
-signoff-level: gds views picture $(SYNTH_NETLIST)
+signoff: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	PLACED_DB=$(PLACED_DB) $(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
+	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$(TOP)"; \
+	signoff run signoff/$(GRADE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$(GRADE)"; \
+	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
 	VT_MIX_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/vt_mix.tcl || failed="$$failed vt_mix"; \
-	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
-	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v $(SCAN_REPORT) || failed="$$failed scan_shift"; \
+	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def CLOCK_REPORT_SDC=$(SDC_FUNC) \
+		openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
+	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/reports/scan_chains.rpt || failed="$$failed scan_shift"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 	$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
-	if [[ -n "$$failed" ]]; then echo "$(LEVEL) failed:$$failed"; exit 1; fi
+	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
 
 # Release: the same run with the release bars, so that nothing may be open
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
-	rm -rf build/$(TOP) $(ECO_DIR) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
+	rm -rf build/$(TOP) build/$(GRADE) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
 
 FORCE:

@@ -31,8 +31,8 @@ set ::margin(route,setup) 10.0
 set ::margin(eco,setup) 5.0
 
 # Threshold recovery: a cell goes from LVT to RVT only while the setup slack at SS,
-# on extracted wires, stays at or above this floor. The specification's aim is
-# +50 ps at sign-off, kept because the memories have typical-only views; extraction
-# read no endpoint near that figure more optimistic than sign-off, and 5 ps are
-# kept on top.
-set ::margin(recovery,setup) 55.0
+# on extracted wires, stays at or above this floor. The layout closes at 1 GHz, where
+# the aim is +20 ps at sign-off (2% of the period), kept because the memories have
+# typical-only views; extraction read no endpoint near that figure more optimistic
+# than sign-off, and 5 ps are kept on top.
+set ::margin(recovery,setup) 25.0

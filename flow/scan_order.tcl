@@ -23,10 +23,10 @@ proc si_loads {net {depth 0} {inverted 0}} {
       if {!$inverted} {
         lappend found $inst
       }
-    } elseif {$depth < 8 && [regexp {^(BUF|HB|INV)} $master_name]} {
+    } elseif {$depth < 8 && [regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
-        set flips [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
+        set flips [expr {[regexp {^(CK)?INV} $master_name] ? !$inverted : $inverted}]
         lappend found {*}[si_loads $out [expr {$depth + 1}] $flips]
       }
     }
@@ -64,7 +64,7 @@ proc remove_idle_buffers {} {
   while {1} {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set out [[$inst findITerm Y] getNet]

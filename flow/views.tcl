@@ -13,19 +13,28 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Constraints without the boundary driver
 # The model would otherwise count the driving cell into every arc, and the integrator
-# adds the cluster's own drivers.
-set in [open $::env(SDC_FUNC)]
-set text [read $in]
-close $in
+# adds the cluster's own drivers. A constraints file that the grade's file sources is
+# copied in place, so its driver line goes too.
+proc without_drivers {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set kept {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+      lappend kept [without_drivers $inner]
+    } elseif {![string match "set_driving_cell*" [string trim $line]]} {
+      lappend kept $line
+    }
+  }
+  return [join $kept \n]
+}
+
 # Each corner's session writes its own copy, since make may run them side by side.
 set views_sdc $::env(RESULTS_DIR)/logs/views_[string tolower $corner].sdc
 file mkdir [file dirname $views_sdc]
 set out [open $views_sdc w]
-foreach line [split $text \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $out $line
-  }
-}
+puts $out [without_drivers $::env(SDC_FUNC)]
 close $out
 
 set ::clock_tree_built 1

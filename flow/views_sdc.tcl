@@ -18,7 +18,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # routed tree, so they are read after the parasitics. The view keeps the reference
 # register that they chose, and reads without the helper file.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_[string toupper $mode])
+read_sdc constraints/qdu_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc $folder/qdu_$mode.sdc

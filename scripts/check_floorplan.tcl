@@ -221,7 +221,7 @@ proc next_links {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] \
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] \
           || [string match scan_out_gate_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {

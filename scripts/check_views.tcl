@@ -167,9 +167,11 @@ foreach {name kind file} [list lef lef $views/qdu.lef ss liberty $views/qdu_ss.l
   lappend sessions $name $kind $file
 }
 
-foreach mode {func shift} {
+# The functional view of each grade, and the shift view
+set view_modes {func 1g_func shift}
+foreach mode $view_modes {
   set view $views/qdu_$mode.sdc
-  set constraints [setting SDC_[string toupper $mode] constraints/qdu_$mode.sdc]
+  set constraints constraints/qdu_$mode.sdc
   if {![file readable $view]} {
     fail "$mode: view $view is missing or unreadable"
     continue
@@ -412,9 +414,9 @@ proc figures {mode kind} {
 }
 
 set columns {warnings setup hold tns setup_in setup_out hold_in hold_out}
-set row "%-6s %-30s %8s %8s %6s %5s %8s %9s %7s %8s"
+set row "%-7s %-30s %8s %8s %6s %5s %8s %9s %7s %8s"
 puts [format $row mode constraints warnings setup hold TNS "in setup" "out setup" "in hold" "out hold"]
-foreach mode {func shift} {
+foreach mode $view_modes {
   if {![dict exists $files ${mode}_view]} {
     continue
   }

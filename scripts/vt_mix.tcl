@@ -40,9 +40,75 @@ if {$block eq "NULL"} {
   exit 2
 }
 
+# Unit of a cell
+# A cell that carries its unit's name (registers and kept cells) belongs to it. Clock
+# tree, port, scan and spare cells are counted apart. Any other cell counts with the
+# unit whose register, memory or port its output reaches first.
+set unit_memo [dict create]
+
+proc unit_from_name {inst} {
+  set name [$inst getName]
+  if {[regexp {^\\?(u_[a-z_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^spare_} $name]} {
+    return spare
+  }
+  if {[regexp {^(scan_|scan_enable_tree)} $name]} {
+    return scan
+  }
+  if {[regexp {^(input|output)[0-9]+$|_buffer$} $name]} {
+    return ports
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return "clock tree"
+    }
+  }
+  return ""
+}
+
+proc unit_of {inst} {
+  global unit_memo
+  set key [$inst getName]
+  if {[dict exists $unit_memo $key]} {
+    return [dict get $unit_memo $key]
+  }
+  dict set unit_memo $key other
+  set unit [unit_from_name $inst]
+  if {$unit eq ""} {
+    set unit other
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        set unit ports
+        break
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set found [unit_of [$load getInst]]
+          if {$found ne "other"} {
+            set unit $found
+            break
+          }
+        }
+      }
+      if {$unit ne "other"} {
+        break
+      }
+    }
+  }
+  dict set unit_memo $key $unit
+  return $unit
+}
+
 # Count
 # Taps, fillers, decaps and other physical-only cells, and macros, are left out.
 array set count {R 0 L 0 SL 0 other 0}
+array set by_unit {}
 set skipped 0
 set others {}
 set slvt_names {}
@@ -57,6 +123,11 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
     incr count($flavour)
+    set unit [unit_of $inst]
+    if {![info exists by_unit($unit,R)]} {
+      array set by_unit [list $unit,R 0 $unit,L 0 $unit,SL 0]
+    }
+    incr by_unit($unit,$flavour)
     if {$flavour eq "SL" && [llength $slvt_names] < 10} {
       lappend slvt_names "[$inst getName] ($name)"
     }
@@ -80,6 +151,17 @@ foreach flavour {R L SL other} label {RVT LVT SLVT other} {
 }
 puts [format "%-8s %8d" total $total]
 puts "physical-only cells and macros left out: $skipped"
+
+# By unit
+puts ""
+puts [format "%-18s %8s %8s %8s %8s" unit RVT LVT SLVT "RVT %"]
+foreach key [lsort [array names by_unit *,R]] {
+  set unit [lindex [split $key ,] 0]
+  set cells [expr {$by_unit($unit,R) + $by_unit($unit,L) + $by_unit($unit,SL)}]
+  puts [format "%-18s %8d %8d %8d %7.1f%%" $unit $by_unit($unit,R) $by_unit($unit,L) $by_unit($unit,SL) \
+    [expr {100.0 * $by_unit($unit,R) / $cells}]]
+}
+puts ""
 set rvt_pct [expr {100.0 * $count(R) / $total}]
 puts [format "FIGURE rvt_cell_pct %.2f" $rvt_pct]
 puts "FIGURE slvt_cells $count(SL)"

@@ -1,16 +1,7 @@
-# Settings of both levels, the base layout and its metal-only ECO
+# Settings of both grades, which sign off one layout
 
 # The block runs about 48,000 cells on ASAP7, so each tool gets twice its usual time.
 patience = 2
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/qdu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/qdu_shift.sdc"]
 
 # Boundary of the ports that the functional budgets leave out
 # The core clock, the core reset and the test ports see the same cluster buffers and
