@@ -4,14 +4,17 @@ Kythira-QDU design review
 
 Faults found in the plan before design work (R1 to R10), in the design
 since (R11 to R16), in a later reading of the plan with the design
-built (R17 to R20), and in the closure after the first sign-off (R21 to
-R26), each with the case that shows it. The changes of R14 and R16 were
+built (R17 to R20), in the closure after the first sign-off (R21 to
+R26), and in the plan of the 1 GHz grade of release 2.0 (G1 to G5), each
+with the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
 change, before they were routed. R21, R22 and R26 and the second warp of R14
 came from those readings. The later cases were
 each run on the design as it stood. Testbench runs are named
 by their plusargs, and model runs by the fault switch whose counterexample
-shows the fault.
+shows the fault. Rows G1 to G5 come from a reading of the release 2.0 plan
+with the requirements, both limits files and the documents and run records
+of release 1.2. Each was fixed in the plan before the work on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +299,15 @@ shows the fault.
        use, because five IDs with waiting grants have passed the tail.
      - low
      - Release 1.1 defined the field as the IDs from the oldest warp whose
-       grant is not decided to the newest opened. Release 1.2 counts the
-       warps opened less the grants taken, made as a metal-only ECO on
-       spare cells (level ``qdu_eco1``).
-     - +test=grants case a of the release 1.2 bench checks that the field
-       reads 256 with 256 warps held; every run judges every STATUS read
-       against the interface's bounds. Routed and signed off in
-       ``runs/11-release-1.2.rst``.
+       grant is not decided to the newest opened. The field now counts the
+       warps opened less the grants taken. Release 1.2 made the change in
+       metal only, on spare cells, and from release 2.0 it stands in the
+       RTL.
+     - +test=grants case a checks that the field reads 256 with 256 warps
+       held, and every run judges every STATUS read against the
+       interface's bounds. The sign-off command's fault check plants three
+       faults of the count, and the bench must fail on each. First routed
+       and signed off at release 1.2 (``runs/11-release-1.2.rst``).
    * - R23
      - A clock gate whose enable sticks at 1 changes nothing at the ports,
        so the enable of bank group 3's gate stuck at 1 survived the mutant
@@ -345,3 +350,61 @@ shows the fault.
        after the filling group. The release unit before the change fails
        it at 3 edges, by a grant offered before the shader array took both
        beats.
+   * - G1
+     - The plan took the fill path to have two cycles to spare. A warp
+       whose halves come from groups n and n+2, with a pause of one cycle
+       in the input, already takes 8 edges, and the bench times that warp
+       only back to back (7). A stage added between the scoreboard read
+       and the east register would make the paused case 9 while every
+       bench figure stayed within 8.
+     - high
+     - No stage is added to the fill path unless a cycle is removed on the
+       same path. Release 2.0 adds none, and the fill figures stay 6, 7
+       and 9 cycles at both grades.
+     - The goal of ``qdu_1g`` on ``bench_fill_latency_one_pair_cycles``,
+       at most 7 (the bench gives 7).
+   * - G2
+     - The bench runs every plusarg set at the first clock's period of the
+       design description, and the power check needs the workload at the
+       constraints' period. With ``design.json`` at 1.25 ns the power and
+       IR drop of ``qdu_1g`` would be 800 MHz figures or fail, and at
+       1.0 ns the power check of ``qdu`` would fail instead.
+     - high
+     - ``qdu_1g`` has a description of its own, ``design.json`` with
+       ``core_clk`` at 1.0 ns and the grade's constraints, which make
+       writes (``make grade-design``).
+     - The design, bench and power checks of ``qdu_1g`` in the release
+       run. CI runs its design and bench checks.
+   * - G3
+     - The plan sized the 1 GHz gap from register paths and named the
+       counters as the paths to fix. After a macro's 240 ps clock to output
+       about 670 ps is left at 1.0 ns (920 at 1.25 ns), and the dispatch's
+       quad-buffer read to the east warp register, +89 ps at placement at
+       1.25 ns, is about -160 ps at 1.0 ns. LVT cells speed neither the
+       macro nor the wire.
+     - high
+     - The 1.2 layout is timed at 1.0 ns by endpoint class before any RTL
+       work, and the macro paths are met in their present cycles with LVT
+       cells down to the 30% RVT floor, repeaters, macro placement where a
+       path report calls for it and logic restructured at its cause.
+     - ``runs/12-release-2.0.rst``, sections on the 1.2 layout at 1.0 ns
+       and the placement trials.
+   * - G4
+     - A counter split into halves, whose upper half takes a registered
+       carry, reads 65,536 low in the cycle after the lower half wraps. The
+       workload never reaches a 16-bit wrap, so no run would catch it.
+     - medium
+     - No counter is split. The event counters stay plain 32-bit counters,
+       whose carry synthesis builds fast enough for 1 GHz, so a read
+       always returns a value that the counter held.
+     - The endpoint table by class in ``runs/12-release-2.0.rst``, which
+       shows the counter endpoints, and the setup check of ``qdu_1g``.
+   * - G5
+     - The lock now holds the bench and limits of release 2.0, which the
+       commits of releases 1.2 (``635a7a7``), 1.1 (``0894392``) and 1.0
+       (``b456a31``) lack, so ``make release`` at any of them fails at the
+       lock check.
+     - medium
+     - An earlier release is signed off at its own commit with no lock
+       beside the clone, or with the lock that stood at its release.
+     - The README's notes on rebuilding earlier releases.

@@ -13,11 +13,11 @@ from the outline and the macro sizes, and finds macros and ports by query.
    :width: 100%
    :alt: Floorplan of qdu with its macros, cell area, pins and M9 straps
 
-The picture shows the routed layout of run 22, the release 1.2 layout (the ECO
-level ``qdu_eco1``), without its signal wiring. ``make picture LEVEL=qdu_eco1``
-draws it from ``build/qdu_eco1/6_final.def`` with ``flow/floorplan_picture.py``
-into ``build/qdu_eco1/floorplan.png``, and ``make doc-pictures LEVEL=qdu_eco1``
-copies it here. Each macro carries its instance name, and each
+The picture shows the routed layout of run 22, the layout of release 1.2,
+without its signal wiring. Release 2.0 keeps its outline and signal pin
+order. ``make picture`` draws the picture from ``build/qdu/6_final.def`` with
+``flow/floorplan_picture.py`` into ``build/qdu/floorplan.png``, and ``make
+doc-pictures`` copies it here. Each macro carries its instance name, and each
 group of pins is marked outside the edge that it sits on.
 
 Outline
@@ -195,7 +195,9 @@ Spare cells
 -----------
 
 From release 1.2 the base layers carry spare cells, so that a functional fix
-after release can be made in metal only. The changes that we expect on this
+after release can be made in metal only. Release 1.2 made its STATUS change on
+them. Release 2.0 builds that change from the RTL and keeps the spare cells, on
+the same lattice, for the next metal change. The changes that we expect on this
 block are counts, compares and selects on registers that already exist: IDs and
 ring pointers are 9 bits wide, and the status and counter registers sit in the
 configuration unit. A group is sized for that work, with buffers and a delay
@@ -263,9 +265,9 @@ largest delay cell, ``HB4xp67``, since a quad input has no minimum delay and its
 register needs 15 to 30 ps of hold delay at FF; release 1.0 used a buffer there and
 added one to three hold cells behind it.
 Design repair, legalization, an annealing pass and a second repair follow. With the
-trial netlist, placement took under a minute on eight threads. At SS with 35 ps of
-setup uncertainty and the 5% derate, the worst setup slack was +89 ps with ideal
-clocks. The worst paths were the dispatch's ``warp_data`` registers behind the
+trial netlist, placement took under a minute on eight threads. At SS at the 800 MHz
+period, with 35 ps of setup uncertainty and the 5% derate, the worst setup slack was
++89 ps with ideal clocks. The worst paths were the dispatch's ``warp_data`` registers behind the
 ``flight_tag`` and ``read_pair`` selects. Global routing of that placement gave no
 overflow. The tightest spot was at the pin edge of quad buffer bank 1, and the slack
 with routed wire estimates fell to -74 ps (-504 ps in all). The clock tree stage repairs

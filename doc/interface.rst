@@ -18,7 +18,8 @@ output registers.
 ===============  ===  =====  =====  ===========================================
 Port             Dir  Width  Clock  Meaning
 ===============  ===  =====  =====  ===========================================
-``core_clk``     in   1             Core clock, 800 MHz
+``core_clk``     in   1             Core clock, 800 MHz, or 1 GHz in the
+                                    1 GHz grade
 ``core_rst_n``   in   1      async  Core reset, active low, held low for
                                     at least four core cycles
 ``apb_clk``      in   1             APB clock, 100 MHz, asynchronous to
@@ -61,6 +62,30 @@ Port             Dir  Width  Clock  Meaning
 ``apb_pready``   out  1      apb    Access complete
 ``apb_pslverr``  out  1      apb    Access refused because of a core reset
 ===============  ===  =====  =====  ===========================================
+
+Timing at the ports
+===================
+
+The block ships as one layout in two speed grades, with ``core_clk`` at
+800 MHz (1.25 ns) or at 1 GHz (1.0 ns). ``apb_clk`` runs at 100 MHz in both.
+A link's budget is the time that the partner may use outside the block, in
+each direction, counted from the mean clock arrival at the block's port
+registers. Each core link has a fixed share of the core period.
+
+==================  =====  =====  ============  ==========
+Link                Clock  Share  800 MHz (ps)  1 GHz (ps)
+==================  =====  =====  ============  ==========
+Quad input          core   40%    500           400
+Warp output         core   50%    625           500
+Completion input    core   50%    625           500
+Grant output        core   44.8%  560           448
+APB                 apb           4,000         4,000
+==================  =====  =====  ============  ==========
+
+The budget of a link covers its signals in both directions, so
+``quad_ready``, ``warp_ready``, ``cmpl_credit`` and ``grant_ready`` have the
+budget of their link. Latencies in this document count core edges, so
+they hold at both grades.
 
 Quad format
 ===========
@@ -307,11 +332,13 @@ core copy. The APB side keeps a master copy, which changes only on a write
 that ends OKAY and is sent to the core after either reset.
 
 The IDs in use, STATUS[24:16], are the warps opened since the last core
-reset whose grant has not been taken at the grant port. An ID counts from
-shortly after its warp opens, and at the latest from the edge before the
-warp's first beat is offered. It no longer counts from the third edge after
-the edge that takes its grant. A warp that is open, or closed and not yet
-sent, therefore counts before it is seen at the warp port. With the quad
+reset whose grant has not been taken at the grant port. The block forms the
+field as the warps opened less the grants taken, both modulo 512, in a
+register of its own. An ID counts from shortly after its warp opens, and at
+the latest from the edge before the warp's first beat is offered. It no
+longer counts from the third edge after the edge that takes its grant. A
+warp that is open, or closed and not yet sent, therefore counts before it is
+seen at the warp port. With the quad
 input idle and every warp sent, the field equals the warps sent less the
 grants taken, as WARPS_OUT and GRANTS give them modulo 512, and it reads 256
 while the shader array holds every ID with its grants waiting. The field
@@ -319,13 +346,9 @@ reads 0 from the end of a core reset until the first warp opens, and an
 access performed during a core reset is refused as described below. An APB
 reset does not touch it.
 
-Release 1.1 read [24:16] as the IDs from the oldest warp whose grant was not
-decided to the newest opened. It left out IDs whose grants waited at the
-grant port, so with 256 warps held and five grants waiting it read 251, and
-it counted an ID that was granted ahead of an older warp until every older
-warp had been decided. Software that waited on release 1.1 for the field to
-reach 0 before it wrote TIMEOUT or stopped the core clock could take the
-block for drained while grants still waited.
+Release 1.1 read the field as the IDs from the oldest warp whose grant was
+not decided to the newest opened, which left out IDs whose grants waited at
+the grant port (251 with 256 warps held and five grants waiting).
 
 An access ends with ``apb_pslverr`` 1 only because of a core reset, and then
 nothing was performed. It ends so without a wait state when the APB side

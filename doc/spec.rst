@@ -11,12 +11,14 @@ and the release unit returns one grant per completed warp, so that for any one
 pixel the grants leave in primitive order. The GPU carries eight of these
 blocks, one per cluster.
 
-The block is closed flat as one level, ``qdu``, on ASAP7 with RVT and LVT
-cells only, at 800 MHz. The synthesis of the first full layout run gave 40,850 cells,
-9,124 of them registers, beside 13 SRAM macros. Ports, formats, link protocols and
-registers are given in the Kythira-QDU interface document, which is the
-reference for verification. This document describes how the block works and
-why its sizes are what they are.
+The block is closed flat as one layout on ASAP7 with RVT and LVT cells only.
+From release 2.0 that layout ships in two speed grades, with the core clock
+at 800 MHz or at 1 GHz (section Speed grades). The synthesis of the first
+full layout run gave 40,850 cells, 9,124 of them registers, beside 13 SRAM
+macros. Ports, formats, link protocols and registers are given in the
+Kythira-QDU interface document, which is the reference for verification.
+This document describes how the block works and why its sizes are what they
+are.
 
 Operation
 =========
@@ -60,12 +62,13 @@ triangle.
 Clocks, resets and modes
 ========================
 
-============  ===========================================  ==============
-Clock         Functional mode ``func``                     Mode ``shift``
-============  ===========================================  ==============
-``core_clk``  800 MHz, uncertainty 35 ps setup, 8 ps hold  100 MHz
-``apb_clk``   100 MHz, asynchronous to ``core_clk``        100 MHz
-============  ===========================================  ==============
+============  ===================================================  ==============
+Clock         Functional mode ``func``                             Mode ``shift``
+============  ===================================================  ==============
+``core_clk``  800 MHz or 1 GHz by grade, uncertainty 35 ps setup,  100 MHz
+              8 ps hold
+``apb_clk``   100 MHz, asynchronous to ``core_clk``                100 MHz
+============  ===================================================  ==============
 
 Both clocks keep their names in both modes. In ``func``, ``scan_en`` and
 ``scan_mode`` are 0, and in ``shift`` both are 1. The two domains meet in
@@ -84,6 +87,46 @@ handshake outputs (``quad_ready``, ``warp_valid``, ``grant_valid`` and
 the pin and the synchronizer output of their domain. They fall as soon as
 the pin asserts and stay low until the logic has left reset, so no port
 takes a transfer while the logic behind it is in reset.
+
+Speed grades
+============
+
+The block ships as one layout in two grades. The 800 MHz grade is held to
+the specification's limits and signs off as ``qdu``. The 1 GHz grade serves
+a faster grade of the GPU and signs off as ``qdu_1g`` against limits of its
+own. Both sign-off configurations read the same netlist and routed layout,
+and share the modes, the clock names and the port prefixes. Only the core
+period of ``func`` differs. Synthesis and every layout stage work against
+the 1 GHz constraints. The outline and the signal pin order are those of
+the 800 MHz block.
+
+The setup uncertainty stays 35 ps and the hold uncertainty 8 ps at both
+grades, because jitter and margin do not scale with the period. The APB
+clock and the shift clock stay at 100 MHz.
+
+The rasterizer and the shader array run on the same core clock as the
+block, so each core link keeps the share of the core period that it has at
+800 MHz, and the APB link keeps its 4.0 ns. The table under Port budgets
+gives the shares and what they leave inside the block at both grades, and
+the Kythira-QDU interface, section Timing at the ports, gives the budgets
+outside in ps. The functional constraints take the core period from one
+variable and derive the link budgets from it. The 1 GHz grade's file sets
+the period to 1,000 ps and reads the 800 MHz grade's file, so the grades
+share every other line. The scan ports keep 625 ps in ``func`` at both
+grades, since they carry no data there.
+
+Latencies count in core cycles, because the partners' queue depths count in
+cycles. The fill and release figures below hold at both grades, and the
+1 GHz grade adds no pipeline stage (see Fill path). The packer loop stays
+in one cycle, with its compares made a cycle ahead. The event counters stay
+plain 32-bit counters, since synthesis builds their carry fast enough for
+1 GHz. No counter is split into registered halves, so a read never returns
+a value that the counter did not hold.
+
+The threshold recovery of the layout turns an LVT cell back to RVT only
+while the setup slack at SS on extracted wires stays at 25 ps or more. That
+floor is the aim at sign-off at 1 GHz, +20 ps (2% of the period, kept
+because the memory views are typical only), plus 5 ps.
 
 Units and pipeline
 ==================
@@ -140,13 +183,15 @@ Edge  Registered at this edge
 6     Second beat in the east register with ``warp_last``.
 ====  =========================================================================
 
-The requirement is the east register by edge 8, so two edges are spare. The
-next warp's beats follow at edges 7 and 8, so the east port carries one beat
-a cycle. Each read needs its pair free of a write in its cycle, and a pair
-is written at most every other cycle because consecutive groups alternate
-pairs. When the halves come from consecutive groups under back-to-back
-input, the group in the west register at edge 3 belongs to the pair of half
-0, so half 1 is read first in cycle 3 and half 0 follows in cycle 4.
+The requirement is the east register by edge 8. A warp filled by consecutive
+groups leaves two edges of it unused, but the worst case below takes all
+eight. The next warp's beats follow at edges 7 and 8, so the east port
+carries one beat a cycle. Each read needs its pair free of a write in its
+cycle, and a pair is written at most every other cycle because consecutive
+groups alternate pairs. When the halves come from consecutive groups under
+back-to-back input, the group in the west register at edge 3 belongs to the
+pair of half 0, so half 1 is read first in cycle 3 and half 0 follows in
+cycle 4.
 
 The second read waits a cycle when its pair is written in cycle 4. With the
 halves in two pairs the second beat then reaches the east register at edge 7.
@@ -160,6 +205,13 @@ contention. The input that fills one warp from groups n and n+2 also fills a
 second warp from n+1 and n+3, which waits for the first warp's reads and
 whose second beat arrives 9 edges after n+3, or 10 with a pause. That warp
 has a warp ahead of it, so we count it as contention.
+
+The fill path therefore has no cycle to spare. The worst fill without
+contention already takes 8 edges, one more than the one-pair figure that
+the testbench measures (7). No stage may be added between the west and east
+registers unless a cycle is removed on the same path. The 1 GHz grade's
+limits bound the one-pair figure at 7, so that a stage added there fails
+its sign-off even though every measured figure would still lie within 8.
 
 Release path
 ------------
@@ -582,15 +634,19 @@ on its own check. ``make clock-gates`` runs every run again with a probe in
 each clock gate cell and requires no gated edge while the gate's unit is
 idle.
 
-======================  ======  ==========  ====================
-Figure                  Result  Target      Run
-======================  ======  ==========  ====================
-Quads per cycle         4.000   at least 4  ``+test=workload``
-Fill latency (cycles)   6       at most 8   ``+test=latency``
-One-pair fill (cycles)  7       at most 8   ``+test=latency``
-Queued one-pair fill    9       none        ``+test=latency``
-Grant latency (cycles)  3       at most 7   ``+test=latency``
-======================  ======  ==========  ====================
+======================  ======  ====================  ====================
+Figure                  Result  Target                Run
+======================  ======  ====================  ====================
+Quads per cycle         4.000   at least 4            ``+test=workload``
+Fill latency (cycles)   6       at most 8             ``+test=latency``
+One-pair fill (cycles)  7       at most 8, and 7 for  ``+test=latency``
+                                the 1 GHz grade
+Queued one-pair fill    9       none                  ``+test=latency``
+Grant latency (cycles)  3       at most 7             ``+test=latency``
+======================  ======  ====================  ====================
+
+Every run passes with the core clock at 1.25 ns and at 1.0 ns, with the
+figures above at both periods.
 
 Memories
 ========
@@ -752,8 +808,9 @@ the long side west to east. The macros add up to 9,876 um2 (4 x 33.25 x
 46.80, 8 x 8.36 x 33.60 and 1 x 16.72 x 84.00). In the first full layout
 run the core is 215.2 x 142.6 um (ratio 1.51, 53.0% at the floorplan) and
 the die 219.5 x 146.9 um. Every
-1,000 um2 of cells moves the width by about 6.6 um. The floorplan script
-recomputes the outline from each synthesis.
+1,000 um2 of cells moves the width by about 6.6 um. From the RTL freeze on
+the floorplan holds the outline of run 08, and both grades keep it (the
+Floorplan document, section Outline).
 
 Placement
 ---------
@@ -830,39 +887,49 @@ Clock budget after a macro
 The macro clock-to-output is 218 ps in the typical view and 240 ps with its
 10% derate for the slow corner.
 
-==========================================================  =========
-Item                                                        ps
-==========================================================  =========
-Period                                                      1,250
-Setup uncertainty                                           -35
-Macro clock-to-output with derate                           -240
-Capture setup, estimate                                     -30
-OCV of 5% on unshared clock paths, estimate                 -25
-Left for logic and wire                                     about 920
-==========================================================  =========
+==============================================  ============  ============
+Item                                            800 MHz (ps)  1 GHz (ps)
+==============================================  ============  ============
+Period                                          1,250         1,000
+Setup uncertainty                               -35           -35
+Macro clock-to-output with derate               -240          -240
+Capture setup, estimate                         -30           -30
+OCV of 5% on unshared clock paths, estimate     -25           -25
+Left for logic and wire                         about 920     about 670
+==============================================  ============  ============
 
-We plan 900 ps. Three paths use it: quad-buffer data through the pair mux to
-the east register (up to 200 um of wire), scoreboard data through the
-forwarding mux and wait logic to S2, and table data to the grant decision.
+We plan 900 ps at 800 MHz. Three paths use it: quad-buffer data through the
+pair mux to the east register (up to 200 um of wire), scoreboard data
+through the forwarding mux and wait logic to S2, and table data to the grant
+decision. At 1 GHz the same paths get about 670 ps and must still meet in
+their present cycles. LVT cells do not speed up the macro or the wire, so
+these paths, and not the register-to-register logic, decide the grade. The
+first of them had +89 ps at placement at 1.25 ns (the Floorplan document,
+section Placement and its checks), which is about -160 ps at 1.0 ns. They
+may use LVT down to the specification's 30% RVT floor, repeaters, macro
+placement where a path report calls for it and logic restructured at its
+cause, but no further cycle.
 
 Port budgets
 ------------
 
-Every port is registered inside the block. The external delay comes off the
-period, and the rest is ours.
+Every port is registered inside the block. The outside budget (the
+Kythira-QDU interface, section Timing at the ports) and the 35 ps of setup
+uncertainty come off the period, and the rest is ours.
 
-=====================  ============  ===========  ==========================
-Port                   Outside (ps)  Inside (ps)  Inside path
-=====================  ============  ===========  ==========================
-Quad input             500           715          Pin to west register
-Warp output            625           590          East register to pin
-``warp_ready``         625           590          Enable of 530 registers
-Completion input       625           590          Pin to completion register
-Grant output           560           655          Grant register to pin
-``grant_ready``        560           655          Enable of the grant queue
-APB, on ``apb_clk``    4,000         5,965        Pin to APB registers
-Any port in ``shift``  3,000         6,965        Scan and mode pins
-=====================  ============  ===========  ==========================
+=====================  =======  ============  ==========  ==========================
+Port                   Outside  Inside at     Inside at   Inside path
+                                800 MHz (ps)  1 GHz (ps)
+=====================  =======  ============  ==========  ==========================
+Quad input             40%      715           565         Pin to west register
+Warp output            50%      590           465         East register to pin
+``warp_ready``         50%      590           465         Enable of 530 registers
+Completion input       50%      590           465         Pin to completion register
+Grant output           44.8%    655           517         Grant register to pin
+``grant_ready``        44.8%    655           517         Enable of the grant queue
+APB, on ``apb_clk``    4.0 ns   5,965         5,965       Pin to APB registers
+Any port in ``shift``  3.0 ns   6,965         6,965       Scan and mode pins
+=====================  =======  ============  ==========  ==========================
 
 The figures left inside exclude setup or clock-to-output. The tightest is
 ``warp_ready``, whose fanout needs a buffer tree placed at the east edge.
@@ -878,9 +945,11 @@ same review as the plan. Since the freeze the RTL changed for review rows
 R14, R16, R21 and R26, and release 1.0 signs off the result in run 13. Coverage of lines and branches runs in CI from the
 freeze on.
 
-Release 1.2 changes the RTL once more, for review row R22, as a metal-only
-ECO: the status register's IDs in use become the ring head less the low nine
-bits of the grant counter, so that IDs whose grants wait at the grant port
-count (the Kythira-QDU interface, section Registers). The change stands as a
-patch in ``eco/`` that make applies to a copy, and ``rtl/`` keeps release
-1.1's sources, from which the base layout with its spare cells is built.
+Release 1.2 changed the RTL once more, for review row R22: the status
+register's IDs in use became the ring head less the low nine bits of the
+grant counter, so that IDs whose grants wait at the grant port count (the
+Kythira-QDU interface, section Registers). Release 1.2 made that change in
+metal only, on spare cells. From release 2.0 it stands in ``rtl/``, the
+reference model and the testbench, and the layout is built from those
+sources. Release 2.0 adds no pipeline stage and splits no counter (review
+rows G1 and G4).
