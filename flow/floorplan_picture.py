@@ -110,6 +110,8 @@ rows.merge()
 # and decaps are left out.
 macros = []
 cells = pya.Region()
+spare_groups = {}
+spare_name = re.compile(r"spare_g(\d+)_.*")
 physical_only = re.compile(r"(TAPCELL|FILLER|DECAP).*")
 pin_layers = layers_named(r".*\.LEFPIN")
 row_height = max(site_heights.values(), default=round(1 / dbu))
@@ -142,6 +144,9 @@ for inst in top.each_inst():
         macros.append((inst.property("name") or master.name, master.name, box, strip.transformed(inst.trans)))
     elif not physical_only.fullmatch(master.name):
         cells.insert(box)
+        spare = spare_name.fullmatch(inst.property("name") or "")
+        if spare:
+            spare_groups[spare.group(1)] = spare_groups.get(spare.group(1), pya.Box()) + box
 cells.merge()
 if not macros:
     sys.exit("floorplan_picture: no macros in " + def_file)
@@ -223,6 +228,15 @@ for name, master, box, strip in macros:
 for net, region in sorted(straps.items()):
     canvas.shapes(layer(*strap_styles.get(net, strap_styles["VDD"]))).insert(region)
 
+# Spare groups, each drawn as its cells' bounding box grown to at least 3 um
+spare_style = ("#f06292", "#880e4f")
+spare_layer = layer(*spare_style, 0, 2)
+least = round(3 / dbu)
+for group, box in sorted(spare_groups.items()):
+    grow_x = max(0, (least - box.width()) // 2)
+    grow_y = max(0, (least - box.height()) // 2)
+    canvas.shapes(spare_layer).insert(box.enlarged(grow_x, grow_y))
+
 # Pin marks outside the die, 2 um deep
 mark = round(2 / dbu)
 for (edge, group), members in sorted(pins.items()):
@@ -237,7 +251,7 @@ for (edge, group), members in sorted(pins.items()):
         }[edge])
 
 # Image
-frame = pya.DBox(die.left * dbu - 20, die.bottom * dbu - 34, die.right * dbu + 20, die.top * dbu + 19)
+frame = pya.DBox(die.left * dbu - 20, die.bottom * dbu - 41, die.right * dbu + 20, die.top * dbu + 19)
 image_height = round(image_width * frame.height() / frame.width())
 scale = image_width / frame.width()
 
@@ -408,6 +422,7 @@ legend += [
     ("standard cells", cell_style[:2], 0),
     ("cell rows", row_style[:2], 0),
     ("channel (soft placement blockage)", channel_style[:2], 0),
+    (f"spare cell group ({len(spare_groups)})", spare_style, 0),
     ("M9 VDD strap", strap_styles["VDD"][:2], 1),
     ("M9 VSS strap", strap_styles["VSS"][:2], 1),
 ]
@@ -424,6 +439,8 @@ for label, (fill, border), hatched in legend:
     if column == 3:
         column = 0
         y += 24
+if column:
+    y += 24
 title = (f"{top.name}: die {die.width() * dbu:.1f} x {die.height() * dbu:.1f} um, {len(macros)} macros, "
          f"from {os.path.basename(def_file)}")
 write(title, x, y + 8, 14, anchor="left", bold=True, at_pixel=True)
@@ -431,4 +448,5 @@ painter.end()
 
 if not image.save(out_file):
     sys.exit("floorplan_picture: could not write " + out_file)
-print(f"floorplan_picture: {len(macros)} macros, {sum(len(m) for m in pins.values())} pins, wrote {out_file}")
+print(f"floorplan_picture: {len(macros)} macros, {len(spare_groups)} spare groups, "
+      f"{sum(len(m) for m in pins.values())} pins, wrote {out_file}")
