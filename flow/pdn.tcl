@@ -14,8 +14,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 43.2 -offset 10.8 -extend_to_boundary
+
+# M8 and M9 carry no signals, so both repeat at the M7 pitch. A scoreboard bank
+# draws about 10 mA through one M7 strap a net, and with M8 every 21.6 um the run
+# along M8 to an M9 strap gave most of the block's worst drop.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4 -extend_to_boundary
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
