@@ -135,27 +135,70 @@ M1, M2    0.018         row        rails along the cell rows
 M5        0.12          5.4 um     core straps, joined to the rails
 M6        0.288         5.4 um     core straps
 M7        0.544         10.8 um    mesh
-M8        1.6           21.6 um    mesh
-M9        1.6           43.2 um    mesh, the block's supply pins
+M8        1.6           10.8 um    mesh
+M9        1.6           10.8 um    mesh, the block's supply pins
 ========  ============  =========  ================================================
 
-Over each macro a grid of its own crosses the macro's M4 supply rails with M5 straps
-(0.12 um every 2.16 um), collects them on M6 (0.288 um every 5.4 um) and carries up
-to two M7 pairs (0.544 um, 8 um apart) up to the M8 mesh. The core grid stops at a
-macro's outline, and a scoreboard bank is narrower than the M7 pitch. Without the
-macros' own M7 straps four scoreboard banks dropped 15% in the analysis below. The via
-arrays between M6 and M8 use a cut pitch of 78 nm and those between M8 and M9 one of
-114 nm, because the default arrays break the cut spacing rules.
+Each pitch holds one VDD and one VSS strap. Over each macro a grid of its own
+crosses the macro's M4 supply rails with M5 straps (0.12 um every 2.16 um),
+collects them on M6 (0.288 um every 5.4 um) and carries up to two M7 pairs (0.544 um,
+8 um apart) up to the M8 mesh. The core grid stops at a macro's outline, and a
+scoreboard bank is narrower than the M7 pitch, so without the macros' own M7 straps
+four scoreboard banks dropped 15% in an early analysis. The via arrays between M6 and
+M8 use a cut pitch of 78 nm and those between M8 and M9 one of 114 nm, because the
+default arrays break the cut spacing rules.
 
-The static drop was estimated on the placed trial netlist with the router's grid
-analysis at SS (0.63 V), fed along the M9 straps. The macros were set to 4 mW for the
-warp table, 3 mW for each quad buffer bank and 2 mW for each scoreboard bank (32 mW),
-and the cells came to 13 mW at an activity of 0.2, 45 mW in all. M8 and M9, which the
-platform gives no resistance, were set to the extraction rules' 8.4 and 8.9 mohm/um.
-The worst drop was 10.8 mV (1.71%) on VDD and 1.72% on VSS, against the limit of 3%.
-It lies at the scoreboard clock gates in the middle of the band, whose clock nets are
-still unbuffered. This is an estimate: sign-off takes the kit's resistances and the
-testbench's activity.
+The memories draw most of the current. On the 1 GHz workload the block takes about
+107.5 mW, 84.4 mW of it in the 13 macros. A scoreboard bank takes 6.7 mW (9.6 mA at
+0.7 V) on 8.36 by 33.6 um. It carries one M7 strap of each net, and all that the bank
+draws passes where that strap meets M8. The sign-off command gives M8 the same
+0.401 ohm a square as M7, so a 1.6 um M8 strap has 0.25 ohm/um.
+
+Release 1.2's grid ran M8 every 21.6 um and M9 every 43.2 um. A scoreboard bank's M7
+strap then met two M8 straps of its net, and the nearest M9 strap of that net could
+lie 21.6 um away along M8. On release 1.2's routed layout the 1 GHz workload dropped
+3.05% (21.4 mV) on VSS and 3.01% on VDD, both at scoreboard banks, against the limit
+of 3%. We repeated the sign-off command's analysis with one group of layers made
+nearly ideal. Without the resistance of M8 and its vias to M9 the worst drop fell to
+8.5 mV on VSS, so M8 held about two thirds of it. An ideal M7 gave 14.8 mV, ideal M5
+and M6 12.3 mV, and ideal M1 to M4 17.7 mV.
+
+M8 and M9 carry no signals, so from release 2.0 both repeat at the M7 pitch of
+10.8 um, with the strap widths and cut pitches unchanged. A scoreboard bank meets
+three M8 straps of each net, and no point lies more than 5.4 um of M8 from an M9
+strap of its net. The denser M8 gives most of the gain. Each row below is the 1 GHz
+workload on release 1.2's routed layout with its M8 and M9 straps rebuilt. The first
+and last rows are sign-off runs, and the others repeat its solver with the same
+instance powers.
+
+========  ========  ======  ======
+M8 pitch  M9 pitch  VDD     VSS
+========  ========  ======  ======
+21.6 um   43.2 um   3.01%   3.05%
+21.6 um   21.6 um   2.96%   2.69%
+10.8 um   43.2 um   2.07%   2.11%
+10.8 um   21.6 um   2.04%   1.89%
+10.8 um   10.8 um   1.43%   1.24%
+========  ========  ======  ======
+
+=========  ========  ====================  ===================
+Grade      Power     Release 1.2's grid    This grid
+=========  ========  ====================  ===================
+800 MHz    93.5 mW   2.66% (18.6 mV)       1.25% (8.7 mV)
+1 GHz      107.5 mW  3.05% (21.4 mV)       1.43% (10.0 mV)
+=========  ========  ====================  ===================
+
+The worst point is now scoreboard bank 0 in the north-west corner, which has no M9
+strap to its west. Its 10 mV is spread over the layers: making M8, M7, M5 and M6, or
+M1 to M4 ideal removes 3.3, 2.6, 2.9 and 1.3 mV. The straps on M7 and below are
+release 1.2's, so the grid takes no signal track. A few M7 strap ends at the edges of
+the macro rows move by up to 1.4 um to meet the new M8 straps. The drop is static, at
+the typical corner (0.7 V), fed with ideal supplies along the M9 straps. It is an
+estimate, because the memories' power comes from their typical-only views plus 4 mW
+for the table, 3 mW for each quad buffer bank and 2 mW for each scoreboard bank. The
+margin below the limit covers the power that later timing repair adds and the
+cluster's share of the drop above the M9 pins. The release 2.0 run record gives the
+drop of the released layout.
 
 Scan chains
 -----------

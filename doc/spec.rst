@@ -845,18 +845,21 @@ M1, M2    0.018       row        rails
 M5        0.12        5.4 um     core straps
 M6        0.288       5.4 um     core straps
 M7        0.544       10.8 um    mesh
-M8        1.6         21.6 um    mesh
-M9        1.6         43.2 um    mesh and the block's supply pins
+M8        1.6         10.8 um    mesh
+M9        1.6         10.8 um    mesh and the block's supply pins
 ========  ==========  =========  ====================================
 
 Each macro carries its own M5 and M6 straps and up to two M7 pairs that
-reach the M8 mesh. The limit of 3% a rail (18.9 mV at 0.63 V) applies from
-the M9 pins down, and the cluster carries its own share above them. The
-macros draw 32 mW together (4 mW for the table, 3 mW for each quad-buffer
-bank and 2 mW for each scoreboard bank). The router's grid analysis of the
-placed trial netlist gave 10.8 mV (1.71%) on VDD and 1.72% on VSS, an
-estimate until sign-off takes the kit's resistances and the testbench's
-activity.
+reach the M8 mesh. The limit of 3% a rail applies from the M9 pins down,
+and the cluster carries its own share above them. The sign-off command
+takes the drop at the typical corner (0.7 V, so 3% is 21 mV) with the
+workload's power. The macros draw 32 mW of static power together (4 mW for
+the table, 3 mW for each quad-buffer bank and 2 mW for each scoreboard
+bank) beside what their views give for the workload. Release 1.2's grid,
+with M8 every 21.6 um and M9 every 43.2 um, dropped 3.05% on the 1 GHz
+workload, most of it along M8 from the scoreboard banks, so release 2.0
+runs both at the M7 pitch. The floorplan document, section Power grid,
+derives the grid.
 
 Clock tree
 ----------

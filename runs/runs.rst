@@ -44,6 +44,10 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 22e    ECO, record written             PASS       +67     0    +8.5     n/r       0    7,076 um2
 23     1.2 release commit, release     PASS       +66     0    +8.5     0         0    7,076 um2
 23e    ECO of run 23                   PASS       +67     0    +8.5     n/r       0    7,076 um2
+24     1.2 layout timed at 1.0 ns      no run     -196 f  n/r  +10.5 f  0         0    n/r
+25     1 GHz constraints               no run     +40 f   0    +10.6 f  0         0    n/r
+26     recovery floor 25 ps            no run     +24 f   0    +10.6 f  0         0    n/r
+27     M8, M9 every 10.8 um, record    PASS       +23     0    +7.6     0         0    7,220 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -61,6 +65,12 @@ signs off two levels: the base layout ``qdu`` and the metal-only ECO
 ``qdu_eco1`` on it (rows marked e). The ECO routes only the nets it touches
 in an incremental global route, whose overflow is not reported (n/r); run
 21e failed only the record check, which had no figures for the new level.
+
+From run 24 the layout closes at 1 GHz and is signed off twice: as ``qdu``
+against the specification's limits at 800 MHz and as ``qdu_1g`` at 1 GHz.
+Setup and TNS are then at 1.0 ns (run 24 timed release 1.2's layout at 1.0 ns
+on the flow's extraction; its TNS is -118,567 ps over 1,801 endpoints), and a
+PASS is both configurations'. Run 27's setup at 800 MHz is +152.1 ps.
 
 Records:
 
@@ -90,9 +100,13 @@ Records:
 - ``11-release-1.2.rst``: runs 21 to 23 of release 1.2, the spare cells and
   their placement trial, the STATUS ECO with its cells, rerouted nets, frozen
   check, timing before and after, new paths and the trials of the script.
+- ``12-release-2.0.rst``: runs 24 to 28 of release 2.0, the 1.2 layout at
+  1.0 ns by endpoint class, the placement trial with the 1 GHz constraints,
+  the threshold recovery, the power grid, and both grades' figures.
 
-``signoff.csv`` holds the main figures of both levels from run 22, which
-the sign-off command's ``record`` check compares each later run against. It
-was written by ``make signoff SIGNOFF_FLAGS=--record``, which runs
-``signoff run signoff/qdu.toml --record`` and then the same for
-``signoff/qdu_eco1.toml``.
+``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
+which the sign-off command's ``record`` check compares each later run
+against. It was written by ``make signoff SIGNOFF_FLAGS=--record``, which
+runs ``signoff run signoff/qdu.toml --record`` and then the same for
+``signoff/qdu_1g.toml``; the rows of the retired level ``qdu_eco1`` were
+removed from it by hand.
