@@ -8,15 +8,23 @@ with RVT and LVT cells only. Quads enter from the rasterizer on its west edge,
 warps leave for the shader-core array and completions and grants cross on its
 east edge, and the APB link, clocks, resets and scan sit on its north edge.
 
-Every figure in these notes comes from run 22, ``make signoff`` with the
-record written (see ``runs/``), which gave ``SIGNOFF PASS`` at both levels.
-The block is handed over as the level ``qdu_eco1``, the layout of release
-1.2: the base layout ``qdu`` with spare cells in its base layers, and a
-metal-only ECO on them that changes STATUS[24:16] (section STATUS in release
-1.2 below). Function, pins, outline and power grid are release 1.0's
-otherwise. The timing, power and IR-drop figures rest on the memories'
-typical-only views, so they are estimates wherever a path or a current
-passes through a memory.
+Release 2.0 is one layout, closed at 1 GHz and handed over for two speed
+grades. The 800 MHz grade is signed off as ``qdu`` against the
+specification's limits (``signoff/qdu.toml`` with
+``constraints/qdu_func.sdc``), and the 1 GHz grade as ``qdu_1g``
+(``signoff/qdu_1g.toml`` with ``constraints/qdu_1g_func.sdc``). Function,
+pins, pin order, outline, macro placement and the spare cell lattice are
+release 1.2's. The STATUS count that release 1.2 made as a metal-only ECO
+now stands in the RTL (section STATUS below), and the ECO level
+``qdu_eco1`` is gone. The power grid is new (section Pins). Release 1.2
+stays buildable from commit ``635a7a7``.
+
+Every figure of release 2.0 in these notes comes from run 27, ``make signoff
+SIGNOFF_FLAGS=--record`` on the sources of commit ``05953e0`` (see
+``runs/``), which gave ``SIGNOFF PASS qdu: 29 passed`` and ``SIGNOFF PASS
+qdu_1g: 28 passed`` with every project check passing. The timing, power and
+IR-drop figures rest on the memories' typical-only views, so they are
+estimates wherever a path or a current passes through a memory.
 
 =====================  ==========================================================
 Item                   Value
@@ -26,9 +34,10 @@ Die                    220.536 x 149.040 um (32,869 um2), origin at the
 Core                   216.216 x 144.720 um, 2.16 um inside the die on each side
 Macros                 4 ``fakeram7_64x256``, 8 ``fakeregfile_128x64``, 1
                        ``fakeram_256x128``
-Cells                  48,570 placed standard cells, 792 of them spare cells
-                       in 36 groups, 54.6% of the core with the macros and
-                       taps
+Cells                  50,079 placed standard cells, 792 of them spare cells
+                       in 36 groups, 7,219.5 um2 of cell area, 55.1% of the
+                       core with the macros and taps
+Wiring                 629,787 um of signal wire, 0 router violations
 Supplies               ``VDD`` 0.7 V nominal (0.63 V at SS) and ``VSS``, on M9
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
@@ -39,7 +48,8 @@ Clocks and resets
 ============== ==============================================================
 Pin            Use
 ============== ==============================================================
-``core_clk``   Core clock, 800 MHz in functional mode, 100 MHz in scan shift
+``core_clk``   Core clock in functional mode, 800 MHz (``qdu``) or 1 GHz
+               (``qdu_1g``), and 100 MHz in scan shift
 ``apb_clk``    APB clock, 100 MHz, asynchronous to ``core_clk``
 ``core_rst_n`` The cluster's core reset, active low, at least four core cycles
 ``apb_rst_n``  The APB reset, active low, at least four APB cycles
@@ -100,13 +110,14 @@ Pins
 
 Quads enter on the west edge, warps, completions and grants use the east
 edge, and the APB link, clocks, resets and scan sit on the north edge. The
-south edge has no signal pin. The floorplan script writes the full pin order, with each pin's layer and
-position, to ``build/qdu/pin_order.txt``, and ``make pin-order`` copies it to
-``doc/pin_order.txt``, where the order of the signed-off layout is kept. Each line gives the edge, the
-layer, the position in um and the port, with west and east positions
-measured from the south end and north positions from the west end. Pins
-alternate between M4 and M6 on the west and east edges and between M5 and
-M7 on the north edge.
+south edge has no signal pin. The floorplan script writes the full pin
+order, with each pin's layer and position, to ``build/qdu/pin_order.txt``,
+and ``make pin-order`` copies it to ``doc/pin_order.txt``, where the order
+of the signed-off layout is kept. It is unchanged from release 1.2. Each
+line gives the edge, the layer, the position in um and the port, with west
+and east positions measured from the south end and north positions from the
+west end. Pins alternate between M4 and M6 on the west and east edges and
+between M5 and M7 on the north edge.
 
 West edge. Lanes 0 to 3 run from south to north over the logic band, each
 lane's ``quad_valid`` bit below its 128 ``quad_data`` bits in ascending
@@ -128,82 +139,165 @@ sits one strip west of them: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
 ``apb_pprot``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, then
 ``scan_in[15]`` and ``scan_out[15]``.
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide in
-pairs every 43.2 um, extended to the block edge. M8 and M9 carry power only,
-and signals stay on M2 to M7. The static IR drop within the block is
-2.71% (19.0 mV) at SS, fed with ideal supplies at the M9 strap shapes,
-against a limit of 3% a rail. The limit counts from the cluster's bumps, so
-the cluster keeps at most 0.29% (1.8 mV at 0.63 V) for its own
-grid above the M9 pins. The figure is an estimate, because each memory's
-current is what its typical Liberty view gives on the workload plus the
-stated 4, 3 or 2 mW for a warp table, buffer or scoreboard macro.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, extended to
+the block edge. From release 2.0 the M8 and M9 straps both run in pairs of
+``VDD`` and ``VSS`` every 10.8 um, 1.6 um wide, where release 1.2 had M8
+every 21.6 um and M9 every 43.2 um. The floorplan document, section Power
+grid, derives the grid. M8 and M9 carry power only, and signals stay on M2
+to M7.
+
+The sign-off command takes the static IR drop on the workload at the typical
+corner (0.7 V), fed with ideal supplies at the M9 pin shapes. The limit of
+3% a rail counts from the cluster's bumps, so the cluster keeps the rest for
+its own grid above the M9 pins. Release 1.2's notes gave its drop at SS and
+0.63 V, but it was taken at the typical corner as well.
+
+=======  ===============  ==================================
+Grade    IR drop          Left to the cluster above the pins
+=======  ===============  ==================================
+800 MHz  1.25% (8.7 mV)   1.75% (12.3 mV)
+1 GHz    1.43% (10.0 mV)  1.57% (11.0 mV)
+=======  ===============  ==================================
+
+The figures are estimates, because each memory's current is what its
+typical Liberty view gives on the workload plus the stated 4, 3 or 2 mW for
+a warp table, buffer or scoreboard macro.
 
 Timing
 ======
 
+Each link's budget is the time that the partner may use outside the block,
+in ps, counted from the mean clock arrival at the block's port registers.
+It covers the link's signals in both directions. Each core link keeps its
+share of the core period at both grades, and the minimum delays are 0.
+Inputs are driven by a ``BUFx4`` cell and outputs carry 5 fF.
+
+=========================  ==================================  =====  =======  =====
+Link                       Signals                             Share  800 MHz  1 GHz
+=========================  ==================================  =====  =======  =====
+Quad input                 ``quad_valid``, ``quad_data``,      40%    500      400
+                           ``quad_ready``
+Warp output                ``warp_*``, ``warp_ready``          50%    625      500
+Completion input           ``cmpl_valid``, ``cmpl_id``,        50%    625      500
+                           ``cmpl_credit``
+Grant output               ``grant_valid``, ``grant_id``,      44.8%  560      448
+                           ``grant_ready``
+APB                        ``apb_*``, on ``apb_clk``                  4,000    4,000
+=========================  ==================================  =====  =======  =====
+
+The scan ports carry no data in functional mode, so chains 0 to 14 keep
+625 ps there at both grades and chain 15 the APB link's 4,000 ps.
+
 The sign-off command timed the routed layout with its own extraction, 5%
-OCV, 35 ps of setup and 8 ps of hold uncertainty, one corner a session. The
-worst slack in ps, over every path of the mode:
+OCV, 35 ps of setup and 8 ps of hold uncertainty, one corner a session,
+once for each grade. The worst slack in ps, over every path of the mode:
 
-=======  ======  ==========  ==========
-Mode     Corner  Setup       Hold
-=======  ======  ==========  ==========
-func     SS      +66.6       +32.6
-func     TT      +274.0      +17.9
-func     FF      +345.1      +8.5
-shift    SS      +6,343.2    +32.6
-shift    TT      +6,548.8    +17.9
-shift    FF      +6,663.7    +8.5
-=======  ======  ==========  ==========
+=======  ======  ================  ================  ================
+Mode     Corner  Setup, 800 MHz    Setup, 1 GHz      Hold, both
+=======  ======  ================  ================  ================
+func     SS      +152.1            +23.4             +28.9
+func     TT      +294.2            +169.2            +18.8
+func     FF      +365.5            +239.7            +7.6
+shift    SS      +6,446.9          +6,446.9          +28.9
+shift    TT      +6,621.2          +6,621.2          +18.8
+shift    FF      +6,717.5          +6,717.5          +7.6
+=======  ======  ================  ================  ================
 
-The functional mode runs ``core_clk`` at 800 MHz and ``apb_clk`` at 100 MHz,
-and the shift mode both at 100 MHz. SS is 0.63 V and 100 C, TT 0.70 V and 25
-C, FF 0.77 V and 0 C. Paths through the memories use their typical view with
-a 10% derate, so they are estimates. The core clock reaches the registers
-189 ps after the pin at SS and 109 ps at FF, with 13 ps of skew.
-The port registers of the four core links are clocked at means of 201 to
-204 ps after the pin at SS and 116 to 118 ps at FF, each within 12.4 ps of
-its link's mean at SS and 11.6 ps at FF, and the APB registers at 60.5 ps at
-SS (``scripts/clock_report.tcl``). The cluster balances the partners'
-registers to those arrivals. The ECO's new paths end at the status
-register and keep +77.7 ps of setup at SS and +91.7 ps of hold at FF; the
-release record, ``runs/11-release-1.2.rst``, gives them and the timing of
-the base beside the ECO's.
+The functional mode runs ``core_clk`` at the grade's frequency and
+``apb_clk`` at 100 MHz, and the shift mode both at 100 MHz, so hold and the
+shift mode give the same figures at both grades. SS is 0.63 V and 100 C, TT
+0.70 V and 25 C, FF 0.77 V and 0 C. Paths through the memories use their
+typical view with a 10% derate, so they are estimates. The worst setup path
+at 1 GHz runs from ``u_scoreboard.gen_bank[7].hit_1[0]`` to
+``u_scoreboard.s2_full[3]``. The worst hold path, at FF, is a scan path
+from ``u_dispatch.warp_data[252]`` to the SI pin of
+``u_packer.gen_slot[1].cov_q[1][0][1]``, which the functional mode still
+times.
+
+The sign-off command places the mean core clock arrival at the port
+registers 208.9 ps after the pin at SS and 119.7 ps at FF. It gives 16.6 ps
+of clock skew, 8.1 ps of skew over the port registers and a clock slew of
+27.4 ps. The project's clock report (``scripts/clock_report.tcl``, at SS
+with the 1 GHz constraints) reads the flow's own extraction and takes each
+register's latest arrival with the constraints' late derate:
+
+=====  ==============  =========  =========
+Link   Port registers  Mean (ps)  Skew (ps)
+=====  ==============  =========  =========
+quad   518             226.4      13.8
+warp   1,594           227.8      15.2
+cmpl   11              228.0      11.8
+grant  50              226.1      12.4
+apb    85              61.9       2.2
+=====  ==============  =========  =========
+
+The cluster balances the partners' registers to those arrivals.
+``runs/12-release-2.0.rst`` records how the layout was closed at 1 GHz.
 
 Threshold voltage and power
 ===========================
 
-=====================  ==========================================================
-Item                   Value
-=====================  ==========================================================
-Vt mix                 46,477 RVT (95.7%), 2,093 LVT, 0 SLVT
-                       standard cells, the spare cells (all RVT) included;
-                       fill and taps left out. 478 of the LVT cells drive
-                       the clock tree (its buffers and gates)
-Power on the workload  93.5 mW at TT, estimate: memories 74.9, registers 9.1,
-                       logic 5.7 and clock tree 3.8 mW; leakage 1.68 mW of
-                       the total
-=====================  ==========================================================
+Run 27's layout holds 48,717 RVT (97.3%), 1,362 LVT and 0 SLVT standard
+cells (``scripts/vt_mix.tcl`` on the routed DEF). The count includes the
+spare cells, which are all RVT, and leaves out fill and taps. 471 of the LVT
+cells are the clock tree's buffers and gates. A combinational cell counts
+with the unit whose register, memory or port its output reaches first.
 
-The workload is ``+test=workload``, four quads a cycle with no overlap. The
-release 1.2 bench also reads STATUS every four APB cycles, which lengthens
-the run from 4,036 to 4,153 ns, so its average power is not comparable with
-release 1.1's 94.4 mW (its energy rose from 381.5 to 388.3 nJ). The
-memories' 74.9 mW is the sum of two parts. The sign-off command's power
-analysis gives each memory what its typical Liberty view yields on the
-workload's activity, 42.9 mW for the 13 memories (nearly all of it
-internal power of their clock and access arcs, with 1.7 mW of Liberty
-leakage), and adds the static power that the specification states
-for each memory, 4 mW for the warp table, 3 mW for each quad buffer bank and
-2 mW for each scoreboard bank, 32 mW in all. Neither part is a measured
-figure. Release 1.0's notes gave the memories' power as the stated static
+=================================  ======  =====
+Unit                               RVT     LVT
+=================================  ======  =====
+Clock tree                         0       471
+Ports                              1,657   2
+Scan                               533     0
+Spare cells                        792     0
+``u_apb``                          347     0
+Reset synchronizers                13      0
+``u_csr``                          1,583   0
+``u_dispatch``                     8,729   34
+``u_input``                        7,420   54
+``u_packer``                       5,143   13
+``u_quad_buffer``                  1,042   11
+``u_release``                      7,935   108
+``u_scoreboard``                   13,523  669
+Total                              48,717  1,362
+=================================  ======  =====
+
+The power on the workload at TT, in mW, is an estimate at both grades:
+
+=========================  =======  =======
+Figure                     800 MHz  1 GHz
+=========================  =======  =======
+Total                      93.50    107.52
+Memories                   74.91    84.44
+Registers                  9.15     11.38
+Logic                      5.59     6.92
+Clock tree                 3.85     4.79
+Internal, of the total     52.01    64.16
+Switching, of the total    7.81     9.68
+Leakage, of the total      1.684    1.684
+=========================  =======  =======
+
+The workload is ``+test=workload``, four quads a cycle with no overlap, run
+at the grade's period (4,153 ns at 800 MHz, 3,403 ns at 1 GHz). The bench is
+release 1.2's, which also reads STATUS every four APB cycles. The memories'
+figure is the sum of two parts. The sign-off command's power analysis gives
+each memory what its typical Liberty view yields on the workload's activity
+(42.9 mW for the 13 memories at 800 MHz and 52.4 mW at 1 GHz), and adds the
+static power that the specification states for each memory, 4 mW for the
+warp table, 3 mW for each quad buffer bank and 2 mW for each scoreboard
+bank, 32 mW in all. The internal, switching and leakage rows leave that
+32 mW out. Neither part is a measured figure. Release 1.2 gave 94.51 mW
+with a leakage of 1.6839 mW at its base level, whose bench ran 4,036 ns
+without the STATUS reads, and 93.5 mW at its ECO level on the present
+bench. Release 1.0's notes gave the memories' power as the stated static
 power alone, which was wrong.
 
 Latency
 =======
 
 Latencies are counted in core cycles from the port register at one edge to
-the port register at the other, with every partner ready.
+the port register at the other, with every partner ready. They are the same
+at both grades.
 
 ===============================================  =======  ==========
 Case                                             Cycles   Limit
@@ -214,65 +308,77 @@ Fill, the warp queued behind a one-pair warp     9        none, contention
 Completion to grant, warp without wait           3        7
 ===============================================  =======  ==========
 
-A one-pair warp whose input pauses for one cycle takes 8. The queued warp
-takes up to 10 with pauses, so the rasterizer's queue for this cluster must
-cover 10 cycles of fill latency in that case. A waiting warp is granted
-with the same latency once every older warp has been granted, and a chain of
-waiting warps is granted one every three cycles.
+A one-pair warp whose input pauses for one cycle takes 8, so the 1 GHz
+grade's limits hold the one-pair figure at 7. The queued warp takes up to 10
+with pauses, so the rasterizer's queue for this cluster must cover 10 cycles
+of fill latency in that case. A waiting warp is granted with the same
+latency once every older warp has been granted, and a chain of waiting
+warps is granted one every three cycles. The block takes four quads a cycle
+at both grades.
 
 Hand-off views
 ==============
 
-The views of release 1.2 are the ECO level's. ``make gds views
-LEVEL=qdu_eco1`` builds them after ``make eco1``, which runs synthesis, the
-base's layout stages and the ECO script first; without ``LEVEL`` the same
-targets build the base's views under ``build/qdu``. The timing models are
+One set of views serves both grades. ``make gds views`` builds them under
+``build/qdu`` after synthesis and the layout stages. The timing models are
 written one corner a session from the routed database and its extracted
-parasitics, and the constraint views one mode a session. ``make check-views`` reads the views back, and
+parasitics, and they hold no clock period. OpenROAD writes the constraint
+views one mode a session from the routed DEF, a functional view for each
+grade and one shift view. ``make check-views`` reads every view back, and
 ``make signoff`` runs it after the sign-off command.
 
-===============  ==========================================  =============  ======================================
-View             File                                        Make target    Read back with
-===============  ==========================================  =============  ======================================
-GDS              ``build/qdu_eco1/6_final.gds``              ``gds``        the sign-off command's DRC and LVS
-LEF (abstract)   ``build/qdu_eco1/views/qdu.lef``            ``views``      ``check-views``: size and pins
-                                                                            against the routed DEF
-Liberty          ``build/qdu_eco1/views/qdu_ss.lib``,        ``views``      ``check-views``: read, with every
-                 ``qdu_tt.lib``, ``qdu_ff.lib``                             port as a pin
-Netlist          ``build/qdu_eco1/6_final.v``                ``final``      the sign-off command's equivalence,
-                                                                            gate-level bench runs and LVS
-SPEF             ``build/qdu_eco1/6_final.spef``             ``final``      ``check-views``, with both SDC views;
-                                                                            the sign-off command extracts its own
-SDC, functional  ``build/qdu_eco1/views/qdu_func.sdc``       ``views``      ``check-views``: same worst setup,
-                                                                            hold and TNS as the constraints
-SDC, shift       ``build/qdu_eco1/views/qdu_shift.sdc``      ``views``      ``check-views``, as the functional one
-SDC, models      ``build/qdu_eco1/views/qdu.sdc``            ``views``      not read back
-===============  ==========================================  =============  ======================================
+===============  ======================================  =============  ======================================
+View             File                                    Make target    Read back with
+===============  ======================================  =============  ======================================
+GDS              ``build/qdu/6_final.gds``               ``gds``        the sign-off command's DRC and LVS
+LEF (abstract)   ``build/qdu/views/qdu.lef``             ``views``      ``check-views``: size and pins
+                                                                        against the routed DEF
+Liberty          ``build/qdu/views/qdu_ss.lib``,         ``views``      ``check-views``: read, with every
+                 ``qdu_tt.lib``, ``qdu_ff.lib``                         port as a pin
+Netlist          ``build/qdu/6_final.v``                 ``final``      the sign-off command's equivalence,
+                                                                        gate-level bench runs and LVS
+SPEF             ``build/qdu/6_final.spef``              ``final``      ``check-views``, with the SDC views
+                                                                        (the sign-off command extracts its own)
+SDC, 800 MHz     ``build/qdu/views/qdu_func.sdc``        ``views``      ``check-views``: same worst setup,
+                                                                        hold and TNS as the constraints,
+                                                                        port paths within 2 ps
+SDC, 1 GHz       ``build/qdu/views/qdu_1g_func.sdc``     ``views``      ``check-views``, as the 800 MHz one
+SDC, shift       ``build/qdu/views/qdu_shift.sdc``       ``views``      ``check-views``, as the 800 MHz one
+SDC, models      ``build/qdu/views/qdu.sdc``             ``views``      not read back
+===============  ======================================  =============  ======================================
 
-The two mode views are written from the routed database and stand alone:
-they source no other file and name no file outside the view. The models'
-SDC is the functional constraints without their boundary driving cell, the
-form that the timing models were written from, so that the cluster's own
-drivers count instead. The constraints by mode stand in ``constraints/``.
-They assume these external delays on each link's own clock: 500 ps on the
-quad input, 625 ps on the warp output and the completion input, 560 ps on
-the grant output and 4.0 ns each way on the APB link.
+In run 27 OpenROAD's own timing of the flow's SPEF at SS gave the same
+worst slack from each constraint view as from its constraints:
 
-STATUS in release 1.2
-=====================
+=====================  ============  =========
+View                   Setup (ps)    Hold (ps)
+=====================  ============  =========
+``qdu_func.sdc``       +147.30       +28.55
+``qdu_1g_func.sdc``    +22.30        +28.55
+``qdu_shift.sdc``      +6,438.69     +28.55
+=====================  ============  =========
 
-From release 1.2, STATUS[24:16] counts every warp ID that has been opened
-since the last core reset and whose grant has not been taken at the grant
-port, 0 to 256. Releases 1.0 and 1.1 read the IDs from the oldest warp whose
-grant was not decided to the newest opened: they left out IDs whose grants
-waited at the grant port (256 warps held with five grants waiting read 251)
-and counted an ID granted ahead of an older warp until every older warp had
-been decided. Software that waits for the field to reach 0 before it writes
-TIMEOUT or stops the core clock now sees the block drained only when no
-grant waits. The field follows the ports by a few core cycles and is exact
-at idle, where it equals WARPS_OUT less GRANTS modulo 512; the Kythira-QDU
-interface, section Registers, gives the lags and the behaviour around each
-reset. No other register or port changed.
+The mode views stand alone: they source no other file and name no file
+outside the view. The models' SDC is the 1 GHz functional constraints
+without their boundary driving cell, the form that the timing models were
+written from, so that the cluster's own drivers count instead. The
+constraints by mode stand in ``constraints/``, with the budgets of section
+Timing.
+
+STATUS
+======
+
+STATUS[24:16] counts every warp ID that has been opened since the last core
+reset and whose grant has not been taken at the grant port, 0 to 256. It
+reads 0 from the end of a core reset until the first warp opens, and an APB
+reset does not touch it. The field follows the ports by a few core cycles
+and is exact at idle, where it equals WARPS_OUT less GRANTS modulo 512.
+Software that waits for the field to reach 0 before it writes TIMEOUT or
+stops the core clock sees the block drained only when no grant waits.
+Release 1.1 and earlier counted only the IDs from the oldest warp whose
+grant was not decided to the newest opened, so they left out IDs whose
+grants waited at the grant port. The Kythira-QDU interface, section
+Registers, is the reference.
 
 Limits the partners keep
 ========================
