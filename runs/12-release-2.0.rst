@@ -1,4 +1,4 @@
-Runs 24 to 26: release 2.0, the 1 GHz grade
+Runs 24 to 28: release 2.0, the 1 GHz grade
 ============================================
 
 Release 2.0 closes the block again at 1 GHz, on release 1.2's outline, pin
@@ -240,6 +240,23 @@ check caught 28 of 30 and 18 of 20 at both grades, the same four survivors
 as release 1.2 (bank group 3's gate enable and three reset pins), and the
 three STATUS faults were caught. ``doc/pin_order.txt`` is unchanged from
 release 1.2.
+
+Run 28: the release commit
+--------------------------
+
+Run 28 was ``make release`` in a fresh clone of the release commit
+``05953e0``, with an empty build folder, an empty ``HOME`` and the lock
+beside it, on 8 threads. It rebuilt the layout from the sources, ran the
+sign-off command with its release bars as ``qdu`` and as ``qdu_1g``, and
+every project check, in 38 minutes 32 seconds::
+
+    SIGNOFF PASS qdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS qdu_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed for both, and every figure equals run 27's (setup
++152.1 and +23.4 ps, hold +7.6 ps, 93.50 and 107.52 mW, 7,219.5 um2 of
+cells). The project's checks printed the same lines as in run 27. The
+commits after ``05953e0`` change only documents and run records.
 
 What was not checked
 --------------------

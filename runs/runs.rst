@@ -48,6 +48,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 25     1 GHz constraints               no run     +40 f   0    +10.6 f  0         0    n/r
 26     recovery floor 25 ps            no run     +24 f   0    +10.6 f  0         0    n/r
 27     M8, M9 every 10.8 um, record    PASS       +23     0    +7.6     0         0    7,220 um2
+28     2.0 release commit, release     PASS       +23     0    +7.6     0         0    7,220 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
