@@ -258,6 +258,14 @@ The record check passed for both, and every figure equals run 27's (setup
 cells). The project's checks printed the same lines as in run 27. The
 commits after ``05953e0`` change only documents and run records.
 
+``.ci/run`` passed on ``05953e0`` in another fresh clone with an empty
+``HOME`` in 9 minutes 27 seconds: lock (not applicable there, with no lock
+beside the clone), design, bench, coverage, mutants and the three STATUS
+faults for ``qdu``; design and bench for ``qdu_1g``; the bench's negative
+cases, the clock gate runs, synthesis and placement with the flow check,
+equivalence of the placed netlist, the early checks of both configurations
+and the floorplan check.
+
 What was not checked
 --------------------
 
