@@ -9,23 +9,47 @@ TOP := qdu
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-# One layout, closed at 1 GHz and signed off at both grades: qdu with the
-# specification's 800 MHz limits and qdu_1g with the 1 GHz grade's
+# Parts
+# Each part is one layout in build/PART. qdu is release 2.0's layout, closed at 1 GHz
+# and signed off twice: as qdu with the specification's 800 MHz limits and as qdu_1g
+# with the 1 GHz grade's. qdu_c is the compact derivative, closed at 800 MHz on its
+# own outline and signed off as qdu_c. The derivative's floorplan, grid and settings
+# lie in flow/qdu_c, which only its stages read. Every layout target works on
+# PART, so "make PART=qdu_c route" builds the derivative's routed database.
+PARTS := qdu qdu_c
+PART ?= qdu
 GRADE := qdu_1g
 DESIGN_JSON := design.json
 GRADE_DESIGN := build/$(GRADE)/design.json
 
+ifeq ($(PART),qdu)
+CONFIGS := qdu $(GRADE)
+SDC_FUNC := constraints/$(GRADE)_func.sdc
+PART_DIR :=
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+VIEW_MODES := func 1g_func shift
+DOC_PREFIX :=
+else ifeq ($(PART),qdu_c)
+CONFIGS := qdu_c
+SDC_FUNC := constraints/$(TOP)_func.sdc
+PART_DIR := flow/qdu_c
+FLOORPLAN_SCRIPT := $(PART_DIR)/floorplan.tcl
+VIEW_MODES := func shift
+DOC_PREFIX := qdu_c_
+else
+$(error PART is $(PART), not one of $(PARTS))
+endif
+
 PLATFORM_DIR := build/platform
-RESULTS_DIR := build/$(TOP)
+RESULTS_DIR := build/$(PART)
 SETUP_STAMP := build/hash/setup.sha
 HASH_DIR := $(RESULTS_DIR)/hash
 LOG_DIR := $(RESULTS_DIR)/logs
 FLOW_DIR := flow
-SDC_FUNC := constraints/$(GRADE)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
-SDC_FILES := constraints/$(TOP)_func.sdc $(SDC_FUNC) $(SDC_SHIFT)
-CHECK_DIR := build/checks/$(TOP)
-export PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR
+SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(GRADE)_func.sdc $(SDC_SHIFT)
+CHECK_DIR := build/checks/$(PART)
+export PART PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR PART_DIR VIEW_MODES
 
 # Sources and bench, as design.json lists them
 design = $(shell [[ -f $(DESIGN_JSON) ]] && python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
@@ -43,10 +67,11 @@ include tools/tools.mk
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
-	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl)
+	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
 .PHONY: grade-design correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
-	ci ci-flow check-flow check-floorplan equiv early lint sim bench-faults clock-gates model signoff release clean FORCE
+	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
+	release release-qdu release-qdu_c clean FORCE
 
 all: final
 
@@ -90,19 +115,19 @@ STAGE_INPUTS := $(FLOW_LIBRARY) tools/tools.mk $(SDC_FILES) $(SETUP_STAMP) $(PLA
 
 define layout_stage
 $(HASH_DIR)/$(1).sha: $(3) FORCE
-	$$(call content_stamp,$(FLOW_DIR)/$(2).tcl $(3) $$(STAGE_INPUTS))
+	$$(call content_stamp,$(2) $(3) $$(STAGE_INPUTS))
 
 $(4) &: $(HASH_DIR)/$(1).sha
 	@mkdir -p $$(LOG_DIR)
-	$$(call layout,$(FLOW_DIR)/$(2).tcl,$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
+	$$(call layout,$(2),$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
-$(eval $(call layout_stage,place,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
-$(eval $(call layout_stage,cts,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
-$(eval $(call layout_stage,route,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
-$(eval $(call layout_stage,eco,eco,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_eco.odb))
-$(eval $(call layout_stage,final,finish,$(RESULTS_DIR)/5_eco.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,place,$(FLOW_DIR)/place.tcl,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/cts.tcl,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/4_cts.odb))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/route.tcl,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/5_route.odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/eco.tcl,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_eco.odb))
+$(eval $(call layout_stage,final,$(FLOW_DIR)/finish.tcl,$(RESULTS_DIR)/5_eco.odb,$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef))
 
 # Description of the 1 GHz grade
 # The bench runs at the first clock's period and the power workload at the
@@ -142,12 +167,14 @@ $(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 		-rd lefs="$${views[0]}" -rd gds="$${views[1]}" -rd lyt="$${views[2]}" -rd empty="$${views[3]/\*/.*}" \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
-# Pin order for the cluster integrator, the source of doc/pin_order.txt
+# Pin order for the cluster integrator, the source of doc/pin_order.txt and
+# doc/qdu_c_pin_order.txt
 pin-order: $(RESULTS_DIR)/2_floorplan.odb
-	(echo "# Pin order of $(TOP), written by flow/floorplan.tcl ($(RESULTS_DIR)/pin_order.txt)"; \
-		cat $(RESULTS_DIR)/pin_order.txt) > doc/pin_order.txt
+	(echo "# Pin order of $(PART), written by $(FLOORPLAN_SCRIPT) ($(RESULTS_DIR)/pin_order.txt)"; \
+		cat $(RESULTS_DIR)/pin_order.txt) > doc/$(DOC_PREFIX)pin_order.txt
 
-# Pictures of the final DEF, the sources of doc/layout.png and doc/floorplan.png
+# Pictures of the final DEF, the sources of doc/layout.png and doc/floorplan.png, and
+# of doc/qdu_c_layout.png and doc/qdu_c_floorplan.png
 PICTURES := $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/floorplan.png
 PLATFORM_LEFS = $(shell echo 'source $(PLATFORM); puts [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)]' | tclsh)
 
@@ -166,14 +193,13 @@ $(RESULTS_DIR)/floorplan.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/floorplan_p
 		|| { tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1; }
 
 doc-pictures: $(PICTURES)
-	cp $(RESULTS_DIR)/layout.png doc/layout.png
-	cp $(RESULTS_DIR)/floorplan.png doc/floorplan.png
+	cp $(RESULTS_DIR)/layout.png doc/$(DOC_PREFIX)layout.png
+	cp $(RESULTS_DIR)/floorplan.png doc/$(DOC_PREFIX)floorplan.png
 
 # Hand-off views
 # The timing models take one session a corner, the constraint views one a mode.
-# Each grade gets its functional constraint view; the shift mode is common.
+# Each grade of a part gets its functional constraint view; the shift mode is common.
 VIEW_CORNERS := SS TT FF
-VIEW_MODES := func 1g_func shift
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(TOP)_$(mode).sdc)
 
@@ -247,13 +273,19 @@ cell-kinds:
 	scripts/cell_kinds.sh $(RESULTS_DIR) place=3_place.odb cts=4_cts.odb route=5_route.odb eco=5_eco.odb final=6_final.odb
 
 # Continuous integration
+# The bench and its checks run once, since both parts share the RTL and the bench;
+# each part is then synthesized, placed and checked.
 test: ci
 
 ci: $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS)
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/$(GRADE).ci
+	signoff run signoff/qdu_c.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/qdu_c.ci
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
+	for part in $(PARTS); do $(MAKE) --no-print-directory PART=$$part ci-part; done
+
+ci-part:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -276,6 +308,11 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
 	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
 
+# Release 2.0's layout stays as it was: its final DEF against the fingerprint of the
+# release run, and the derivative's pin order against release 2.0's
+check-frozen: $(RESULTS_DIR)/6_final.def
+	scripts/check_frozen.py $(PART) $<
+
 # Equivalence of the last CI netlist with the RTL
 EQUIV_DIR := $(RESULTS_DIR)/equiv
 EQUIV_SOURCE ?= $(RESULTS_DIR)/3_place.odb
@@ -297,10 +334,11 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 	echo "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	$(equiv_check)
 
-# Constraints and taps of the placed design against the limits of both grades
+# Constraints and taps of the placed design against the limits of each of its configurations
 early: $(RESULTS_DIR)/3_place.def $(GRADE_DESIGN)
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff/$(TOP).early -j $(NUM_THREADS)
-	signoff run signoff/$(GRADE).toml --early $< --out build/signoff/$(GRADE).early -j $(NUM_THREADS)
+	for config in $(CONFIGS); do \
+		signoff run signoff/$$config.toml --early $< --out build/signoff/$$config.early -j $(NUM_THREADS) || exit 1; \
+	done
 
 # RTL lint and bench
 # The clock gate cell gets a port-level stand-in for lint; simulation reads the kit's model in place.
@@ -358,33 +396,59 @@ model:
 	$(MAKE) -C model
 
 # Sign-off from a clean checkout to GDS, then the project's own checks
-# The one layout is signed off as qdu, against the specification's limits at
-# 800 MHz, and as qdu_1g, against the 1 GHz grade's; the project's checks run once
-# on it. Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# Each part's layout is signed off against each of its configurations: qdu against
+# the specification's limits at 800 MHz and qdu_1g against the 1 GHz grade's, both on
+# release 2.0's layout, and qdu_c on the derivative's. The project's checks of the RTL
+# run once, with the part qdu. Every check runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
+signoff:
+	failed=""; \
+	for part in $(PARTS); do \
+		$(MAKE) --no-print-directory PART=$$part signoff-part || failed="$$failed $$part"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "failed parts:$$failed"; exit 1; fi
+
+signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$(TOP)"; \
-	signoff run signoff/$(GRADE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$(GRADE)"; \
+	for config in $(CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$$config"; \
+	done; \
 	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
+	scripts/check_frozen.py $(PART) $(RESULTS_DIR)/6_final.def || failed="$$failed frozen"; \
 	VT_MIX_INPUT=$(RESULTS_DIR)/6_final.def openroad -no_init -no_splash -exit scripts/vt_mix.tcl || failed="$$failed vt_mix"; \
 	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def CLOCK_REPORT_SDC=$(SDC_FUNC) \
 		openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
 	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/reports/scan_chains.rpt || failed="$$failed scan_shift"; \
-	scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
-	$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
+	if [[ $(PART) == $(TOP) ]]; then \
+		scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
+		$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
+	fi; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \
-	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
+	if [[ -n "$$failed" ]]; then echo "$(PART) failed:$$failed"; exit 1; fi
 
-# Release: the same run with the release bars, so that nothing may be open
+# Release: each part signed off with the release bars, so that nothing may be open.
+# A part with a row in signoff/pending is signed off without them, and its release
+# is then not signed off, as the README says.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	failed=""; \
+	for part in $(PARTS); do \
+		$(MAKE) --no-print-directory release-$$part || failed="$$failed $$part"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "release failed:$$failed"; exit 1; fi
+
+release-qdu release-qdu_c: release-%:
+	if grep -Eq '^$*(_1g)?:' signoff/pending; then \
+		echo "$*: signoff/pending has rows, so the release bars are not applied"; \
+		$(MAKE) --no-print-directory PART=$* signoff-part; \
+	else \
+		$(MAKE) --no-print-directory PART=$* signoff-part SIGNOFF_FLAGS=--release; \
+	fi
 
 clean:
-	rm -rf build/$(TOP) build/$(GRADE) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
+	rm -rf $(addprefix build/,$(PARTS)) build/$(GRADE) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
 
 FORCE:

@@ -1,5 +1,18 @@
 # Shared procedures of the layout stages
 
+# Settings of a part
+# A part with a folder of its own (PART_DIR) sets values there that the shared stages
+# read here in place of their defaults, so that no setting of one part moves another.
+proc setting {name default} {
+  if {[info exists ::part_setting($name)]} {
+    return $::part_setting($name)
+  }
+  return $default
+}
+if {[info exists ::env(PART_DIR)] && $::env(PART_DIR) ne ""} {
+  source $::env(PART_DIR)/settings.tcl
+}
+
 # Platform views
 proc read_platform {{corners {SS}}} {
   source $::env(PLATFORM_DIR)/platform.tcl

@@ -35,4 +35,4 @@ set ::margin(eco,setup) 5.0
 # the aim is +20 ps at sign-off (2% of the period), kept because the memories have
 # typical-only views; extraction read no endpoint near that figure more optimistic
 # than sign-off, and 5 ps are kept on top.
-set ::margin(recovery,setup) 25.0
+set ::margin(recovery,setup) [setting recovery,setup 25.0]

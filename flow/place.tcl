@@ -13,7 +13,7 @@ set_routing_layers -signal $::platform(min_layer)-$::platform(max_layer) \
   -clock $::platform(min_clock_layer)-$::platform(max_layer)
 
 # First placement, for the chain order
-set density 0.60
+set density [setting place,density 0.60]
 global_placement -density $density
 
 # Scan chains

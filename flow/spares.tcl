@@ -22,11 +22,11 @@ set spare_mix {
   HB1xp67_ASAP7_75t_R delay 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_pitch_x 27.0
-set spare_pitch_y 24.12
+set spare_pitch_x [setting spares,pitch_x 27.0]
+set spare_pitch_y [setting spares,pitch_y 24.12]
 set spare_reach 20.0
 set spare_sample_step 2.0
-set spare_units {u_csr u_release u_dispatch}
+set spare_units [setting spares,units {u_csr u_release u_dispatch}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
