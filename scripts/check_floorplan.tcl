@@ -31,6 +31,14 @@ set core_uy [um [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
+# Part
+# The part qdu is release 2.0's layout, with its outline held; qdu_c is the compact
+# derivative, whose outline the flow derives from the macro stack.
+set part [expr {[info exists ::env(PART)] ? $::env(PART) : "qdu"}]
+if {$part ni {qdu qdu_c}} {
+  error "unknown part $part"
+}
+
 # Utilization at the floorplan, as that stage recorded it, and now
 set recorded [odb::dbDoubleProperty_find $block floorplan_utilization_pct]
 set used 0.0
@@ -43,15 +51,27 @@ if {$recorded eq "NULL"} {
   judge utilization 0 "no floorplan figure in the database"
 } else {
   set utilization [$recorded getValue]
-  puts [format "info utilization %.1f%% at the floorplan, %.1f%% now (53.0%% when the outline was set)" \
-    $utilization $placed_utilization]
+  puts [format "info utilization %.1f%% at the floorplan, %.1f%% now%s" $utilization $placed_utilization \
+    [expr {$part eq "qdu" ? " (53.0% when the outline was set)" : ""}]]
 }
 
-# Outline, held at the signed-off 4004 sites by 536 rows
 set aspect [expr {$core_width / $core_height}]
-set held [expr {abs($core_width - 216.216) < 0.001 && abs($core_height - 144.72) < 0.001}]
-judge outline [expr {$held && abs($aspect - 1.5) <= 0.05}] \
-  [format "%.3f x %.3f um (216.216 x 144.720 held), %.2f:1 west to east" $core_width $core_height $aspect]
+if {$part eq "qdu"} {
+  # Outline, held at the signed-off 4004 sites by 536 rows
+  set held [expr {abs($core_width - 216.216) < 0.001 && abs($core_height - 144.72) < 0.001}]
+  judge outline [expr {$held && abs($aspect - 1.5) <= 0.05}] \
+    [format "%.3f x %.3f um (216.216 x 144.720 held), %.2f:1 west to east" $core_width $core_height $aspect]
+} else {
+  # Outline of the derivative: release 2.0's core width, a core height of whole
+  # eight-row blocks, long side west to east, and a die of at most 28,000 um2
+  set die [$block getDieArea]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set rows [expr {round($core_height / 0.27)}]
+  set width_held [expr {abs($core_width - 216.216) < 0.001}]
+  judge outline [expr {$width_held && $rows % 8 == 0 && $aspect > 1.0 && $die_area <= 28000.0}] \
+    [format "core %.3f x %.3f um (%d rows), die %.1f um2 (at most 28,000), %.2f:1 west to east" \
+      $core_width $core_height $rows $die_area $aspect]
+}
 
 # Macros
 set macros {}
@@ -75,9 +95,11 @@ foreach inst $macros {
 }
 
 # Keep-outs
-# A macro edge is flush with the core edge, or faces another macro across a gap that
-# the two 1 um keep-out halos cover, or leaves at least 14 um, since shorter rows get
-# no tap. No cell overlaps a macro.
+# A macro's west or east edge is flush with the core edge, or faces another macro
+# across a gap that the two 1 um keep-out halos cover, or leaves at least 14 um, since
+# shorter rows get no tap. A gap to the north or south holds rows whose length is set
+# by what lies west and east of them, so the taps rule below judges those. No cell
+# overlaps a macro.
 set halo 1.0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -114,7 +136,7 @@ foreach inst $macros {
     # A gap that leaves less than a tap cell's width (0.108 um) between the two
     # keep-out halos holds no cell that could miss its tap; a wider one must give
     # rows of 14 um, which get taps.
-    if {$gap > 2.0 * $halo + 0.108 && $gap < 14.0} {
+    if {$side in {west east} && $gap > 2.0 * $halo + 0.108 && $gap < 14.0} {
       lappend macro_faults [format "%s leaves %.2f um on its %s side" [$inst getName] $gap $side]
     }
   }
@@ -135,6 +157,35 @@ foreach inst [$block getInsts] {
 set macro_faults [lsort -unique $macro_faults]
 judge keep-outs [expr {[llength $macro_faults] == 0}] \
   [expr {[llength $macro_faults] == 0 ? "[llength $macros] macros" : [join [lrange $macro_faults 0 5] "; "]}]
+
+# Taps: every row segment of the floorplan holds a tap cell
+set taps_at [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_at [$box yMin] [$box xMin]
+  }
+}
+set bare_rows {}
+set row_count 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr row_count
+  set tapped 0
+  if {[dict exists $taps_at [$box yMin]]} {
+    foreach x [dict get $taps_at [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    lappend bare_rows [format "%s (%.2f um at %.2f, %.2f)" [$row getName] [um [$box dx]] [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+judge taps [expr {$row_count > 0 && [llength $bare_rows] == 0}] \
+  [expr {[llength $bare_rows] == 0 ? "$row_count row segments, each with a tap" : "[llength $bare_rows] rows without a tap: [join [lrange $bare_rows 0 3] {; }]"}]
 
 # Orientation: pairs MY then R0 from west to east, pins facing their channel
 set orientation_faults {}

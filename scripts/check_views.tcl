@@ -167,8 +167,8 @@ foreach {name kind file} [list lef lef $views/qdu.lef ss liberty $views/qdu_ss.l
   lappend sessions $name $kind $file
 }
 
-# The functional view of each grade, and the shift view
-set view_modes {func 1g_func shift}
+# The functional view of each grade of the part, and the shift view
+set view_modes [setting VIEW_MODES {func 1g_func shift}]
 foreach mode $view_modes {
   set view $views/qdu_$mode.sdc
   set constraints constraints/qdu_$mode.sdc
