@@ -188,7 +188,7 @@ $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
 
 $(RESULTS_DIR)/floorplan.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/floorplan_picture.py
 	@mkdir -p $(LOG_DIR)
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/floorplan_picture.py -rd def=$< -rd out=$@ \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/floorplan_picture.py -rd def=$< -rd out=$@ -rd part=$(PART) \
 		-rd lefs="$(PLATFORM_LEFS)" > $(LOG_DIR)/floorplan_picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1; }
 

@@ -1,7 +1,7 @@
 # Floorplan picture of the final DEF: named macros, cell area, pin edges and M9 straps
 #
 # Run as: QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py \
-#           -rd def=F.def -rd out=F.png -rd lefs="A.lef B.lef" [-rd width=1200]
+#           -rd def=F.def -rd out=F.png -rd lefs="A.lef B.lef" [-rd width=1200] [-rd part=NAME]
 #
 # The text is painted with Qt's fonts, which need -z rather than -zz.
 import os
@@ -441,7 +441,7 @@ for label, (fill, border), hatched in legend:
         y += 24
 if column:
     y += 24
-title = (f"{top.name}: die {die.width() * dbu:.1f} x {die.height() * dbu:.1f} um, {len(macros)} macros, "
+title = (f"{setting('part', top.name)}: die {die.width() * dbu:.1f} x {die.height() * dbu:.1f} um, {len(macros)} macros, "
          f"from {os.path.basename(def_file)}")
 write(title, x, y + 8, 14, anchor="left", bold=True, at_pixel=True)
 painter.end()
