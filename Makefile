@@ -69,7 +69,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design correlate cell-kinds quad-input-cost all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
 	release release-qdu release-qdu_c clean FORCE
 
@@ -267,6 +267,11 @@ $(CORRELATION_DIR)/%.txt: scripts/endpoint_slack.tcl
 quad-input-cost:
 	python3 scripts/quad_input_cost.py $(RESULTS_DIR)/6_final.v build/signoff/$(TOP)/power/instances.tsv \
 		$$(echo 'source $(PLATFORM); puts $$::platform(std_lefs)' | tclsh)
+
+# Placed standard-cell area by floorplan region and by unit
+region-area: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(LOG_DIR)
+	$(call layout,scripts/region_area.tcl,$(LOG_DIR)/region_area.log)
 
 # Placed cells by kind at each stage's database, with the hold buffers each stage added
 cell-kinds:
