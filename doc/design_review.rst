@@ -5,8 +5,9 @@ Kythira-QDU design review
 Faults found in the plan before design work (R1 to R10), in the design
 since (R11 to R16), in a later reading of the plan with the design
 built (R17 to R20), in the closure after the first sign-off (R21 to
-R26), and in the plan of the 1 GHz grade of release 2.0 (G1 to G5), each
-with the case that shows it. The changes of R14 and R16 were
+R26), in the plan of the 1 GHz grade of release 2.0 (G1 to G5), and in
+the plan of the compact derivative of release 3.0 (D1 to D5), each with
+the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
 change, before they were routed. R21, R22 and R26 and the second warp of R14
 came from those readings. The later cases were
@@ -15,6 +16,12 @@ by their plusargs, and model runs by the fault switch whose counterexample
 shows the fault. Rows G1 to G5 come from a reading of the release 2.0 plan
 with the requirements, both limits files and the documents and run records
 of release 1.2. Each was fixed in the plan before the work on the grade.
+Rows D1 to D5 come from a reading of the release 3.0 plan, which then
+aimed at a 2:1 outline of 26,300 um2, with the requirements, the macro
+abstracts and the floorplan document, integration notes and run records
+of release 2.0. Each was fixed in the plan before the derivative was
+laid out, and their layout figures come from run 29, which built both
+parts to the final database.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +415,93 @@ of release 1.2. Each was fixed in the plan before the work on the grade.
      - An earlier release is signed off at its own commit with no lock
        beside the clone, or with the lock that stood at its release.
      - The README's notes on rebuilding earlier releases.
+   * - D1
+     - The plan drew a 2:1 outline of 26,300 um2, a die of about 229 x
+       115 um with a core of about 225 x 110 um. The scoreboard row (33.6
+       um tall) then starts about 76.6 um above the south core edge, but
+       the warp table (84 um) with its two 1 um keep-out halos needs 86 um,
+       so the two collide. Beside the table there is no room either, since
+       the four bank groups with their 16.2 um tap gaps need about 180 um
+       of width and only about 176 um lie west of the table's halo.
+     - high
+     - The derivative keeps release 2.0's macro arrangement and core width
+       (4,004 sites), with the table under the scoreboard row. The
+       floorplan takes the least core height in whole eight-row blocks
+       that stacks the two with both halos between them. That is 448 rows,
+       a core of 216.216 x 120.960 um and a die of 220.536 x 125.280 um
+       (27,629 um2), with 3.4 um between the table and the scoreboard row.
+     - ``scripts/check_floorplan.tcl`` with ``PART=qdu_c``, which holds
+       release 2.0's core width, a core height in whole eight-row blocks,
+       the long side west to east, a die of at most 28,000 um2 and every
+       macro keep-out (in run 29, 27,629 um2 at 1.79:1). The derivation
+       in the Floorplan document, section Compact derivative, and in
+       ``flow/qdu_c/floorplan.tcl``, which stops when the table comes
+       within two halos of the scoreboard row.
+   * - D2
+     - The plan routed both 512-bit buses west to east on M5 and M7, which
+       run north to south in ASAP7. Over the macros only M6 runs west to
+       east, and at a cut through the quad-buffer row the buses need about
+       1,024 tracks. On the west edge the 517 quad pins need about 50 um
+       at the band's pin step of 0.096 um, the band between the macros'
+       halos is 38.5 um, and the corner macros block M4 beside it.
+     - high
+     - The buses use M4 and M6 in the band and M6 alone over the macros,
+       around the M6 straps, which keep release 2.0's pitch. In the band
+       the west pins alternate between M4 and M6 (401 pins), and the 116
+       that do not fit use M6 alone at 0.128 um, 58 beside quad-buffer
+       bank 0 and 58 beside scoreboard bank 0.
+     - Global route of run 29, in which 189 gcell edges went one track
+       above the router's adjusted capacity, each with free tracks left
+       (116 on release 2.0's layout), and detailed routing ended with 0
+       violations. The routing check in the sign-off of ``qdu_c``.
+   * - D3
+     - At 26,300 um2 about 9,900 um2 of rows remain outside the macros,
+       halos and channels (16,400 um2 in release 2.0), so the 7,180 um2 of
+       cells and taps would sit at 72%, and the units in the band west of
+       the table would need 108% of its rows. At the flow's placement
+       density of 0.60 the same arrangement needs about 28,300 um2.
+     - high
+     - The target is 28,000 um2, 15% below release 2.0's 32,869 um2, with
+       the rows planned at about 61%. The derivative places at a density
+       of 0.66 (``flow/qdu_c/settings.tcl``), and the Floorplan document,
+       section Compact derivative, budgets the cell area by region.
+     - The placement of run 29, at 63.6% utilization at the floorplan and
+       65.2% placed (cells, taps and macros over the core), every region
+       under its budget and the fullest at 64.4%. The goal on
+       ``die_area_um2`` in the limits of ``qdu_c``, at most 28,000 um2.
+   * - D4
+     - The specification's outline is a rectangle of about 3:2 at 53%
+       starting utilization. The south macro row is about 214 um wide, so
+       no 3:2 outline below about 32,000 um2 holds it. The plan said only
+       that the other targets bind the derivative, so no target bound its
+       outline.
+     - medium
+     - The locked limits of ``qdu_c`` bound its die at 28,000 um2, and the
+       specification (sections Parts and Outline) states the derivative's
+       outline and shape as its own in place of the 3:2 shape and the 53%.
+       ``qdu`` and ``qdu_1g`` keep every requirement on release 2.0's
+       layout.
+     - The die goal of ``qdu_c``. The sign-off of ``qdu`` on the unchanged
+       layout.
+   * - D5
+     - ``make release`` applied the release bars to every configuration,
+       so a derivative released with a row in ``signoff/pending`` would
+       fail and stop the re-signing of release 2.0 with it. A script that
+       both parts share, changed for the derivative (a placement density
+       of 0.66 in place of 0.60, for example), would also rebuild release
+       2.0's layout differently, and the sign-off record check, which
+       allows 2% against ``runs/signoff.csv``, could pass the moved layout.
+     - medium
+     - ``make release`` runs ``release-qdu`` and ``release-qdu_c``, and
+       each applies the release bars unless ``signoff/pending`` has a row
+       for that part (for ``qdu``, also for ``qdu_1g``). The derivative's
+       floorplan, grid and settings are in ``flow/qdu_c``, which only its
+       build in ``build/qdu_c`` reads, and the shared stages read a part's
+       values through a setting whose default is release 2.0's.
+       ``scripts/check_frozen.py`` compares the final DEF of ``qdu`` with a
+       SHA-256 fingerprint of release 2.0's from run 28
+       (``tests/cases/frozen``), leaving out comment lines that carry a
+       date.
+     - That check, in ``make signoff`` and ``make release``. Run 29
+       rebuilt ``qdu`` with the changed scripts and gave the same
+       fingerprint.

@@ -8,6 +8,8 @@ forms a row of macros along the south edge and the scoreboard a row along the no
 edge. Between them a logic band about 60 um tall carries both 512-bit buses from west
 to east. The floorplan stage (``flow/floorplan.tcl``) computes every position below
 from the outline and the macro sizes, and finds macros and ports by query.
+The compact derivative ``qdu_c`` keeps this arrangement on a shorter outline
+of its own (section Compact derivative).
 
 .. image:: floorplan.png
    :width: 100%
@@ -316,13 +318,345 @@ overflow. The tightest spot was at the pin edge of quad buffer bank 1, and the s
 with routed wire estimates fell to -74 ps (-504 ps in all). The clock tree stage repairs
 setup timing.
 
-``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings to the
-floorplan and scan targets: the held outline (it reports the utilization recorded at
-the floorplan and the placed utilization), macro keep-outs and overlaps, macro orientation, pin sides and layers, the
-16 chains traced port to port through any repair buffers, each within one clock and
-none ending on a synchronizer stage, and the routing layers. CI runs it with the
-router on ``build/qdu/3_place.odb``. Given the floorplan database instead, which has
-no chains yet, it fails, and that is the quickest way to see it fail: run the same
-command with ``PLACED_DB=build/qdu/2_floorplan.odb`` in the environment, beside
-``RESULTS_DIR``, ``FLOW_DIR``, ``PLATFORM_DIR`` and ``SDC_FUNC`` as the make flow sets
-them.
+``scripts/check_floorplan.tcl`` holds each part's placed design and the flow's
+settings to the floorplan and scan targets. It takes the part from ``PART``,
+as make sets it (``qdu`` when unset), and judges the outline by part. For
+``qdu`` it holds release 2.0's core of 216.216 x 144.720 um at about 3:2. For
+``qdu_c`` the core must have release 2.0's width, a height of whole eight-row
+blocks and its long side west to east, and the die must be at most 28,000 um2.
+The other rules are common to both parts: macro keep-outs and overlaps, a tap
+cell in every row segment, macro orientation, pin sides and layers, the 16
+chains traced port to port through any repair buffers, each within one clock
+and none ending on a synchronizer stage, and the routing layers. The keep-out
+rule looks at a macro's west and east sides only (flush with the core edge, a
+joint under both halos, or at least 14 um). The rows in a gap north or south
+of a macro take their length from what lies west and east of them, so the taps
+rule judges those rows directly, in place of the former rule on north and
+south gaps. The derivative's joint of 3.36 um above the warp table would have
+failed that rule, although its rows run the full width of the core and hold
+taps. The check also reports the utilization recorded at the floorplan and the
+placed utilization. CI runs it with the router on each part's ``3_place.odb``.
+On run 29 it passed for ``qdu_c``, with a die of 27,628.8 um2 and 1,844 row
+segments, each with a tap. Given the floorplan database instead, which has no
+chains yet, it fails, and that is the quickest way to see it fail: run the
+same command with ``PLACED_DB=build/qdu/2_floorplan.odb`` in the environment,
+beside ``PART``, ``RESULTS_DIR``, ``FLOW_DIR``, ``PLATFORM_DIR`` and
+``SDC_FUNC`` as the make flow sets them.
+
+Compact derivative
+------------------
+
+The compact derivative ``qdu_c`` is a second layout of the same RTL for the
+GPU's cost-down part, synthesized separately and closed at 800 MHz on a
+smaller outline. It keeps release 2.0's macro arrangement, channels, signal
+pin order and power grid, and only the core height changes. Its floorplan,
+grid and settings are ``flow/qdu_c/floorplan.tcl``, ``flow/qdu_c/pdn.tcl`` and
+``flow/qdu_c/settings.tcl``. Only the build in ``build/qdu_c`` reads them, and
+release 2.0's layout does not move. ``make PART=qdu_c`` with a layout target
+builds it. Run 29 is its first layout, and the figures in this section come
+from run 29 unless the text names another source.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south macro row sets the width. It holds the two quad buffer pairs with
+their channels and the warp table, and the east column follows it. The joints
+between the pairs and before the table are the two 1 um keep-out halos,
+rounded up to whole sites, as in release 2.0.
+
+=================================================  ==========
+South row, as placed in run 29                     Width (um)
+=================================================  ==========
+Quad buffer banks, 4 x 33.25                       133.000
+Quad buffer channels, 2 x 19.994                   39.988
+Joints, 2 x 2.066                                  4.132
+Warp table                                         16.720
+East column, at least                              19.980
+Needed                                             213.820
+Core, 4,004 sites of 0.054 um (release 2.0's)      216.216
+=================================================  ==========
+
+The core keeps release 2.0's width, and the 2.4 um to spare widen the east
+column to 22.4 um (from 196.0 um to the core's east edge). A core narrower by
+those 2.4 um would save about 300 um2 of die, all of it from the east column.
+That column holds the release unit and the east port buffers and is already
+the fullest region (section Cell area by region), and at 20 um its rows north
+of the band would hold about 72% instead of 64.4%. At 4,004 sites each macro
+and each north pin keeps release 2.0's position, the scoreboard banks keep the
+pin offsets that the earlier routing runs found free of shorts (section Macro
+rows and channels), and both buses stay as long as in release 2.0.
+
+The height comes from the east end, where the warp table stands on the south
+edge under the east bank of scoreboard group 3. The table and the scoreboard
+row must stack with both halos between them. The core height is a whole number
+of eight-row blocks (2.16 um, or 45 M4 tracks), as in release 2.0, so that the
+north macros keep their pins on track.
+
+=================================================  ===========
+Stack at the east end                              Height (um)
+=================================================  ===========
+Warp table, flush with the south edge              84.00
+Halo of the table                                  1.00
+Halo of the scoreboard row                         1.00
+Scoreboard bank, flush with the north edge         33.60
+Needed                                             119.60
+55 blocks of eight rows                            118.80
+56 blocks of eight rows (448 rows)                 120.96
+=================================================  ===========
+
+Fifty-five blocks fall 0.8 um short, which makes 448 rows the least height.
+The table's top edge then lies at 86.16 um and the scoreboard row's south edge
+at 89.52 um, a joint of 3.36 um. The four rows that fit between the two halos
+run the full width of the core and carry taps. The band between the macro rows
+runs from 48.96 to 89.52 um, 40.56 um tall against release 2.0's 64.32 um.
+
+With the usual margin of 2.16 um (eight rows) on each side, the core of
+216.216 x 120.960 um gives a die of 220.536 x 125.280 um, or 27,628.8 um2. The
+specification's bound for this part is a die of at most 28,000 um2 with its
+long side west to east, in place of the 3:2 shape and the 53% starting
+utilization that bind ``qdu``. The die meets it with 371 um2 to spare and is
+16% smaller than release 2.0's 32,869 um2. A 3:2 outline cannot hold this
+macro row below about 32,000 um2, since a 213.8 um wide core would need about
+142.5 um of height.
+
+=======================================  =================  =================
+Figure                                   Release 2.0        ``qdu_c``, run 29
+=======================================  =================  =================
+Core (um)                                216.216 x 144.720  216.216 x 120.960
+Rows                                     536                448
+Die (um)                                 220.536 x 149.040  220.536 x 125.280
+Die area (um2)                           32,869             27,629
+Band between the macro rows (um)         64.32              40.56
+Utilization at the floorplan             53.7%              63.6%
+Utilization after placement              55.0%              65.2%
+Placement target density                 0.60               0.66
+=======================================  =================  =================
+
+Utilization counts cells, taps and macros over the core. Release 2.0's
+utilization comes from its netlist closed for 1 GHz, which has about 130 um2
+more standard cells than the derivative's (53.0% when run 08 set the outline).
+
+Cell area by region
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/region_area.tcl`` measures the placed standard-cell area, without
+taps, fill and spare cells, by region and by unit. It finds the macros by
+query and derives the regions from their positions:
+
+=====================  =====================================================
+Region                 Extent
+=====================  =====================================================
+Band west              the band from the core's west edge to scoreboard
+                       bank 2 (55.08 um)
+Band middle            the band from scoreboard bank 2 to bank 4 (109.08 um)
+Band east              the band from scoreboard bank 4 to the east column,
+                       with the rows over the warp table
+North row              the rows between the scoreboard groups
+East column north      the east column from the band's south edge up
+East column south      the east column beside the warp table
+Channels               the six channels between the banks of a pair
+=====================  =====================================================
+
+The budget is the row area of a region at the placement target density of
+0.66. Density is the placed cell area over the row area.
+
+=================  =========  ========  =======  =======  =================
+Region             Rows       Budget    Placed   Density  Release 2.0
+                   (um2)      (um2)     (um2)             placed (density)
+=================  =========  ========  =======  =======  =================
+Band west          2,077      1,371     1,295    62.3%    1,366 (40.9%)
+Band middle        2,101      1,386     1,261    60.0%    1,436 (42.5%)
+Band east          2,735      1,805     1,675    61.3%    2,396 (49.9%)
+North row          1,924      1,270     1,094    56.9%    604 (31.4%)
+East column north  1,609      1,062     1,036    64.4%    925 (43.2%)
+East column south  1,002      661       539      53.8%    308 (30.7%)
+Outside channels   11,447     7,555     6,900    60.3%    7,035 (42.4%)
+Channels           3,500      none      75       2.1%     66 (1.9%)
+=================  =========  ========  =======  =======  =================
+
+The units that the placement put in each region are these, with their placed
+area in um2:
+
+=================  ===========================================================
+Region             Largest units in run 29
+=================  ===========================================================
+Band west          input stage 995, scoreboard 156, quad buffer 54
+Band middle        scoreboard 962, input stage 171, dispatch 77
+Band east          dispatch 629, packer 553, release 312
+North row          scoreboard 650, configuration and status 208, packer 101
+East column north  release 771, dispatch 107, port buffers 67
+East column south  dispatch 498, port buffers 22, release 14
+Channels           dispatch 38, scoreboard 35
+=================  ===========================================================
+
+The input stage sits west and the scoreboard's pipelines in the middle of the
+band and between the groups, next to the channel mouths. The packer, dispatch
+and release sit east. All regions stay under the budget, and the east column
+north of the band's south edge, which holds the release unit, is the fullest
+at 64.4%. The band lost 40% of its rows against release 2.0 (6,912 against
+11,518 um2). The placer took up the difference between the scoreboard groups,
+where the cells grew from 604 to 1,094 um2, and in the east column beside the
+warp table (308 to 539 um2). The taps (122 um2) and the spare cells (82 um2)
+take a further 1.8% of the rows outside the channels. The channels hold only
+the hold and repair buffers that legalization puts at the macro pins.
+
+=====================================  ==========  ===========
+Unit                                   Run 29      Release 2.0
+                                       (um2)       (um2)
+=====================================  ==========  ===========
+Scoreboard (``u_scoreboard``)          2,005.9     2,057.0
+Dispatch (``u_dispatch``)              1,371.4     1,425.1
+Input stage (``u_input``)              1,218.5     1,231.9
+Release (``u_release``)                1,115.1     1,113.8
+Packer (``u_packer``)                  697.4       704.3
+Configuration and status (``u_csr``)   212.6       216.0
+Port buffers                           170.6       173.4
+Quad buffer (``u_quad_buffer``)        81.2        77.5
+APB interface (``u_apb``)              50.9        50.5
+Scan enable tree and scan outputs      48.6        49.6
+Reset synchronizers                    2.1         2.1
+Total                                  6,974.4     7,101.1
+=====================================  ==========  ===========
+
+A cell counts with the unit in its instance name. Synthesis leaves most gates
+without a hierarchical name, and such a gate counts with the unit of the first
+named cell that its output reaches. Port buffers and the scan enable tree are
+counted apart. Release 2.0's columns come from its placed database in
+``build/qdu``, built by the same flow (its final DEF matches run 28's).
+
+The script runs in the router as the layout stages do, with ``PLATFORM_DIR``,
+``RESULTS_DIR`` and ``FLOW_DIR`` (and ``PART_DIR`` for the derivative) set as
+make sets them. It reads ``3_place.odb`` from the results folder, or the
+database that ``PLACED_DB`` names, prints the two tables and a total line, and
+exits with an error when it cannot read the database. It is a measuring aid,
+not a check.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each signal pin stays on release 2.0's edge and at its place in release 2.0's
+order along that edge, and the cluster's wiring to the block keeps its order.
+Only the positions follow the new outline. ``scripts/check_frozen.py qdu_c``
+holds the final DEF to the order of ``doc/pin_order.txt``. On run 29's final
+DEF it found the 517 west, 551 east and 126 north pins in that order.
+``make PART=qdu_c pin-order`` writes the derivative's list, with layer and
+position, to ``doc/qdu_c_pin_order.txt`` for the cluster integrator.
+
+The 517 quad pins (four lanes of a valid and 128 data bits, and
+``quad_ready``) need more than the band. Between the halos of the corner
+macros the band is 38.56 um tall, which takes 401 pins at 0.096 um. They
+alternate between M4 and M6, and each layer sees one pin in 0.192 um (four M4
+tracks or three M6 tracks). Beside the band, quad buffer bank 0 and scoreboard
+bank 0 block M1 to M4. The other 116 pins therefore use M6 alone, which passes
+over the macros. They sit on alternate M6 tracks (0.128 um), 58 below the band
+and 58 above it.
+
+============================  ====  ===============  =========  ======
+Group (run 29)                Pins  Span (um)        Step (um)  Layers
+============================  ====  ===============  =========  ======
+West, beside quad buffer 0    58    42.54 to 49.83   0.128      M6
+West, band                    401   50.04 to 88.44   0.096      M4, M6
+West, beside scoreboard 0     58    88.62 to 95.91   0.128      M6
+East, grants and completions  20    24.65 to 26.47   0.096      M4, M6
+East, warps                   531   43.80 to 94.68   0.096      M4, M6
+North                         126   9.30 to 211.24   0.144      M5, M7
+============================  ====  ===============  =========  ======
+
+Release 2.0 placed the west and east pins about 0.12 um apart, all within its
+taller band. The east edge keeps its layers in the derivative. The warp group
+(51 um) is taller than the band, but the east column holds no macro and M4
+stays free along the whole edge. The north pins keep release 2.0's positions,
+since the core width is the same.
+
+West-to-east routing
+~~~~~~~~~~~~~~~~~~~~
+
+Both 512-bit buses cross the block from west to east. In ASAP7, M2, M4 and M6
+run west to east, and M3, M5 and M7 north to south. The macros block M1 to M4,
+so over a macro only M6 carries wires west to east, between the straps of the
+macro's grid. The table counts the west-to-east tracks that a north-south cut
+through quad buffer bank 0 and scoreboard bank 1 (x = 30 um) crosses on run
+29's track grid. A cut through bank 2 and scoreboard bank 4 gives the same
+counts. A track counts as under a strap where a wire on it would come within
+the layer's spacing of a supply strap or rail.
+
+===========================  ===========  =====  ======  ============  =====
+Part of the cut              Height (um)  Layer  Tracks  Under straps  Free
+===========================  ===========  =====  ======  ============  =====
+Over the two macros          80.40        M6     1,256   180           1,076
+Band                         40.56        M6     634     84            550
+Band                         40.56        M4     845     0             845
+Band                         40.56        M2     1,051   142 (rails)   909
+M4 and M6                                                              2,471
+All three layers                                                       3,380
+===========================  ===========  =====  ======  ============  =====
+
+M2 has seven tracks in each 0.27 um row, one of them on the supply rail. The
+two buses need 1,024 tracks at the cut, 41% of the free M4 and M6 tracks (30%
+with M2, which mostly serves the cells' pins). The band alone offers 1,395
+free M4 and M6 tracks, which the buses would fill to 73% beside the logic of
+the band. The buses therefore need the M6 tracks over the macros as well.
+
+Global routing of run 29 left 189 gcell edges above the capacity that the
+router keeps after its reduction by layer, each by one track. All of them
+still had free tracks, so none was over its real track count. Release 2.0's
+layout had 116 such edges at the same step. After the repair at the route
+stage, the second global route left 184 edges, with at most three tracks on
+one edge. Its congestion report (``build/qdu_c/reports/congestion.rpt``) lists
+172 entries, 161 of them on west-to-east layers. Of these, 155 lie within 4 um
+of the pin edges of quad buffer banks 1 and 2, over the macros' edges and up
+their channels into the band to about 73 um. They gather at the banks' pins
+rather than along the cut, and release 2.0's report shows the same two places
+(87 of its 105 entries). Detailed routing of run 29 ended with no violations.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/qdu_c/pdn.tcl`` builds release 2.0's grid (section Power grid) with the
+same layers, widths, pitches and via cut pitches, and the same grid over each
+macro. Over the shorter core the M8 mesh has 11 straps of each net instead of
+13. The M9 straps, which run north to south and form the supply pins, keep
+their number (20 of each net) and their positions. The M6 straps take 84 of
+the band's M6 tracks at the cut and 180 of those over the macros. They stay at
+release 2.0's pitch while global routing leaves room for the buses, and the
+straps over the macros are the ones to revisit if it does not, since the buses
+can use only M6 there.
+
+The workload is release 2.0's at 800 MHz, and the macro powers are the same.
+On run 29's layout the sign-off run took 94.0 mW on the workload and found a
+worst static drop of 1.12% (7.86 mV) on VDD and 1.23% (8.63 mV) on VSS, both at
+scoreboard bank 0 in the north-west corner, against the specification's 3% a
+rail. Release 2.0's layout drops 1.25% at the same place on its 93.5 mW, so the
+shorter grid costs nothing measurable, and the M6 straps keep their pitch.
+
+As for release 2.0, the memories' power comes from their typical-only views,
+so the drop is an estimate.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.0's group of 22 cells and its count of 36
+groups, 792 cells in all, so that a metal-only change made on one part finds
+the same cells on the other. The lattice follows the shorter core
+(``flow/qdu_c/settings.tcl``). It has ten columns and five rows of 21.6216 x
+24.192 um, whose half diagonal is 16.2 um. Of the 50 lattice cells, 32 hold
+standard-cell area and get a group, and the other 18 lie over macros and
+channels. No sampled point was left beyond the 20 um reach, so no group was
+added for cover. Groups at the placed centres of the configuration and status
+unit, the release unit and the dispatch stage follow as in release 2.0, and a
+fourth at the packer's centre brings the count to 36.
+
+========================================  =====================  ===========================
+Spare lattice                             Release 2.0            ``qdu_c``, run 29
+========================================  =====================  ===========================
+Core (um)                                 216.216 x 144.720      216.216 x 120.960
+Lattice (um)                              8 x 6 of 27.0 x 24.12  10 x 5 of 21.6216 x 24.192
+Half diagonal (um)                        18.1                   16.2
+Groups on the lattice                     33                     32
+Groups at unit centres                    3                      4 (``u_packer`` added)
+Groups and cells                          36 and 792             36 and 792
+Farthest sampled point from a group (um)  18.4                   16.1
+========================================  =====================  ===========================
+
+In run 29 no group spreads more than 4.0 um from its anchor
+(``build/qdu_c/reports/spares.rpt``).

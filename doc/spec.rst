@@ -11,12 +11,14 @@ and the release unit returns one grant per completed warp, so that for any one
 pixel the grants leave in primitive order. The GPU carries eight of these
 blocks, one per cluster.
 
-The block is closed flat as one layout on ASAP7 with RVT and LVT cells only.
-From release 2.0 that layout ships in two speed grades, with the core clock
-at 800 MHz or at 1 GHz (section Speed grades). The synthesis of the first
-full layout run gave 40,850 cells, 9,124 of them registers, beside 13 SRAM
-macros. Ports, formats, link protocols and registers are given in the
-Kythira-QDU interface document, which is the reference for verification.
+The block is closed flat on ASAP7 with RVT and LVT cells only. From release
+3.0 it ships as two parts built from one set of sources (section Parts).
+Release 2.0's layout ships in two speed grades, with the core clock at
+800 MHz or at 1 GHz, and a compact derivative runs at 800 MHz on a smaller
+outline. The synthesis of the first full layout run gave 40,850 cells,
+9,124 of them registers, beside 13 SRAM macros. Ports, formats, link
+protocols and registers are given in the Kythira-QDU interface document,
+which is the reference for verification.
 This document describes how the block works and why its sizes are what they
 are.
 
@@ -88,10 +90,50 @@ the pin and the synchronizer output of their domain. They fall as soon as
 the pin asserts and stay low until the logic has left reset, so no port
 takes a transfer while the logic behind it is in reset.
 
+Parts
+=====
+
+Both parts have the same function and are built from the same RTL,
+reference model, testbench and design description (``design.json``, with
+``OPEN_WARPS`` at 4). Each part is laid out in its own build folder
+(``build/qdu`` and ``build/qdu_c``).
+
+===========  ==========================  =========  ======================  ==================
+Part         Layout                      Closed at  Die (um)                Sign-off
+===========  ==========================  =========  ======================  ==================
+``qdu``      Release 2.0's, unchanged    1 GHz      220.536 x 149.040,      ``qdu``,
+                                                    32,869 um2, 3:2         ``qdu_1g``
+``qdu_c``    Compact derivative          800 MHz    220.536 x 125.280,      ``qdu_c``
+                                                    27,629 um2, 1.8:1
+===========  ==========================  =========  ======================  ==================
+
+``qdu`` carries every target of this specification on release 2.0's
+layout, and ships in the two grades described under Speed grades.
+
+``qdu_c`` serves the GPU's cost-down part, which carries eight blocks at
+800 MHz and whose die cost follows the block's area. It is synthesized on
+its own against the 800 MHz constraints, since a netlist closed for 1 GHz
+carries LVT cells and sizing that this part does not need. It keeps the
+scan plan (16 chains), the eight clock gates and the spare cell mix (36
+groups, 792 cells), so that a metal-only change can be made on both
+parts. Its outline replaces the 3:2 shape and the 53% starting
+utilization that bind ``qdu`` (section Outline), and every other target
+of this specification binds it. It signs off as configuration ``qdu_c``
+with the modes ``func`` and ``shift``, the clocks ``core_clk`` and
+``apb_clk`` and the port prefixes of ``qdu``. Its threshold recovery floor
+is 55 ps, the aim of +50 ps at sign-off at 800 MHz plus the 5 ps that
+extraction needs.
+
+The derivative's floorplan, power grid and flow settings lie in
+``flow/qdu_c``, which only its own build reads. The stages that both
+parts share take a part's values through settings whose defaults are
+release 2.0's, so no change made for the derivative moves release 2.0's
+layout.
+
 Speed grades
 ============
 
-The block ships as one layout in two grades. The 800 MHz grade is held to
+Release 2.0's layout ships in two grades. The 800 MHz grade is held to
 the specification's limits and signs off as ``qdu``. The 1 GHz grade serves
 a faster grade of the GPU and signs off as ``qdu_1g`` against limits of its
 own. Both sign-off configurations read the same netlist and routed layout,
@@ -209,9 +251,10 @@ has a warp ahead of it, so we count it as contention.
 The fill path therefore has no cycle to spare. The worst fill without
 contention already takes 8 edges, one more than the one-pair figure that
 the testbench measures (7). No stage may be added between the west and east
-registers unless a cycle is removed on the same path. The 1 GHz grade's
-limits bound the one-pair figure at 7, so that a stage added there fails
-its sign-off even though every measured figure would still lie within 8.
+registers unless a cycle is removed on the same path. The limits of
+``qdu_1g`` and ``qdu_c`` bound the one-pair figure at 7, so that a stage
+added there fails their sign-off even though every measured figure would
+still lie within 8.
 
 Release path
 ------------
@@ -640,7 +683,8 @@ Figure                  Result  Target                Run
 Quads per cycle         4.000   at least 4            ``+test=workload``
 Fill latency (cycles)   6       at most 8             ``+test=latency``
 One-pair fill (cycles)  7       at most 8, and 7 for  ``+test=latency``
-                                the 1 GHz grade
+                                ``qdu_1g`` and
+                                ``qdu_c``
 Queued one-pair fill    9       none                  ``+test=latency``
 Grant latency (cycles)  3       at most 7             ``+test=latency``
 ======================  ======  ====================  ====================
@@ -812,6 +856,18 @@ the die 219.5 x 146.9 um. Every
 the floorplan holds the outline of run 08, and both grades keep it (the
 Floorplan document, section Outline).
 
+The compact derivative has an outline of its own, with a die of at most
+28,000 um2 and the long side west to east. It keeps release 2.0's macro
+arrangement and core width (4,004 sites). The south macro row is about
+214 um wide, so no 3:2 outline below about 32,000 um2 holds it. The warp
+table (84 um) stands under the scoreboard row (33.6 um) with both 1 um
+halos between them, and the least core height in whole eight-row blocks
+that holds this stack is 448 rows. That gives a core of 216.216 x
+120.960 um and the die given under Parts. The cell rows outside the
+macros, halos and channels are then planned at about 61%, and the
+derivative places at a target density of 0.66 (the Floorplan document,
+section Compact derivative).
+
 Placement
 ---------
 
@@ -819,9 +875,10 @@ The quad buffer is a row along the south edge, each pair mirrored (``MY``
 then ``R0``) so that both banks' pins face one channel. The scoreboard is
 four bank groups along the north edge, each a mirrored pair around a
 channel that opens south, with the group's read-modify-write and bypass
-registers at the channel mouth. The band of about 60 um between the rows
-carries both 512-bit buses west to east, with the input stage at the west
-edge, the packer in the middle, and dispatch and release at the east end.
+registers at the channel mouth. The band between the rows, about 60 um
+tall (about 40 um in the derivative), carries both 512-bit buses west to
+east, with the input stage at the west edge, the packer in the middle, and
+dispatch and release at the east end.
 The warp table stands at the south-east with its pins facing the release
 unit in the east column, and the east edge stays free of macros for its
 pins.
@@ -834,6 +891,16 @@ The quad pins (517) are on the west edge, warp, completion and grant pins
 edge, each group centred on its logic. West and east pins alternate between
 M4 and M6, north pins between M5 and M7. Signals route on M2 to M7, and M8
 and M9 carry power only.
+
+The derivative keeps every signal pin on the same edge and in the same
+order along it as release 2.0, with positions that follow its outline.
+Its band, 38.5 um between the macros' halos, is too short for the 517
+quad pins at a step of 0.096 um, and the corner macros block M4 beside
+it. The 401 west pins that fit in the band alternate between M4 and M6,
+and the other 116 use M6 alone, half
+beside quad-buffer bank 0 and half beside scoreboard bank 0. Over the
+macros only M6 runs west to east, so both buses use M4 and M6 in the band
+and M6 over the macros.
 
 Power grid and IR drop
 ----------------------
@@ -859,7 +926,8 @@ bank) beside what their views give for the workload. Release 1.2's grid,
 with M8 every 21.6 um and M9 every 43.2 um, dropped 3.05% on the 1 GHz
 workload, most of it along M8 from the scoreboard banks, so release 2.0
 runs both at the M7 pitch. The floorplan document, section Power grid,
-derives the grid.
+derives the grid. The derivative uses the same layers, widths and
+pitches, and the same limit of 3% a rail.
 
 Clock tree
 ----------
@@ -955,4 +1023,5 @@ Kythira-QDU interface, section Registers). Release 1.2 made that change in
 metal only, on spare cells. From release 2.0 it stands in ``rtl/``, the
 reference model and the testbench, and the layout is built from those
 sources. Release 2.0 adds no pipeline stage and splits no counter (review
-rows G1 and G4).
+rows G1 and G4). Release 3.0 changes nothing in ``rtl/``, since the
+compact derivative is a second layout of the same sources.
