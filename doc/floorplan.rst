@@ -354,7 +354,12 @@ grid and settings are ``flow/qdu_c/floorplan.tcl``, ``flow/qdu_c/pdn.tcl`` and
 ``flow/qdu_c/settings.tcl``. Only the build in ``build/qdu_c`` reads them, and
 release 2.0's layout does not move. ``make PART=qdu_c`` with a layout target
 builds it. Run 29 is its first layout, and the figures in this section come
-from run 29 unless the text names another source.
+from run 29 unless the text names another source. Run 30 signed off the same
+layout, and ``make PART=qdu_c doc-pictures`` drew it:
+
+.. image:: qdu_c_floorplan.png
+   :width: 100%
+   :alt: Floorplan of qdu_c with its macros, cell area, spare groups, pins and M9 straps
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

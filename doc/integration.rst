@@ -19,6 +19,12 @@ now stands in the RTL (section STATUS below), and the ECO level
 ``qdu_eco1`` is gone. The power grid is new (section Pins). Release 1.2
 stays buildable from commit ``635a7a7``.
 
+Release 3.0 adds a second hard block of the same RTL, the compact derivative
+``qdu_c``, for the GPU's cost-down part at 800 MHz. Its function, ports,
+resets, links, registers and latency are those of these notes, and release
+2.0's layout ships unchanged beside it. Its die, pin positions, timing, power
+and views are its own (section Compact derivative).
+
 Every figure of release 2.0 in these notes comes from run 27, ``make signoff
 SIGNOFF_FLAGS=--record`` on the sources of commit ``05953e0`` (see
 ``runs/``), which gave ``SIGNOFF PASS qdu: 29 passed`` and ``SIGNOFF PASS
@@ -364,6 +370,108 @@ without their boundary driving cell, the form that the timing models were
 written from, so that the cluster's own drivers count instead. The
 constraints by mode stand in ``constraints/``, with the budgets of section
 Timing.
+
+Compact derivative
+==================
+
+``qdu_c`` is signed off against its own limits (``signoff/qdu_c.toml`` with
+``constraints/qdu_func.sdc`` and ``constraints/qdu_shift.sdc``), which state
+its die in place of the specification's 3:2 shape and 53% utilization and
+keep every other target. Its figures come from run 30, ``make PART=qdu_c
+signoff-part SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS qdu_c: 29
+passed`` with every project check passing. As for ``qdu``, figures through
+the memories are estimates.
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Die                    220.536 x 125.280 um (27,629 um2), origin at the
+                       south-west corner
+Core                   216.216 x 120.960 um, 2.16 um inside the die on each side
+Macros                 the same 13 at release 2.0's x positions; the scoreboard
+                       row flush with the new north edge
+Cells                  49,724 placed standard cells, 792 of them spare cells
+                       in 36 groups, 7,159.6 um2 of cell area, 65.6% of the
+                       core with the macros and taps
+Wiring                 637,791 um of signal wire, 0 router violations
+Layers                 signals M1 to M7, M8 and M9 supply only
+=====================  ==========================================================
+
+Every signal pin sits on release 2.0's edge and in release 2.0's order along
+it, and ``scripts/check_frozen.py`` checks the final DEF against
+``doc/pin_order.txt``. The positions follow the shorter outline, and
+``doc/qdu_c_pin_order.txt`` lists each pin's layer and position. The north
+pins keep their x positions on the new north edge. On the west edge 401
+quad pins alternate between M4 and M6 over the band, 0.096 um apart, and the
+other 116 use M6 alone, 0.128 um apart, 58 beside quad buffer bank 0 (42.5 to
+49.8 um) and 58 beside scoreboard bank 0 (88.6 to 95.9 um). The east pins
+alternate between M4 and M6, 0.096 um apart. The supply pins are the M9
+straps at release 2.0's x positions and pitch, shortened to the new height.
+
+The static IR drop on the 800 MHz workload is 1.12% (7.86 mV) on VDD and
+1.23% (8.63 mV) on VSS, both at scoreboard bank 0 in the north-west corner,
+which leaves the cluster 1.77% (12.4 mV) above the pins. The worst slack in
+ps at 800 MHz, over every path of the mode:
+
+=======  ======  =========  ======
+Mode     Corner  Setup      Hold
+=======  ======  =========  ======
+func     SS      +60.6      +30.6
+func     TT      +218.2     +19.7
+func     FF      +303.1     +7.6
+shift    SS      +6,341.1   +30.6
+shift    TT      +6,547.3   +19.7
+shift    FF      +6,663.6   +7.6
+=======  ======  =========  ======
+
+The worst setup path at SS runs from ``u_scoreboard.gen_bank[0].hit_1[0]``
+to ``u_scoreboard.s2_wait[3]``, the wait flag behind the scoreboard's
+read-modify-write, and the next ones are ``warp_ready`` into the dispatch's
+skid buffer (+63.3 ps) and the event counters' carry (+65.1 ps). The worst
+hold path, at FF, is a scan path from ``u_scoreboard.gen_bank[3].tag_4[7]``
+to the SI pin of ``u_scoreboard.gen_bank[1].row_1[4]``, which the functional
+mode still times.
+
+The sign-off command places the mean core clock arrival at the port
+registers 203.5 ps after the pin at SS and 117.2 ps at FF, with a clock
+skew of 16.4 ps over the tree and 6.4 ps at the port registers. The
+project's clock report (at SS, with the 800 MHz constraints) gives:
+
+======  ==============  =========  =========
+Link    Port registers  Mean (ps)  Skew (ps)
+======  ==============  =========  =========
+quad    518             218.9      5.3
+warp    1,594           219.8      13.9
+cmpl    11              218.9      4.4
+grant   50              218.5      4.5
+apb     85              60.9       1.3
+======  ==============  =========  =========
+
+The layout holds 48,853 RVT (98.25%), 871 LVT and 0 SLVT standard cells,
+495 of the LVT cells in the clock tree. Its synthesis ran against the
+800 MHz constraints, and the threshold recovery kept 55 ps of setup at the
+flow's extraction. On the workload it takes 94.03 mW at TT (memories 74.93,
+registers 9.10, logic 6.10, clock tree 3.89), with 1.683 mW of leakage, an
+estimate on the same terms as ``qdu``'s.
+
+The derivative's views stand under ``build/qdu_c`` with the names of section
+Hand-off views (``6_final.gds``, ``6_final.v``, ``6_final.spef``, and in
+``views/`` the abstract ``qdu.lef``, ``qdu_ss.lib``, ``qdu_tt.lib``,
+``qdu_ff.lib``, ``qdu_func.sdc``, ``qdu_shift.sdc`` and ``qdu.sdc``). ``make
+PART=qdu_c gds views`` builds them, and ``make PART=qdu_c check-views`` reads
+them back as for ``qdu``. The timing models and ``qdu.sdc`` come from the
+800 MHz constraints, and there is no 1 GHz view. The cell keeps the name
+``qdu``, so a cluster reads the views of one part.
+
+In run 30 OpenROAD's own timing of the flow's SPEF at SS gave the same worst
+slack from each constraint view as from its constraints:
+
+=====================  ============  ============
+View                   Setup (ps)    Hold (ps)
+=====================  ============  ============
+``qdu_func.sdc``       +55.51        +30.80
+``qdu_shift.sdc``      +6,328.16     +30.80
+=====================  ============  ============
 
 STATUS
 ======

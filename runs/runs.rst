@@ -49,6 +49,9 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 26     recovery floor 25 ps            no run     +24 f   0    +10.6 f  0         0    n/r
 27     M8, M9 every 10.8 um, record    PASS       +23     0    +7.6     0         0    7,220 um2
 28     2.0 release commit, release     PASS       +23     0    +7.6     0         0    7,220 um2
+29     derivative, first floorplan     FAIL (1)   +61     0    +7.6     0         0    7,160 um2
+30     derivative, record written      PASS       +61     0    +7.6     0         0    7,160 um2
+31     3.0 release commit, release     RUN31
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -72,6 +75,13 @@ against the specification's limits at 800 MHz and as ``qdu_1g`` at 1 GHz.
 Setup and TNS are then at 1.0 ns (run 24 timed release 1.2's layout at 1.0 ns
 on the flow's extraction; its TNS is -118,567 ps over 1,801 endpoints), and a
 PASS is both configurations'. Run 27's setup at 800 MHz is +152.1 ps.
+
+From run 29 a row is the compact derivative ``qdu_c`` at 800 MHz, on its own
+layout; release 2.0's layout is rebuilt beside it unchanged (its final DEF
+equals run 28's, by ``scripts/check_frozen.py``). Run 29 failed only the
+record check, which had no figures of ``qdu_c`` yet, and run 30 wrote them.
+Run 31 is ``make release`` from a clean checkout of the release commit and
+signs off all three configurations.
 
 Records:
 
@@ -105,9 +115,14 @@ Records:
   1.0 ns by endpoint class, the placement trial with the 1 GHz constraints,
   the threshold recovery, the power grid, and both grades' figures.
 
+- ``13-release-3.0.rst``: runs 29 to 31 of release 3.0, the derivative's
+  outline, spare lattice trials, flow slack by stage and sign-off, and
+  release 2.0's layout rebuilt unchanged.
+
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
 against. It was written by ``make signoff SIGNOFF_FLAGS=--record``, which
 runs ``signoff run signoff/qdu.toml --record`` and then the same for
 ``signoff/qdu_1g.toml``; the rows of the retired level ``qdu_eco1`` were
-removed from it by hand.
+removed from it by hand. The rows of ``qdu_c`` come from run 30, ``make
+PART=qdu_c signoff-part SIGNOFF_FLAGS=--record``.

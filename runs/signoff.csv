@@ -35,3 +35,21 @@ qdu_1g,setup_slack_ns,0.023405
 qdu_1g,synth_cells,43933
 qdu_1g,timed_endpoints,41343
 qdu_1g,wire_length_um,629787
+qdu_c,bench_fill_latency_cycles,6
+qdu_c,bench_fill_latency_one_pair_cycles,7
+qdu_c,bench_fill_latency_queued_one_pair_cycles,9
+qdu_c,bench_grant_latency_cycles,3
+qdu_c,bench_quads_per_cycle,4
+qdu_c,cell_area_um2,7159.55
+qdu_c,core_area_um2,26153.5
+qdu_c,die_area_um2,27628.8
+qdu_c,excepted_endpoints,344
+qdu_c,exceptions,18
+qdu_c,hold_slack_ns,0.007559
+qdu_c,max_delays_ns,11.25
+qdu_c,period_ns,1.25
+qdu_c,power_mw,94.0294
+qdu_c,setup_slack_ns,0.060631
+qdu_c,synth_cells,42147
+qdu_c,timed_endpoints,41343
+qdu_c,wire_length_um,637791
