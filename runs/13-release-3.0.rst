@@ -1,5 +1,5 @@
-Runs 29 to 31: release 3.0, the compact derivative
-==================================================
+Runs 29 and 30: release 3.0, the compact derivative
+===================================================
 
 Release 3.0 adds the compact derivative ``qdu_c``, a second layout of
 release 2.0's sources at 800 MHz on an outline of at most 28,000 um2, for
@@ -157,8 +157,3 @@ What was not run
   share the RTL and the bench.
 - The power and IR drop of both parts rest on the memories' typical-only
   views and the stated macro powers, so they are estimates.
-
-Run 31: release from a clean checkout
--------------------------------------
-
-RUN31
