@@ -379,8 +379,10 @@ Compact derivative
 its die in place of the specification's 3:2 shape and 53% utilization and
 keep every other target. Its figures come from run 30, ``make PART=qdu_c
 signoff-part SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS qdu_c: 29
-passed`` with every project check passing. As for ``qdu``, figures through
-the memories are estimates.
+passed`` with every project check passing. Run 31, ``make release`` from a
+clean checkout of the release commit ``7ba5ad2``, gave ``SIGNOFF PASS qdu_c:
+29 passed`` on the same layout. As for ``qdu``, figures through the memories
+are estimates.
 
 =====================  ==========================================================
 Item                   Value
@@ -447,12 +449,33 @@ grant   50              218.5      4.5
 apb     85              60.9       1.3
 ======  ==============  =========  =========
 
-The layout holds 48,853 RVT (98.25%), 871 LVT and 0 SLVT standard cells,
-495 of the LVT cells in the clock tree. Its synthesis ran against the
-800 MHz constraints, and the threshold recovery kept 55 ps of setup at the
-flow's extraction. On the workload it takes 94.03 mW at TT (memories 74.93,
-registers 9.10, logic 6.10, clock tree 3.89), with 1.683 mW of leakage, an
-estimate on the same terms as ``qdu``'s.
+The layout holds 48,853 RVT (98.25%), 871 LVT and 0 SLVT standard cells
+(``scripts/vt_mix.tcl`` on the routed DEF of run 30), counted as for
+``qdu``. Its synthesis ran against the 800 MHz constraints, and the
+threshold recovery kept 55 ps of setup at the flow's extraction.
+
+==================================  ======  =====
+Unit                                RVT     LVT
+==================================  ======  =====
+Clock tree                          0       495
+Port buffers                        1,939   7
+Scan enable tree and scan outputs   539     0
+Spare cells                         792     0
+``u_apb``                           355     0
+Reset synchronizers                 12      0
+``u_csr``                           1,489   105
+``u_dispatch``                      8,210   7
+``u_input``                         7,371   9
+``u_packer``                        5,025   24
+``u_quad_buffer``                   1,134   2
+``u_release``                       8,250   32
+``u_scoreboard``                    13,737  190
+Total                               48,853  871
+==================================  ======  =====
+
+On the workload it takes 94.03 mW at TT (memories 74.93, registers 9.10,
+logic 6.10, clock tree 3.89), with 1.683 mW of leakage, an estimate on the
+same terms as ``qdu``'s.
 
 The derivative's views stand under ``build/qdu_c`` with the names of section
 Hand-off views (``6_final.gds``, ``6_final.v``, ``6_final.spef``, and in

@@ -1,5 +1,5 @@
-Runs 29 and 30: release 3.0, the compact derivative
-===================================================
+Runs 29 to 31: release 3.0, the compact derivative
+==================================================
 
 Release 3.0 adds the compact derivative ``qdu_c``, a second layout of
 release 2.0's sources at 800 MHz on an outline of at most 28,000 um2, for
@@ -17,9 +17,11 @@ stages take four values through ``[setting]``, each with release 2.0's value
 as its default: the placement density, the threshold recovery floor, the
 spare lattice pitch and the units that get a spare group at their centre.
 
-Run 29 first rebuilt ``qdu`` with the changed Makefile and shared stages.
-Its final DEF gave the SHA-256 ``29900ab90a4545c3...`` over 1,497,128 lines,
-equal to run 27's and run 28's, so no setting moved release 2.0's layout.
+Run 29 first rebuilt ``qdu`` with the changed Makefile and shared stages,
+and rebuilt it once more after the units of the spare groups became a
+setting. Both times its final DEF gave the SHA-256 ``29900ab90a4545c3...``
+over 1,497,128 lines, equal to run 27's and run 28's, so no setting moved
+release 2.0's layout.
 ``scripts/check_frozen.py`` now holds every later build of ``qdu`` to that
 fingerprint (``tests/cases/frozen/qdu_2.0_final_def.sha256``).
 
@@ -157,3 +159,29 @@ What was not run
   share the RTL and the bench.
 - The power and IR drop of both parts rest on the memories' typical-only
   views and the stated macro powers, so they are estimates.
+
+Run 31: release from a clean checkout
+-------------------------------------
+
+Run 31 is ``make release`` in a fresh clone of the release commit
+``7ba5ad2``, with an empty build folder and the lock beside the clone. It
+built both layouts, signed off ``qdu`` and ``qdu_1g`` and then ``qdu_c``
+with the release bars, and ran every project check on each layout, in 63
+minutes 47 seconds::
+
+    SIGNOFF PASS qdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS qdu_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ok   build/qdu/6_final.def equals release 2.0's final DEF (29900ab90a4545c3)
+    SIGNOFF PASS qdu_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check printed its PASS line for both parts, and the record
+check found every figure of the three configurations within its bounds of
+``runs/signoff.csv``. The derivative's final DEF is byte for byte run 30's.
+
+CI ran ``.ci/run`` in a second fresh clone of the same commit, with an empty
+``HOME``, while run 31 shared the machine. It passed in 14 minutes 32
+seconds: lock, design, bench, coverage, mutants and faults for ``qdu``, lock,
+design and bench for ``qdu_1g`` and ``qdu_c``, the bench faults and clock
+gate runs, and for each part synthesis and placement, the flow check, the
+equivalence of the placed netlist (``EQUIVALENT (exit 0)`` for both), the
+early sign-off checks and the floorplan check.

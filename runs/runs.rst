@@ -51,6 +51,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 28     2.0 release commit, release     PASS       +23     0    +7.6     0         0    7,220 um2
 29     derivative, first floorplan     FAIL (1)   +61     0    +7.6     0         0    7,160 um2
 30     derivative, record written      PASS       +61     0    +7.6     0         0    7,160 um2
+31     3.0 release commit, release     PASS       +61     0    +7.6     0         0    7,160 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -79,6 +80,9 @@ From run 29 a row is the compact derivative ``qdu_c`` at 800 MHz, on its own
 layout; release 2.0's layout is rebuilt beside it unchanged (its final DEF
 equals run 28's, by ``scripts/check_frozen.py``). Run 29 failed only the
 record check, which had no figures of ``qdu_c`` yet, and run 30 wrote them.
+Run 31 is ``make release`` from a clean checkout of the release commit; it
+signed off ``qdu`` and ``qdu_1g`` on release 2.0's layout as well, with run
+28's figures.
 
 Records:
 
@@ -112,9 +116,10 @@ Records:
   1.0 ns by endpoint class, the placement trial with the 1 GHz constraints,
   the threshold recovery, the power grid, and both grades' figures.
 
-- ``13-release-3.0.rst``: runs 29 and 30 of release 3.0, the derivative's
-  outline, spare lattice trials, flow slack by stage and sign-off, and
-  release 2.0's layout rebuilt unchanged.
+- ``13-release-3.0.rst``: runs 29 to 31 of release 3.0, the derivative's
+  outline, spare lattice trials, flow slack by stage and sign-off, release
+  2.0's layout rebuilt unchanged, the release run from a clean checkout and
+  its CI run.
 
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
