@@ -504,4 +504,5 @@ parts to the final database.
        date.
      - That check, in ``make signoff`` and ``make release``. Run 29
        rebuilt ``qdu`` with the changed scripts and gave the same
-       fingerprint.
+       fingerprint, and so did run 31, ``make release`` from a clean
+       checkout, which applied the release bars to both parts.
