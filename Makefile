@@ -65,6 +65,13 @@ space := $(subst ,, )
 include tools/tools.mk
 
 PLATFORM := $(PLATFORM_DIR)/platform.tcl
+
+# One part's build folder is written by synthesis, the layout stages and the views, and
+# read by sign-off, never both at once: each such command runs under
+# scripts/folder_lock.sh, which refuses it (exit 75) while the other kind holds the
+# folder.
+WRITES := scripts/folder_lock.sh write $(RESULTS_DIR)
+READS := scripts/folder_lock.sh read $(RESULTS_DIR)
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
@@ -103,7 +110,7 @@ $(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(@D)
 	rm -rf $(RESULTS_DIR)/synth/stages
-	$(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	$(WRITES) $(synthesize) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
 	$(call synthesis_summary,$(LOG_DIR)/1_synth.log)
 
 # Layout stages
@@ -119,7 +126,7 @@ $(HASH_DIR)/$(1).sha: $(3) FORCE
 
 $(4) &: $(HASH_DIR)/$(1).sha
 	@mkdir -p $$(LOG_DIR)
-	$$(call layout,$(2),$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
+	$$(WRITES) $$(call layout,$(2),$$(LOG_DIR)/$(1).log) > /dev/null || { tail -30 $$(LOG_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$(RESULTS_DIR)/2_floorplan.odb))
@@ -163,7 +170,7 @@ $(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 	@mkdir -p $(LOG_DIR)
 	source_platform='source $(PLATFORM); puts [join [list [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)] $$::platform(gds) $$::platform(lyt) $$::platform(gds_allow_empty)] "\n"]'; \
 	mapfile -t views < <(echo "$$source_platform" | tclsh); \
-	klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd out=$@ \
+	$(WRITES) klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd out=$@ \
 		-rd lefs="$${views[0]}" -rd gds="$${views[1]}" -rd lyt="$${views[2]}" -rd empty="$${views[3]/\*/.*}" \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
@@ -210,7 +217,7 @@ $(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FO
 
 $(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
 	@mkdir -p $(LOG_DIR)
-	CORNER=$$(echo $* | tr a-z A-Z) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
+	CORNER=$$(echo $* | tr a-z A-Z) $(WRITES) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 $(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef FORCE
@@ -219,7 +226,7 @@ $(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spe
 # OpenROAD writes the constraint views, as flow/views_sdc.tcl says why.
 $(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
 	@mkdir -p $(LOG_DIR) $(@D)
-	MODE=$* openroad -no_init -no_splash -exit -threads $(NUM_THREADS) $(FLOW_DIR)/views_sdc.tcl \
+	MODE=$* $(WRITES) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) $(FLOW_DIR)/views_sdc.tcl \
 		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 # Every view read back: LEF and Liberty against the routed DEF, constraint views against
@@ -228,13 +235,17 @@ check-views: $(VIEW_LIBS) $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)
 	tclsh scripts/check_views.tcl
 
 # Correlation of the flow's endpoint slack with the sign-off command's timing
-# Needs the final layout and a whole sign-off run of it in build/signoff/qdu, and
-# does not rebuild either. Each table takes one session: the final database, one
-# mode, one corner and one way of reading the wires (placement or global-route
-# estimate, or extraction). runs/09-correlation.rst explains the tables.
+# Needs the final layout and a sign-off run of its timing, and rebuilds neither. The
+# flow's timing of a part follows the part's functional constraints, so the facts come
+# from the configuration with the same clock: qdu_1g for qdu (1 GHz), qdu_c for the
+# derivative (800 MHz). SIGNOFF_TIMING names another run's folder, such as one of
+# "signoff run ... --only timing --out FOLDER". Each table takes one session: the
+# final database, one mode, one corner and one way of reading the wires (placement or
+# global-route estimate, or extraction). runs/09-correlation.rst explains the tables.
 CORRELATION_DIR := $(RESULTS_DIR)/correlation
 CORRELATION_DB ?= $(RESULTS_DIR)/6_final.odb
-SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+CORRELATION_CONFIG := $(if $(filter qdu,$(PART)),$(GRADE),$(PART))
+SIGNOFF_TIMING ?= build/signoff/$(CORRELATION_CONFIG)/timing
 CORRELATION_WIRES := placement global_route extraction
 CORRELATION_CASES := func:SS:max func:FF:min shift:SS:max shift:FF:min
 CORRELATION_TABLES := $(foreach wires,$(CORRELATION_WIRES),$(foreach case,$(CORRELATION_CASES),\
@@ -342,7 +353,7 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 # Constraints and taps of the placed design against the limits of each of its configurations
 early: $(RESULTS_DIR)/3_place.def $(GRADE_DESIGN)
 	for config in $(CONFIGS); do \
-		signoff run signoff/$$config.toml --early $< --out build/signoff/$$config.early -j $(NUM_THREADS) || exit 1; \
+		$(READS) signoff run signoff/$$config.toml --early $< --out build/signoff/$$config.early -j $(NUM_THREADS) || exit 1; \
 	done
 
 # RTL lint and bench
@@ -419,7 +430,7 @@ signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
 	for config in $(CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$$config"; \
+		$(READS) signoff run signoff/$$config.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff_$$config"; \
 	done; \
 	$(call layout,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || failed="$$failed floorplan"; \
 	scripts/check_frozen.py $(PART) $(RESULTS_DIR)/6_final.def || failed="$$failed frozen"; \
