@@ -149,7 +149,7 @@ $(GRADE_DESIGN): design.json Makefile
 		core = d["clocks"][0]; \
 		assert core["port"] == "core_clk", "the first clock of design.json is not core_clk"; \
 		core["period_ns"] = 1.0; core["target_ns"] = 1.0; \
-		d["flow"]["sdc"] = ["$(SDC_FUNC)"]; \
+		d["flow"]["sdc"] = ["constraints/$(GRADE)_func.sdc"]; \
 		print(json.dumps(d, indent=2))' > $@.new
 	mv $@.new $@
 
