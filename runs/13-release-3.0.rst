@@ -141,6 +141,54 @@ bank 0 to the wait flag ``u_scoreboard.s2_wait[3]``, and its worst hold
 path is a scan path inside the scoreboard at FF. The die is 15.9% smaller
 than release 2.0's, with 1.3% more wire, 0.6% more power and the same drop.
 
+Run 30 by mode, corner and unit
+-------------------------------
+
+Worst slack in ps from run 30's sign-off run, over every path of each mode
+and corner (800 MHz constraints):
+
+=======  ======  =========  ======
+Mode     Corner  Setup      Hold
+=======  ======  =========  ======
+func     SS      +60.6      +30.6
+func     TT      +218.2     +19.7
+func     FF      +303.1     +7.6
+shift    SS      +6,341.1   +30.6
+shift    TT      +6,547.3   +19.7
+shift    FF      +6,663.6   +7.6
+=======  ======  =========  ======
+
+The worst hold, +7.6 ps at FF, is the same in both modes: a scan path inside
+the scoreboard, from ``u_scoreboard.gen_bank[3].tag_4[7]`` to the SI pin of
+``u_scoreboard.gen_bank[1].row_1[4]``, which the functional mode times too.
+On the workload at TT the derivative takes 94.03 mW (memories 74.93,
+registers 9.10, logic 6.10, clock tree 3.89) with 1.683 mW of leakage, an
+estimate on the memories' typical-only views and stated macro powers.
+``scripts/vt_mix.tcl`` on run 30's final DEF counts 48,853 RVT (98.25%), 871
+LVT and 0 SLVT cells:
+
+==================================  ======  =====
+Unit                                RVT     LVT
+==================================  ======  =====
+Clock tree                          0       495
+Port buffers                        1,939   7
+Scan enable tree and scan outputs   539     0
+Spare cells                         792     0
+``u_apb``                           355     0
+Reset synchronizers                 12      0
+``u_csr``                           1,489   105
+``u_dispatch``                      8,210   7
+``u_input``                         7,371   9
+``u_packer``                        5,025   24
+``u_quad_buffer``                   1,134   2
+``u_release``                       8,250   32
+``u_scoreboard``                    13,737  190
+Total                               48,853  871
+==================================  ======  =====
+
+The scoreboard holds about half of the LVT cells outside the clock tree (190
+of 376), and the layout's worst setup path, into its wait flag, is its own.
+
 What was not run
 ----------------
 

@@ -7,7 +7,10 @@ set ::part_setting(place,density) 0.66
 
 # Threshold recovery
 # The part closes at 800 MHz, where the aim is +50 ps at sign-off, as in release 1.2,
-# with the 5 ps that extraction needs on top.
+# with 5 ps on top for the extraction's optimism. The correlation on the derivative's
+# own layout (runs/14-release-3.0-closure.rst, run 33) read no endpoint within 250 ps
+# of its required time more optimistic than sign-off (the nearest +1.7 ps), so the
+# floor stays at 55 ps.
 set ::part_setting(recovery,setup) 55.0
 
 # Spare cells
