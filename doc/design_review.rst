@@ -5,7 +5,8 @@ Kythira-QDU design review
 Faults found in the plan before design work (R1 to R10), in the design
 since (R11 to R16), in a later reading of the plan with the design
 built (R17 to R20), in the closure after the first sign-off (R21 to
-R26), in the plan of the 1 GHz grade of release 2.0 (G1 to G5), and in
+R26), in the plan of the 1 GHz grade of release 2.0 (G1 to G5) and in
+release 2.0 as released (G6 and G7), and in
 the plan of the compact derivative of release 3.0 (D1 to D5), each with
 the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
@@ -16,6 +17,8 @@ by their plusargs, and model runs by the fault switch whose counterexample
 shows the fault. Rows G1 to G5 come from a reading of the release 2.0 plan
 with the requirements, both limits files and the documents and run records
 of release 1.2. Each was fixed in the plan before the work on the grade.
+Rows G6 and G7 come from a later reading of release 2.0 as released, and
+were closed in release 3.0.
 Rows D1 to D5 come from a reading of the release 3.0 plan, which then
 aimed at a 2:1 outline of 26,300 um2, with the requirements, the macro
 abstracts and the floorplan document, integration notes and run records
@@ -415,6 +418,31 @@ parts to the final database.
      - An earlier release is signed off at its own commit with no lock
        beside the clone, or with the lock that stood at its release.
      - The README's notes on rebuilding earlier releases.
+   * - G6
+     - The margin correlation of the flow with sign-off was made at
+       1.25 ns on release 1.0's layout and not repeated at 1 GHz, though
+       release 2.0's recovery floor of 25 ps, its setup aim of 20 ps and
+       5 ps for the extraction's optimism, rests on it. Had the extraction
+       read setup more than 5 ps optimistic near the floor at 1 GHz, the
+       recovery could have left paths under the aim at sign-off.
+     - medium
+     - The correlation was repeated on release 2.0's layout at 1.0 ns, and
+       made on the derivative's layout at 1.25 ns. The extraction read
+       setup at most 4.5 ps optimistic within 250 ps of the required time
+       (1.9 ps within 35 ps of the floor) at 1 GHz, and never on the
+       derivative, so both floors stand; hold stayed inside the ECO margin.
+     - Runs 32 and 33 (``runs/14-release-3.0-closure.rst``,
+       ``runs/correlation-2.0.txt``, ``runs/correlation-3.0-qdu_c.txt``).
+   * - G7
+     - Release 2.0's worst hold, +7.6 ps at FF, ends on a scan input pin
+       and is timed in the functional mode too, so a reader of the
+       integration notes could take it for a functional path or look for
+       it in the shift mode only.
+     - low
+     - The integration notes give, for each part, the worst hold's corner,
+       mode and path.
+     - The integration notes, sections Timing and Compact derivative, from
+       runs 27 and 30.
    * - D1
      - The plan drew a 2:1 outline of 26,300 um2, a die of about 229 x
        115 um with a core of about 225 x 110 um. The scoreboard row (33.6

@@ -52,6 +52,9 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 29     derivative, first floorplan     FAIL (1)   +61     0    +7.6     0         0    7,160 um2
 30     derivative, record written      PASS       +61     0    +7.6     0         0    7,160 um2
 31     3.0 release commit, release     PASS       +61     0    +7.6     0         0    7,160 um2
+32     2.0 layout, timing at 1 GHz     PART (8)   +23     0    +7.6     0         0    n/r
+33     correlation of run 30           no run     +61     0    +7.6     0         0    7,160 um2
+34     comments of margins, settings   no run     +18 f   0    +10.5 f  0         0    7,220 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -82,7 +85,12 @@ equals run 28's, by ``scripts/check_frozen.py``). Run 29 failed only the
 record check, which had no figures of ``qdu_c`` yet, and run 30 wrote them.
 Run 31 is ``make release`` from a clean checkout of the release commit; it
 signed off ``qdu`` and ``qdu_1g`` on release 2.0's layout as well, with run
-28's figures.
+28's figures. Run 32 timed release 2.0's layout as ``qdu_1g`` (the timing
+checks only), and runs 32 and 33 correlated the flow with sign-off on both
+layouts; run 33's figures are run 30's sign-off run. Run 34 rebuilt both
+layouts after comments of the margins and the derivative's settings changed;
+both final DEFs were byte for byte the earlier ones, and the row gives
+``qdu``'s flow figure at 1 GHz.
 
 Records:
 
@@ -117,9 +125,14 @@ Records:
   the threshold recovery, the power grid, and both grades' figures.
 
 - ``13-release-3.0.rst``: runs 29 to 31 of release 3.0, the derivative's
-  outline, spare lattice trials, flow slack by stage and sign-off, release
-  2.0's layout rebuilt unchanged, the release run from a clean checkout and
-  its CI run.
+  outline, spare lattice trials, flow slack by stage and sign-off, timing by
+  mode and corner, power and the Vt mix by unit, release 2.0's layout
+  rebuilt unchanged, the release run from a clean checkout and its CI run.
+- ``14-release-3.0-closure.rst``: runs 32 to 35, the correlations of the
+  flow with sign-off at 1 GHz on release 2.0's layout and at 800 MHz on the
+  derivative's (``correlation-2.0.txt``, ``correlation-3.0-qdu_c.txt``), the
+  recovery floors, the build folder lock, the derivative's congestion map
+  and the release run.
 
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
