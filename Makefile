@@ -76,7 +76,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
 	release release-qdu release-qdu_c clean FORCE
 
@@ -202,6 +202,25 @@ $(RESULTS_DIR)/floorplan.png: $(RESULTS_DIR)/6_final.def $(FLOW_DIR)/floorplan_p
 doc-pictures: $(PICTURES)
 	cp $(RESULTS_DIR)/layout.png doc/$(DOC_PREFIX)layout.png
 	cp $(RESULTS_DIR)/floorplan.png doc/$(DOC_PREFIX)floorplan.png
+
+# Global-route congestion of the clock-tree stage, for the run records: a heat map
+# picture and its gcell values. OpenROAD can't read the router's databases, so the
+# router writes the stage as DEF first.
+congestion-picture: $(RESULTS_DIR)/congestion.png $(RESULTS_DIR)/congestion.csv
+
+$(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb
+	@mkdir -p $(LOG_DIR)
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(LOG_DIR)/4_cts_def.tcl
+	$(WRITES) $(call layout,$(LOG_DIR)/4_cts_def.tcl,$(LOG_DIR)/4_cts_def.log) > /dev/null \
+		|| { tail -20 $(LOG_DIR)/4_cts_def.log; exit 1; }
+
+$(RESULTS_DIR)/congestion.png $(RESULTS_DIR)/congestion.csv &: $(RESULTS_DIR)/4_cts.def $(FLOW_DIR)/congestion_picture.tcl
+	@mkdir -p $(LOG_DIR)
+	CONGESTION_DEF=$< CONGESTION_PNG=$(abspath $(RESULTS_DIR)/congestion.png) CONGESTION_CSV=$(abspath $(RESULTS_DIR)/congestion.csv) \
+		QT_QPA_PLATFORM=offscreen $(WRITES) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+		$(FLOW_DIR)/congestion_picture.tcl > $(LOG_DIR)/congestion_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/congestion_picture.log; exit 1; }
+	@grep '^congestion:' $(LOG_DIR)/congestion_picture.log
 
 # Hand-off views
 # The timing models take one session a corner, the constraint views one a mode.

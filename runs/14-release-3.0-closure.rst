@@ -1,5 +1,5 @@
 Runs 32 to 35: correlations at both grades, the build folder lock, release 3.0 again
-===================================================================================
+====================================================================================
 
 Release 3.0 (``runs/13-release-3.0.rst``) left two findings of the release 2.0
 review open: the margin correlation of the flow with sign-off had been made at
@@ -46,13 +46,13 @@ all classes, functional mode. A negative figure means that the flow read the
 endpoint more optimistically than sign-off. The shift mode gives the same
 minima.
 
-==============  ======================  ======================  ======================
-View            1.0 at 1.25 ns (run 16)  2.0 at 1.0 ns (run 32)  ``qdu_c`` (run 33)
-==============  ======================  ======================  ======================
-placement       -22.1 .. +10.7          -17.1 .. +21.2          -10.9 .. +30.8
-global route    -18.0 .. +11.5          -11.6 .. +16.6          -12.6 .. +23.2
-extraction      -8.5 .. +9.6            -5.4 .. +10.5           -5.5 .. +9.3
-==============  ======================  ======================  ======================
+==============  ========================  ========================  ========================
+View            1.0 at 1.25 ns (run 16)   2.0 at 1.0 ns (run 32)    ``qdu_c`` (run 33)
+==============  ========================  ========================  ========================
+placement       -22.1 .. +10.7            -17.1 .. +21.2            -10.9 .. +30.8
+global route    -18.0 .. +11.5            -11.6 .. +16.6            -12.6 .. +23.2
+extraction      -8.5 .. +9.6              -5.4 .. +10.5             -5.5 .. +9.3
+==============  ========================  ========================  ========================
 
 The most optimistic endpoints, with the flow's and sign-off's slack:
 
@@ -84,15 +84,15 @@ Sign-off minus flow slack in the functional mode, on the endpoints under
 60 ps for 2.0, under 90 ps for ``qdu_c``, from ``scripts/correlate.py
 --near``):
 
-==============  ======================  ======================  ======================
-View            1.0 at 1.25 ns (run 16)  2.0 at 1.0 ns (run 32)  ``qdu_c`` (run 33)
-==============  ======================  ======================  ======================
-placement       -4.1 .. +94.6           -38.1 .. +110.1         -51.8 .. +81.1
-global route    +6.4 .. +107.5          -21.2 .. +152.3         -7.1 .. +191.6
-extraction      +0.1 .. +42.0           -4.5 .. +48.0           +1.7 .. +45.5
-extraction,     -                       -1.9 .. +48.0           +3.9 .. +45.5
+==============  ========================  ========================  ========================
+View            1.0 at 1.25 ns (run 16)   2.0 at 1.0 ns (run 32)    ``qdu_c`` (run 33)
+==============  ========================  ========================  ========================
+placement       -4.1 .. +94.6             -38.1 .. +110.1           -51.8 .. +81.1
+global route    +6.4 .. +107.5            -21.2 .. +152.3           -7.1 .. +191.6
+extraction      +0.1 .. +42.0             -4.5 .. +48.0             +1.7 .. +45.5
+extraction,     -                         -1.9 .. +48.0             +3.9 .. +45.5
 near the floor
-==============  ======================  ======================  ======================
+==============  ========================  ========================  ========================
 
 On release 2.0's layout the extraction read four paths from the
 ``grant_ready`` input 3.0 to 4.5 ps more optimistically than sign-off, all
@@ -153,6 +153,39 @@ that names the holder. Both ways were seen to fail on ``build/qdu_c``
 
 Timing runs of ``signoff run --only`` with an ``--out`` of their own, such
 as run 32, are not wrapped, and the lock does not order two writers.
+
+The derivative's congestion map
+-------------------------------
+
+.. image:: ../doc/qdu_c_congestion.png
+   :width: 600
+   :alt: Global-route congestion of the derivative's clock tree stage, 50% to 100%
+
+``make PART=qdu_c congestion-picture`` draws the global-route congestion of
+the derivative's clock tree stage (run 30's ``4_cts.odb``, which run 34
+rebuilt equal): the router writes the stage as DEF, and OpenROAD, whose
+global route can write a heat map where the flow's router cannot, routes it
+again with the route stage's layers and capacity adjustments and draws the
+usage of each gcell (``flow/congestion_picture.tcl``). The picture is
+``doc/qdu_c_congestion.png``; its scale starts at 50%. That route took 22
+minutes on one core, against 9 s for the flow's router, so the target is not
+part of ``make signoff``, and its routes differ from the flow's: OpenROAD
+ended with no overflow on any layer (42.7% of the resources used), where the
+flow's global route in run 29 left 189 gcell edges one track over the
+adjusted capacity (``runs/13-release-3.0.rst``).
+
+Of 84,534 gcells, the mean usage is 80.6%, 31,255 are at 90% or more and
+3,027 are full; 1,645 of the full ones lie in the band between the macro
+rows, whose 27,406 gcells average 86.3%. The hottest part of the band runs
+from about x = 52 um, over the west edge of scoreboard bank 1, to about
+x = 128 um, over the east edge of bank 2, where the flow's overflow markers
+stand near x = 53 and x = 124 um; 90 of the flow's 172 markers fall on a
+gcell of the map, and 88 of those are at 90% or more. Other full areas lie
+over scoreboard bank 4 and in the north-east corner above the east column.
+The lower parts of the two channels between the south macros and the gaps
+of the north row are the coolest. The macros read high because their
+obstructions take the lower layers' capacity. Detailed routing cleared
+every edge (0 violations in run 29), so no floorplan change followed.
 
 Found on the way
 ----------------
