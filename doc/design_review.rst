@@ -532,5 +532,5 @@ parts to the final database.
        date.
      - That check, in ``make signoff`` and ``make release``. Run 29
        rebuilt ``qdu`` with the changed scripts and gave the same
-       fingerprint, and so did run 31, ``make release`` from a clean
-       checkout, which applied the release bars to both parts.
+       fingerprint, and so did runs 31 and 35, ``make release`` from a
+       clean checkout, which applied the release bars to both parts.

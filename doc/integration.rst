@@ -379,9 +379,9 @@ Compact derivative
 its die in place of the specification's 3:2 shape and 53% utilization and
 keep every other target. Its figures come from run 30, ``make PART=qdu_c
 signoff-part SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS qdu_c: 29
-passed`` with every project check passing. Run 31, ``make release`` from a
-clean checkout of the release commit ``7ba5ad2``, gave ``SIGNOFF PASS qdu_c:
-29 passed`` on the same layout. As for ``qdu``, figures through the memories
+passed`` with every project check passing. Run 35, ``make release`` from a
+clean checkout of the release commit ``cb04182``, gave ``SIGNOFF PASS qdu_c:
+29 passed`` on the same layout, byte for byte. As for ``qdu``, figures through the memories
 are estimates.
 
 =====================  ==========================================================

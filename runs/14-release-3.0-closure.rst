@@ -199,6 +199,40 @@ Found on the way
   ``constraints/qdu_1g_func.sdc``. Run 31 built the description with
   ``PART=qdu`` and was not affected.
 
+Run 35: release from a clean checkout
+-------------------------------------
+
+Run 35 is ``make release`` in a fresh clone of the release commit
+``cb04182``, with an empty build folder, an empty ``HOME`` and the lock
+beside the clone. It built both layouts, signed off ``qdu`` and ``qdu_1g``
+and then ``qdu_c`` with the release bars, and ran every project check on
+each layout, in 54 minutes 30 seconds, with make's exit status 0::
+
+    SIGNOFF PASS qdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS qdu_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ok   build/qdu/6_final.def equals release 2.0's final DEF (29900ab90a4545c3)
+    SIGNOFF PASS qdu_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check printed its PASS line for both parts (floorplan, frozen
+layout and pin order, Vt mix, clock report, scan shift on 16 chains, reset
+check on RTL and netlists, clock gates, view read-back), and the record
+check found every figure of the three configurations within its bounds of
+``runs/signoff.csv``. The derivative's final DEF is byte for byte run 30's
+(SHA-256 ``96ed9d8c62c20180``), and its sign-off figures are run 30's:
+setup +60.6 ps at SS, hold +7.6 ps, 94.03 mW, 7,159.6 um2 of cells, 42,147
+synthesis cells. The mutant check caught 28 of 30 and 18 of 20 in all three
+configurations, with the same four survivors. Every layout stage and sign-off run
+went through the build folder lock, and none was refused.
+
+After run 35, ``.ci/run`` ran in a second fresh clone of the same commit with
+an empty environment and ``HOME``, alone on the machine. It passed in 11
+minutes 24 seconds: lock, design, bench, coverage, mutants and faults for
+``qdu``, lock, design and bench for ``qdu_1g`` and ``qdu_c``, the bench
+faults and clock gate runs, and for each part synthesis and placement, the
+flow check, the equivalence of the placed netlist (``EQUIVALENT (exit 0)``
+for both), the early sign-off checks, whose sign-off runs now go through the
+build folder lock, and the floorplan check.
+
 What was not run
 ----------------
 

@@ -55,6 +55,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 32     2.0 layout, timing at 1 GHz     PART (8)   +23     0    +7.6     0         0    n/r
 33     correlation of run 30           no run     +61     0    +7.6     0         0    7,160 um2
 34     comments of margins, settings   no run     +18 f   0    +10.5 f  0         0    7,220 um2
+35     3.0 release commit, release     PASS       +61     0    +7.6     0         0    7,160 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -90,7 +91,8 @@ checks only), and runs 32 and 33 correlated the flow with sign-off on both
 layouts; run 33's figures are run 30's sign-off run. Run 34 rebuilt both
 layouts after comments of the margins and the derivative's settings changed;
 both final DEFs were byte for byte the earlier ones, and the row gives
-``qdu``'s flow figure at 1 GHz.
+``qdu``'s flow figure at 1 GHz. Run 35 is ``make release`` from a clean
+checkout of the new release commit, with run 31's verdicts and figures.
 
 Records:
 
