@@ -59,10 +59,32 @@ that fall on macros or channels. We took ten columns and five rows
 fourth unit group at the packer's centre, which gives 36 groups and 792
 cells, so that a metal-only change fits both parts.
 
+Placed cell area by floorplan region (``make PART=qdu_c region-area`` on
+run 29's placed database, without taps, fill and spare cells; the Floorplan
+document, section Cell area by region, gives each region's extent and
+budget at the target density):
+
+=================  =========  =======  =======
+Region             Rows um2   Placed   Density
+=================  =========  =======  =======
+Band west          2,077      1,295    62.3%
+Band middle        2,101      1,261    60.0%
+Band east          2,735      1,675    61.3%
+North row          1,924      1,094    56.9%
+East column north  1,609      1,036    64.4%
+East column south  1,002      539      53.8%
+Channels           3,500      75       2.1%
+=================  =========  =======  =======
+
+Every region stayed under the target density; the east column north of the
+band, which holds most of the release unit, was the fullest.
+
 Global routing left 189 gcell edges one track over the router's adjusted
 capacity, each with free tracks, against 116 on release 2.0's layout. Most
 lie at the pin edges of quad buffer banks 1 and 2 and up their channels, as
-in release 2.0. Detailed routing ended with 0 violations. The flow's worst
+in release 2.0. Detailed routing ended with 0 violations. ``doc/qdu_c_congestion.png``
+is the congestion map of the same clock tree stage
+(``runs/14-release-3.0-closure.rst``). The flow's worst
 slack by stage:
 
 ======================================  ==========  ==========
