@@ -170,6 +170,63 @@ while the setup slack at SS on extracted wires stays at 25 ps or more. That
 floor is the aim at sign-off at 1 GHz, +20 ps (2% of the period, kept
 because the memory views are typical only), plus 5 ps.
 
+Sixteen-bank derivative
+=======================
+
+Small primitives give groups whose four quads lie far apart. The input
+sends the longest prefix of a group whose lanes fall in different banks, and
+every sub-group takes a whole warp half, so a group that splits costs rate.
+With quads at independent random positions, eight banks split a group into
+1.66 sub-groups on average and sixteen banks into 1.35. The derivative
+``qdu_s`` builds the scoreboard from sixteen ``fakeregfile_64x64`` banks,
+which hold the same 1,024 entries of 64 bits as the eight 128 x 64 banks. It
+has ``qdu``'s ports, pin order, register map, latencies and ordering rules,
+so it can replace ``qdu`` in the cluster.
+
+The bank count is the top parameter ``SCOREBOARD_BANKS``. Its default comes
+from the define ``QDU_SCOREBOARD_BANKS``, which is 8 unless the part's
+design description or synthesis sets it to 16. Every unit takes the count
+from the top, and no module is copied for the derivative.
+
+=====================  ==============================  ======================
+Item                   8 banks (``qdu``, ``qdu_c``)    16 banks (``qdu_s``)
+=====================  ==============================  ======================
+Bank of index          ``{y[0], x[1:0]}``              ``{y[1:0], x[1:0]}``
+Row in the bank        ``{y[4:1], x[4:2]}``            ``{y[4:2], x[4:2]}``
+Macro                  ``fakeregfile_128x64``          ``fakeregfile_64x64``
+Bank groups (gates)    4 of 2 banks                    4 of 4 banks
+Post-reset clear       128 cycles                      64 cycles
+One-group warp         two reads of one pair           one read
+=====================  ==============================  ======================
+
+Here x and y are the quad position bits of the scoreboard index
+``{y[4:0], x[4:0]}``. Four quads in a row, four in a column and a 2 x 2
+block at any alignment fall in four different banks with sixteen banks.
+Bank group g holds banks 4g to 4g+3, which stand in one column of the
+floorplan, and each group has its own clock gate, so the block keeps eight
+clock gates. The clear writes all 64 rows of every bank in parallel before
+``quad_ready`` can rise.
+
+The input's bank-conflict logic, each lane's read-data select, the write
+ports and the release's decrement scheduler cover all sixteen banks. A
+decrement whose bank is claimed by the input waits in the release's job
+queue and starts in a later cycle, as with eight banks. The select of each
+lane's read data grows from 8 to 16 inputs. It is driven by a one-hot bank
+register that is written when the lane claims its bank, so the select is
+settled early in the read cycle and the forwarding mux stays the last stage
+before the wait logic.
+
+A split group can fill one warp on its own: its first sub-group opens a warp
+in half 0 and its second sub-group fills half 1. Both halves then point to
+the same quad-buffer slot, one pair word with two lane masks. Eight banks
+read that slot twice, and because a pair is free of writes only every other
+cycle under back-to-back input, the second read waits. With sixteen banks
+the dispatch reads the slot once and sends the second beat from the same
+data with the second half's lane mask and wait flags. The beats carry
+exactly what two reads would give, so nothing changes at the ports but the
+timing. A cycle model of these rules gives 2.96 quads a cycle on scattered
+input with the single read, 2.55 without it and 2.08 with eight banks.
+
 Units and pipeline
 ==================
 
