@@ -1,5 +1,6 @@
 # Floorplan of the compact derivative: outline, macros, pins, taps, power grid and scan flops
 source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/floorplan_steps.tcl
 
 read_platform
 read_verilog $::env(RESULTS_DIR)/synth/qdu.v
@@ -10,50 +11,9 @@ read_timing_setup
 set_dont_touch [get_cells {*u_mode_inverter *u_bypass}]
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Scan flops
-# Every plain flop takes the scan flop of the same clock edge and drive. The reset
-# synchronizer flops keep their asynchronous reset, which no scan flop has, and stay plain.
-
-# The scan flop has two more pins, so the database cannot swap the master in place:
-# a new instance takes over the connections and then the name.
-proc swap_to_scan {inst scan_master scan_enable} {
-  set block [ord::get_db_block]
-  set name [$inst getName]
-  set scan_inst [odb::dbInst_create $block $scan_master "${name}_scan"]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      set pin_name [[$iterm getMTerm] getName]
-      $iterm disconnect
-      [$scan_inst findITerm $pin_name] connect $net
-    }
-  }
-  [$scan_inst findITerm SE] connect $scan_enable
-  odb::dbInst_destroy $inst
-  $scan_inst rename $name
-}
-
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^DFF[HL]Qx} $master_name]} {
-    error "flop [$inst getName] is a $master_name, which has no scan twin; keep it out of synthesis"
-  }
-  if {![regexp {^DFF([HL])QN(x[0-9]+)(_.*)$} $master_name -> edge drive suffix]} {
-    continue
-  }
-  set scan_master [$db findMaster SDF$edge$drive$suffix]
-  if {$scan_master eq "NULL"} {
-    error "no scan flop SDF$edge$drive$suffix for [$inst getName]"
-  }
-  swap_to_scan $inst $scan_master $scan_enable
-  incr swapped
-}
-puts "scan flops: $swapped"
+swap_scan_flops
 
 # Outline
 # The derivative keeps release 2.0's macro arrangement and its core width of 4004
@@ -65,22 +25,10 @@ puts "scan flops: $swapped"
 set sites 4004
 set halo 1.0
 
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::platform(site)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
+set site [platform_site]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-proc master_height {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "no master $name"
-  }
-  return [expr {double([$master getHeight]) / [[ord::get_db_block] getDefUnits]}]
-}
 set stack [expr {[master_height fakeram_256x128] + [master_height fakeregfile_128x64] + 2 * $halo}]
 set track_rows 8
 set rows [expr {$track_rows * int(ceil($stack / ($track_rows * $row_height) - 1e-9))}]
@@ -107,21 +55,6 @@ initialize_floorplan -site $::platform(site) \
 source $::platform(make_tracks)
 
 # Macros
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
-proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIRM
-}
-
-proc master_size {inst} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-}
-
 set quad_banks [macros_of fakeram7_64x256]
 set score_banks [macros_of fakeregfile_128x64]
 set table [macros_of fakeram_256x128]
@@ -141,32 +74,9 @@ set quad_channel 19.98
 set score_channel 16.2
 set east_column_min 19.98
 
-# South row: two quad buffer pairs, then the warp table
-# Each pair is MY then R0, so that both pin edges face the channel between them.
-# Spare width opens the gaps between pair, pair and table once it gives two
-# channels of rows. Otherwise the joints are as wide as the two keep-out halos,
-# since macros a few nanometres apart break the metal spacing of their edge
-# obstructions, and the rest widens the east column.
-set south_fixed [expr {4 * $quad_width + 2 * $quad_channel + $table_width + $east_column_min}]
-set spare [expr {$core_width - $south_fixed}]
-if {$spare < 0} {
-  error "core too narrow for the south row by [expr {-$spare}] um"
-}
-set row_gap [expr {ceil(2.0 * $halo / $site_width) * $site_width}]
-if {$spare >= 2 * $min_gap} {
-  set row_gap [snap [expr {$spare / 3.0}] $site_width]
-}
-set x $core_lx
-foreach {west east} $quad_banks {
-  place_at $west $x $core_ly MY
-  set x [snap [expr {$x + $quad_width + $quad_channel}] $site_width]
-  place_at $east $x $core_ly R0
-  set x [snap [expr {$x + $quad_width + $row_gap}] $site_width]
-}
-
-# The warp table's pins face east, to the release unit in the east column.
-place_at $table $x $core_ly MY
-set east_column_x [expr {$x + $table_width}]
+# South row
+set east_column_x [place_south_row $quad_banks $table $core_lx $core_ly $core_width $site_width $halo \
+  $min_gap $quad_channel $east_column_min]
 
 # North row: four scoreboard bank groups, banks 2g and 2g+1, each MY then R0
 # facing a channel that opens south. The first group is flush with the west edge
@@ -195,16 +105,6 @@ if {$score_y - $table_top < 2 * $halo} {
 set macro_strap_pitch 2.16
 set pin_phase 1.026
 set west_pin_phase 0.8
-proc nearest_shift {phase target pitch} {
-  set shift [expr {$target - $phase}]
-  if {$shift > $pitch / 2.0} {
-    set shift [expr {$shift - $pitch}]
-  }
-  if {$shift < -$pitch / 2.0} {
-    set shift [expr {$shift + $pitch}]
-  }
-  return $shift
-}
 set group 0
 foreach {west east} $score_banks {
   set x [snap [expr {$core_lx + $group * $group_pitch}] $site_width]
@@ -226,17 +126,6 @@ set band_high $score_y
 puts [format "band %.1f to %.1f um, east column from %.1f um" $band_low $band_high $east_column_x]
 
 # Channel blockages
-# The placer crowds the channels between facing pins, and global routing then
-# overflows at their mouths. A soft blockage keeps global placement out of each
-# channel, while legalization may still put hold and repair buffers next to the pins.
-proc block_channel {left right} {
-  set left_box [$left getBBox]
-  set right_box [$right getBBox]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [$left_box xMax] [expr {max([$left_box yMin], [$right_box yMin])}] \
-    [$right_box xMin] [expr {min([$left_box yMax], [$right_box yMax])}]]
-  $blockage setSoft
-}
 foreach {west east} $quad_banks {
   block_channel $west $east
 }
@@ -245,174 +134,13 @@ foreach {west east} $score_banks {
 }
 
 # Pins
-suppress_message PPL 70
-# Each edge is a list of pin groups, placed in the order given with a group centred on
-# its logic, and groups pushed apart where they would overlap. Pins alternate between
-# two layers, so each layer sees twice the step.
-proc place_edge {edge groups step low high} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set die [$block getDieArea]
-  if {$edge eq "north"} {
-    set layers {M5 M7}
-    set fixed [expr {double([$die yMax]) / $dbu}]
-  } else {
-    set layers {M4 M6}
-    set fixed [expr {$edge eq "west" ? double([$die xMin]) / $dbu : double([$die xMax]) / $dbu}]
-  }
-  set starts {}
-  set previous_end $low
-  foreach group $groups {
-    lassign $group centre names
-    set length [expr {[llength $names] * $step}]
-    set start [expr {max($centre - $length / 2.0, $previous_end)}]
-    lappend starts $start
-    set previous_end [expr {$start + $length}]
-  }
-  if {$previous_end > $high} {
-    error "$edge pins end at $previous_end um, beyond $high um"
-  }
-  set index 0
-  set order {}
-  foreach group $groups start $starts {
-    set position [expr {$start + $step / 2.0}]
-    foreach name [lindex $group 1] {
-      set layer [lindex $layers [expr {$index % 2}]]
-      if {$edge eq "north"} {
-        set location [list $position $fixed]
-      } else {
-        set location [list $fixed $position]
-      }
-      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-      lappend order [format "%-6s %-5s %9.3f  %s" $edge $layer $position $name]
-      set position [expr {$position + $step}]
-      incr index
-    }
-  }
-  return $order
-}
+place_block_pins $core_lx $core_ly $core_ux $core_uy $band_low $band_high $halo
 
-proc bus {name width {first 0}} {
-  set bits {}
-  for {set bit $first} {$bit < $first + $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-# West: lanes 0 to 3 from south to north, each lane's valid below its 128 data bits
-# in ascending order, and quad_ready at the north end of the group.
-# The 517 pins need more than the band, and the corner macros block M4 beside it. In
-# the band the pins alternate between M4 and M6; those that do not fit go on M6 alone
-# at two M6 tracks, half below the band beside quad buffer bank 0 and half above it
-# beside scoreboard bank 0.
-proc place_west {names low high} {
-  set block [ord::get_db_block]
-  set fixed [expr {double([[$block getDieArea] xMin]) / [$block getDefUnits]}]
-  set band_step 0.096
-  set outer_step 0.128
-  set count [llength $names]
-  set inner [expr {min($count, int(floor(($high - $low) / $band_step)))}]
-  set outer [expr {$count - $inner}]
-  set south [expr {$outer / 2}]
-  set positions {}
-  for {set index 0} {$index < $south} {incr index} {
-    lappend positions [list [expr {$low - ($south - $index) * $outer_step}] M6]
-  }
-  set first [expr {$low + (($high - $low) - $inner * $band_step) / 2.0}]
-  for {set index 0} {$index < $inner} {incr index} {
-    lappend positions [list [expr {$first + ($index + 0.5) * $band_step}] [lindex {M4 M6} [expr {$index % 2}]]]
-  }
-  set top [expr {$first + $inner * $band_step}]
-  for {set index 0} {$index < $outer - $south} {incr index} {
-    lappend positions [list [expr {$top + ($index + 1) * $outer_step}] M6]
-  }
-  set order {}
-  foreach name $names position $positions {
-    lassign $position y layer
-    place_pin -pin_name $name -layer $layer -location [list $fixed $y] -force_to_die_boundary
-    lappend order [format "%-6s %-5s %9.3f  %s" west $layer $y $name]
-  }
-  return $order
-}
-
-set west_pins {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend west_pins "quad_valid\[$lane\]" {*}[bus quad_data 128 [expr {128 * $lane}]]
-}
-lappend west_pins quad_ready
-set band_centre [expr {($band_low + $band_high) / 2.0}]
-set pin_order [place_west $west_pins [expr {$band_low + $halo}] [expr {$band_high - $halo}]]
-
-# East: the completion and grant link faces the release unit beside the warp table,
-# south of the band. Above it the warp link runs from south to north, controls
-# first and then slots 0 to 3 of warp_data in ascending order.
-set release_pins [list grant_ready grant_valid {*}[bus grant_id 8] cmpl_credit cmpl_valid {*}[bus cmpl_id 8]]
-set warp_pins [list warp_ready warp_valid warp_last {*}[bus warp_id 8] {*}[bus warp_qvalid 4] \
-  {*}[bus warp_wait 4] {*}[bus warp_data 512]]
-set release_centre [expr {($core_ly + $band_low) / 2.0}]
-set east_step [expr {max(0.096, min(0.192, ($band_high - $band_low) / [llength $warp_pins]))}]
-lappend pin_order {*}[place_edge east [list [list $release_centre $release_pins] \
-  [list $band_centre $warp_pins]] $east_step $core_ly $core_uy]
-
-# North: core clock, reset and scan controls at the centre, where the clock tree
-# starts, the APB link and its own scan chain (15) beside them to the west, and
-# scan chains 0 to 14 as in and out pairs above the strips that they cover.
-set chains 16
-set centre_x [expr {($core_lx + $core_ux) / 2.0}]
-set apb_pins [list apb_clk apb_rst_n apb_psel apb_penable apb_pwrite {*}[bus apb_paddr 12] \
-  {*}[bus apb_pwdata 32] {*}[bus apb_pstrb 4] {*}[bus apb_pprot 3] {*}[bus apb_prdata 32] \
-  apb_pready apb_pslverr "scan_in\[15\]" "scan_out\[15\]"]
-set north_step 0.144
-set north_groups {}
-set strip_width [expr {$core_width / ($chains - 1)}]
-for {set chain 0} {$chain < $chains - 1} {incr chain} {
-  lappend north_groups [list [expr {$core_lx + ($chain + 0.5) * $strip_width}] \
-    [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
-}
-lappend north_groups [list $centre_x {core_rst_n core_clk scan_mode scan_en}]
-lappend north_groups [list [expr {$centre_x - $strip_width}] $apb_pins]
-set north_groups [lsort -real -index 0 $north_groups]
-lappend pin_order {*}[place_edge north $north_groups $north_step $core_lx $core_ux]
-
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced] > 0} {
-  error "ports without a pin: $unplaced"
-}
-
-set order_file [open $::env(RESULTS_DIR)/pin_order.txt w]
-puts $order_file "# edge  layer  position_um  port (west and east: y from south; north: x from west)"
-puts $order_file [join $pin_order \n]
-close $order_file
-
-# Taps
-set tap_distance 25.0
-tapcell -distance $tap_distance \
-  -tapcell_master $::platform(tap_cell) \
-  -endcap_master $::platform(tap_cell) \
-  -halo_width_x $halo \
-  -halo_width_y $halo
+place_taps $halo
 
 # Power grid
 source $::env(PART_DIR)/pdn.tcl
 
-# Utilization at the floorplan
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set floorplan_utilization [expr {100.0 * $placed_area / $core_width / $core_height}]
-write_report floorplan_area.rpt {report_design_area}
-puts [format "utilization %.1f%% (cells, taps and macros over the core)" $floorplan_utilization]
-
-# The figure stays in the database, so later stages and the floorplan check can
-# read the starting utilization after repair has added cells.
-odb::dbDoubleProperty_create $block floorplan_utilization_pct $floorplan_utilization
+record_utilization $core_width $core_height
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
