@@ -23,7 +23,14 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n apb_rst_n}
 
 # Design and constraints
-read_rtl -top qdu $argv
+# A part's defines, such as the sixteen-bank derivative's bank count
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top qdu {*}$defines $argv
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # The reset bypass cells that the RTL instantiates stay as written

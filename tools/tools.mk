@@ -22,16 +22,16 @@ layout_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(3).tcl &&
 	$(LAYPNR) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(3) $(3).tcl
 
 # Lint of the RTL as synthesis reads it
-synthesis_lint = $(GATESYN) lint --top $(TOP) $(RTL_FILES) $(MACRO_MODELS) $(RESULTS_DIR)/lint/cells.v
+synthesis_lint = $(GATESYN) lint --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) $(MACRO_MODELS) $(RESULTS_DIR)/lint/cells.v
 
 # One bench run: $(call simulate,PLUSARGS,LOG)
-simulate = $(POPPY) sim --top $(BENCH_TOP) --seed 1 --threads $(NUM_THREADS) \
+simulate = $(POPPY) sim --top $(BENCH_TOP) --seed 1 --threads $(NUM_THREADS) $(addprefix -D,$(RTL_DEFINES)) \
 	$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS) $(BENCH_FILES) $(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
 
 # Equivalence of a layout netlist with the RTL in functional mode
 # The reference has no scan outputs, and the netlist copy loses them too; scan_en and
 # scan_mode are held low. Both clocks are listed, so the pulse rule is off.
-equiv_reference = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+equiv_reference = $(GATESYN) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	--findings $(EQUIV_DIR)/golden/$(TOP)_ref.found -o $(EQUIV_DIR)/golden/$(TOP)_ref.v $(RTL_FILES)
 equiv_strip_scan = perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+(\[15:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
 	$(1) > $(2)
