@@ -63,5 +63,5 @@ export equiv_job
 export LAYOUT_TOOL := $(LAYPNR)
 
 # Simulator command lines for the project's own reset and scan checks
-export SIMULATOR := $(POPPY) sim --seed 1 --timescale 1ns/1ps
+export SIMULATOR := $(POPPY) sim --seed 1 --timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES))
 export GATE_SIMULATOR := $(POPPY) sim --seed 1 --timescale 1ns/1ps -nospecify
