@@ -14,13 +14,16 @@ FLOW_HOME ?= /opt/orfs/flow
 # and signed off twice: as qdu with the specification's 800 MHz limits and as qdu_1g
 # with the 1 GHz grade's. qdu_c is the compact derivative, closed at 800 MHz on its
 # own outline and signed off as qdu_c. The derivative's floorplan, grid and settings
-# lie in flow/qdu_c, which only its stages read. Every layout target works on
-# PART, so "make PART=qdu_c route" builds the derivative's routed database.
-PARTS := qdu qdu_c
+# lie in flow/qdu_c, which only its stages read. qdu_s is the sixteen-bank
+# derivative, the same sources with the scoreboard bank count at 16, closed at
+# 800 MHz on its own outline from flow/qdu_s. Every layout target works on PART, so
+# "make PART=qdu_c route" builds the compact derivative's routed database.
+PARTS := qdu qdu_c qdu_s
 PART ?= qdu
 GRADE := qdu_1g
 DESIGN_JSON := design.json
 GRADE_DESIGN := build/$(GRADE)/design.json
+BANKS_DESIGN := build/designs/qdu_s.json
 
 ifeq ($(PART),qdu)
 CONFIGS := qdu $(GRADE)
@@ -36,6 +39,14 @@ PART_DIR := flow/qdu_c
 FLOORPLAN_SCRIPT := $(PART_DIR)/floorplan.tcl
 VIEW_MODES := func shift
 DOC_PREFIX := qdu_c_
+else ifeq ($(PART),qdu_s)
+CONFIGS := qdu_s
+SDC_FUNC := constraints/$(TOP)_func.sdc
+PART_DIR := flow/qdu_s
+FLOORPLAN_SCRIPT := $(PART_DIR)/floorplan.tcl
+VIEW_MODES := func shift
+DOC_PREFIX := qdu_s_
+RTL_DEFINES := QDU_SCOREBOARD_BANKS=16
 else
 $(error PART is $(PART), not one of $(PARTS))
 endif
@@ -49,7 +60,9 @@ FLOW_DIR := flow
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(GRADE)_func.sdc $(SDC_SHIFT)
 CHECK_DIR := build/checks/$(PART)
-export PART PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR PART_DIR VIEW_MODES
+# The 8-bank parts read the RTL with no define, as release 3.0 did.
+RTL_DEFINES ?=
+export PART PLATFORM_DIR RESULTS_DIR FLOW_DIR SDC_FUNC SDC_SHIFT NUM_THREADS FLOW_HOME DESIGN_JSON CHECK_DIR PART_DIR VIEW_MODES RTL_DEFINES
 
 # Sources and bench, as design.json lists them
 design = $(shell [[ -f $(DESIGN_JSON) ]] && python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
@@ -73,12 +86,12 @@ PLATFORM := $(PLATFORM_DIR)/platform.tcl
 WRITES := scripts/folder_lock.sh write $(RESULTS_DIR)
 READS := scripts/folder_lock.sh read $(RESULTS_DIR)
 SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
-FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
+FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/floorplan_steps.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design banks-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
-	release release-qdu release-qdu_c clean FORCE
+	release release-qdu release-qdu_c release-qdu_s clean FORCE
 
 all: final
 
@@ -105,7 +118,7 @@ $(PLATFORM): $(SETUP_STAMP)
 synth: $(SYNTH_NETLIST)
 
 $(HASH_DIR)/synth.sha: $(PLATFORM) FORCE
-	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SETUP_STAMP) $(PLATFORM))
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SETUP_STAMP) $(PLATFORM),$(RTL_DEFINES))
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(@D)
@@ -150,6 +163,22 @@ $(GRADE_DESIGN): design.json Makefile
 		assert core["port"] == "core_clk", "the first clock of design.json is not core_clk"; \
 		core["period_ns"] = 1.0; core["target_ns"] = 1.0; \
 		d["flow"]["sdc"] = ["constraints/$(GRADE)_func.sdc"]; \
+		print(json.dumps(d, indent=2))' > $@.new
+	mv $@.new $@
+
+# Description of the sixteen-bank derivative
+# design.json with the bank count's define at 16 and the 64 x 64 register file in
+# place of the 128 x 64, so that the bench, the mutants and the sign-off command's
+# reads of the RTL see sixteen banks.
+banks-design: $(BANKS_DESIGN)
+
+$(BANKS_DESIGN): design.json Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json; \
+		d = json.load(open("design.json")); \
+		assert "defines" not in d, "design.json sets defines already"; \
+		d["defines"] = {"QDU_SCOREBOARD_BANKS": 16}; \
+		d["macros"] = ["fakeregfile_64x64" if name == "fakeregfile_128x64" else name for name in d["macros"]]; \
 		print(json.dumps(d, indent=2))' > $@.new
 	mv $@.new $@
 
@@ -308,16 +337,19 @@ cell-kinds:
 	scripts/cell_kinds.sh $(RESULTS_DIR) place=3_place.odb cts=4_cts.odb route=5_route.odb eco=5_eco.odb final=6_final.odb
 
 # Continuous integration
-# The bench and its checks run once, since both parts share the RTL and the bench;
-# each part is then synthesized, placed and checked.
+# The bench and its checks run on the eight-bank RTL once, since qdu and qdu_c share it,
+# and again at sixteen banks for qdu_s; each part is then synthesized, placed and
+# checked.
 test: ci
 
-ci: $(GRADE_DESIGN)
+ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS)
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/$(GRADE).ci
 	signoff run signoff/qdu_c.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/qdu_c.ci
+	signoff run signoff/qdu_s.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/qdu_s.ci
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
+	$(MAKE) PART=qdu_s clock-gates
 	for part in $(PARTS); do $(MAKE) --no-print-directory PART=$$part ci-part; done
 
 ci-part:
@@ -370,7 +402,7 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_NETLIST)
 	$(equiv_check)
 
 # Constraints and taps of the placed design against the limits of each of its configurations
-early: $(RESULTS_DIR)/3_place.def $(GRADE_DESIGN)
+early: $(RESULTS_DIR)/3_place.def $(GRADE_DESIGN) $(BANKS_DESIGN)
 	for config in $(CONFIGS); do \
 		$(READS) signoff run signoff/$$config.toml --early $< --out build/signoff/$$config.early -j $(NUM_THREADS) || exit 1; \
 	done
@@ -433,9 +465,9 @@ model:
 # Sign-off from a clean checkout to GDS, then the project's own checks
 # Each part's layout is signed off against each of its configurations: qdu against
 # the specification's limits at 800 MHz and qdu_1g against the 1 GHz grade's, both on
-# release 2.0's layout, and qdu_c on the derivative's. The project's checks of the RTL
-# run once, with the part qdu. Every check runs even when an earlier one fails, and
-# the target fails if any did.
+# release 2.0's layout, and qdu_c and qdu_s on their own. The project's checks of the
+# RTL run with the part qdu for eight banks and with qdu_s for sixteen. Every check
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -445,7 +477,7 @@ signoff:
 	done; \
 	if [[ -n "$$failed" ]]; then echo "failed parts:$$failed"; exit 1; fi
 
-signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
+signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN) $(BANKS_DESIGN)
 	@mkdir -p $(LOG_DIR)
 	failed=""; \
 	for config in $(CONFIGS); do \
@@ -457,7 +489,7 @@ signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN)
 	CLOCK_REPORT_INPUT=$(RESULTS_DIR)/6_final.def CLOCK_REPORT_SDC=$(SDC_FUNC) \
 		openroad -no_init -no_splash -exit scripts/clock_report.tcl || failed="$$failed clocks"; \
 	scripts/scan_shift.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/reports/scan_chains.rpt || failed="$$failed scan_shift"; \
-	if [[ $(PART) == $(TOP) ]]; then \
+	if [[ $(PART) != qdu_c ]]; then \
 		scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 		$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
 	fi; \
@@ -475,7 +507,7 @@ release:
 	done; \
 	if [[ -n "$$failed" ]]; then echo "release failed:$$failed"; exit 1; fi
 
-release-qdu release-qdu_c: release-%:
+release-qdu release-qdu_c release-qdu_s: release-%:
 	if grep -Eq '^$*(_1g)?:' signoff/pending; then \
 		echo "$*: signoff/pending has rows, so the release bars are not applied"; \
 		$(MAKE) --no-print-directory PART=$* signoff-part; \
@@ -484,6 +516,6 @@ release-qdu release-qdu_c: release-%:
 	fi
 
 clean:
-	rm -rf $(addprefix build/,$(PARTS)) build/$(GRADE) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
+	rm -rf $(addprefix build/,$(PARTS)) build/$(GRADE) $(dir $(BANKS_DESIGN)) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks
 
 FORCE:

@@ -4,7 +4,7 @@ set kit [file join $env(FLOW_HOME) platforms asap7]
 set out [expr {[llength $argv] ? [lindex $argv 0] : "build/platform"}]
 set vts {R L}
 set corners {SS TT FF}
-set macros {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128}
+set macros {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128}
 
 proc copy_into {source folder} {
     file mkdir $folder
