@@ -204,6 +204,7 @@ def layer(fill, frame=None, pattern=0, width=1):
 macro_styles = {
     "fakeram7_64x256": ("#90caf9", "#0d47a1", "quad buffer"),
     "fakeregfile_128x64": ("#a5d6a7", "#1b5e20", "scoreboard"),
+    "fakeregfile_64x64": ("#a5d6a7", "#1b5e20", "scoreboard"),
     "fakeram_256x128": ("#ffcc80", "#e65100", "warp table"),
 }
 other_macro = ("#e0e0e0", "#424242", "other macro")
@@ -310,10 +311,11 @@ def write(text, x, y, size, color="#000000", angle=0, anchor="center", bold=Fals
 
 
 # Macro names
-# A label gives the instance path down to the bank, without the wrapper's u_bank.u_ram
-# or u_ram, and the cell name below it where the macro has room for it.
+# A label gives the instance path down to the bank, without the wrapper's u_bank.u_ram,
+# u_bank.gen_ram.u_ram or u_ram, and the cell name below it where the macro has room
+# for it.
 for name, master, box, strip in macros:
-    lines = re.sub(r"\.u_bank\.u_ram$|\.u_ram$", "", name).split(".")
+    lines = re.sub(r"\.u_bank(\.gen_ram)?\.u_ram$|\.u_ram$", "", name).split(".")
     width = box.width() * dbu * scale
     height = box.height() * dbu * scale
     upright = height > 1.5 * width

@@ -33,9 +33,10 @@ set core_height [expr {$core_uy - $core_ly}]
 
 # Part
 # The part qdu is release 2.0's layout, with its outline held; qdu_c is the compact
-# derivative, whose outline the flow derives from the macro stack.
+# derivative, whose outline the flow derives from the macro stack; qdu_s is the
+# sixteen-bank derivative, whose outline the flow derives from its own netlist.
 set part [expr {[info exists ::env(PART)] ? $::env(PART) : "qdu"}]
-if {$part ni {qdu qdu_c}} {
+if {$part ni {qdu qdu_c qdu_s}} {
   error "unknown part $part"
 }
 
@@ -56,7 +57,18 @@ if {$recorded eq "NULL"} {
 }
 
 set aspect [expr {$core_width / $core_height}]
-if {$part eq "qdu"} {
+if {$part eq "qdu_s"} {
+  # Outline of the sixteen-bank derivative: whole sites by whole eight-row blocks, 3:2
+  # with the long side west to east, and 52% to 55% utilization at the floorplan
+  set site [[lindex [$block getRows] 0] getSite]
+  set sites [expr {double([$core dx]) / [$site getWidth]}]
+  set rows [expr {double([$core dy]) / [$site getHeight]}]
+  set whole [expr {[$core dx] % [$site getWidth] == 0 && [$core dy] % (8 * [$site getHeight]) == 0}]
+  set start [expr {$recorded eq "NULL" ? 0.0 : [$recorded getValue]}]
+  judge outline [expr {$whole && abs($aspect - 1.5) <= 0.05 && $start >= 52.0 && $start <= 55.0}] \
+    [format "core %.3f x %.3f um (%g sites, %g rows), %.2f:1 west to east, %.1f%% at the floorplan (52%% to 55%%)" \
+      $core_width $core_height $sites $rows $aspect $start]
+} elseif {$part eq "qdu"} {
   # Outline, held at the signed-off 4004 sites by 536 rows
   set held [expr {abs($core_width - 216.216) < 0.001 && abs($core_height - 144.72) < 0.001}]
   judge outline [expr {$held && abs($aspect - 1.5) <= 0.05}] \
@@ -188,8 +200,12 @@ judge taps [expr {$row_count > 0 && [llength $bare_rows] == 0}] \
   [expr {[llength $bare_rows] == 0 ? "$row_count row segments, each with a tap" : "[llength $bare_rows] rows without a tap: [join [lrange $bare_rows 0 3] {; }]"}]
 
 # Orientation: pairs MY then R0 from west to east, pins facing their channel
+# The sixteen-bank derivative's scoreboard stands in two tiers, judged below.
 set orientation_faults {}
-set rows [list [macros_of fakeram7_64x256] south [macros_of fakeregfile_128x64] north]
+set rows [list [macros_of fakeram7_64x256] south]
+if {$part ne "qdu_s"} {
+  lappend rows [macros_of fakeregfile_128x64] north
+}
 foreach {row edge} $rows {
   if {[llength $row] == 0 || [llength $row] % 2} {
     lappend orientation_faults "[llength $row] macros in the $edge row"
@@ -217,6 +233,95 @@ if {[llength $table] != 1 || [[lindex $table 0] getOrient] ne "MY"} {
 }
 judge orientation [expr {[llength $orientation_faults] == 0}] \
   [expr {[llength $orientation_faults] == 0 ? "pairs MY then R0, warp table MY" : [join [lrange $orientation_faults 0 5] "; "]}]
+
+# Scoreboard tiers of the sixteen-bank derivative
+# Eight banks stand at the north edge, up to the 16 nm that the M4 tracks leave, and
+# eight directly below them, more than the two keep-out halos apart and less than
+# 3 um. Each column is a west bank MY and an east bank R0 in both tiers at the same x,
+# so that the pin edges of all four face one channel.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    return none
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+proc west_to_east {a b} {
+  return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
+}
+
+if {$part eq "qdu_s"} {
+  set tier_faults {}
+  set quad_count [llength [macros_of fakeram7_64x256]]
+  set banks [macros_of fakeregfile_64x64]
+  set others [expr {[llength $macros] - $quad_count - [llength $banks] - [llength $table]}]
+  if {$quad_count != 4 || [llength $banks] != 16 || [llength $table] != 1 || $others != 0} {
+    lappend tier_faults "$quad_count quad buffer banks, [llength $banks] scoreboard banks, [llength $table] warp tables\
+      and $others other macros, not 4, 16, 1 and none"
+  }
+  set tiers [dict create]
+  foreach inst $banks {
+    dict lappend tiers [[$inst getBBox] yMin] $inst
+  }
+  set north_gap 0.0
+  set tier_gap 0.0
+  if {[dict size $tiers] != 2} {
+    lappend tier_faults "banks at [dict size $tiers] heights, not 2"
+  } else {
+    lassign [lsort -integer -decreasing [dict keys $tiers]] upper_y lower_y
+    set north_gap [expr {[$core yMax] - [[[lindex [dict get $tiers $upper_y] 0] getBBox] yMax]}]
+    set tier_gap [expr {$upper_y - [[[lindex [dict get $tiers $lower_y] 0] getBBox] yMax]}]
+    if {$north_gap > round(0.05 * $dbu)} {
+      lappend tier_faults [format "upper tier %.3f um below the north edge" [um $north_gap]]
+    }
+    if {$tier_gap < round(2.0 * $halo * $dbu) || $tier_gap >= round(3.0 * $dbu)} {
+      lappend tier_faults [format "%.3f um between the tiers" [um $tier_gap]]
+    }
+    set columns [dict create]
+    foreach y [list $upper_y $lower_y] name {upper lower} {
+      set tier [lsort -command west_to_east [dict get $tiers $y]]
+      if {[llength $tier] != 8} {
+        lappend tier_faults "[llength $tier] banks in the $name tier"
+        continue
+      }
+      foreach {west east} $tier {
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+          lappend tier_faults "[$west getName] [$west getOrient], [$east getName] [$east getOrient]"
+        }
+        foreach inst [list $west $east] facing {east west} {
+          set edge [pin_edge $inst]
+          if {$edge ne $facing} {
+            lappend tier_faults "[$inst getName] has its pins on its $edge edge, away from the channel"
+          }
+        }
+        dict lappend columns $name [list [[$west getBBox] xMin] [[$east getBBox] xMin]]
+      }
+    }
+    if {[dict size $columns] == 2 && [dict get $columns upper] ne [dict get $columns lower]} {
+      lappend tier_faults "the lower tier's columns are not under the upper tier's"
+    }
+  }
+  judge tiers [expr {[llength $tier_faults] == 0}] \
+    [expr {[llength $tier_faults] == 0 ? [format "16 banks in 4 columns, %.3f um below the north edge, %.3f um between the tiers" \
+      [um $north_gap] [um $tier_gap]] : [join [lrange $tier_faults 0 5] "; "]}]
+}
 
 # Pin sides and layers
 set max_level [[[[ord::get_db] getTech] findLayer $::platform(max_layer)] getRoutingLevel]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 2.0's layout against its fingerprint, and the derivative's pins against 2.0's order."""
+"""Released layouts against their fingerprints, and the derivatives' pins against release 2.0's order."""
 
 import argparse
 import hashlib
@@ -7,7 +7,13 @@ import re
 import sys
 from pathlib import Path
 
-FINGERPRINT = Path("tests/cases/frozen/qdu_2.0_final_def.sha256")
+# Each part's released layout, whose final DEF it must keep, and whether it must keep
+# release 2.0's pin order
+PARTS = {
+    "qdu": ("2.0", False),
+    "qdu_c": ("3.0", True),
+    "qdu_s": (None, True),
+}
 PIN_ORDER = Path("doc/pin_order.txt")
 EDGES = ("west", "east", "north")
 
@@ -24,6 +30,10 @@ def fail(message):
     print(f"FAIL {message}")
     print("FROZEN CHECK FAIL")
     sys.exit(1)
+
+
+def fingerprint_file(part):
+    return Path(f"tests/cases/frozen/{part}_{PARTS[part][0]}_final_def.sha256")
 
 
 # DEF fingerprint
@@ -43,39 +53,43 @@ def fingerprint(def_path):
     return digest.hexdigest(), kept, dropped
 
 
-def read_fingerprint():
-    if not FINGERPRINT.is_file():
-        fail(f"{FINGERPRINT} is missing")
-    for line in FINGERPRINT.read_text().splitlines():
+def read_fingerprint(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    for line in path.read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split()
         if len(fields) != 2 or not re.fullmatch(r"[0-9a-f]{64}", fields[0]) or not fields[1].isdigit():
-            fail(f"{FINGERPRINT}: cannot read '{line}'")
+            fail(f"{path}: cannot read '{line}'")
         return fields[0], int(fields[1])
-    fail(f"{FINGERPRINT} holds no fingerprint")
+    fail(f"{path} holds no fingerprint")
 
 
-def write_fingerprint(def_path, source):
+def write_fingerprint(part, def_path, source):
+    path = fingerprint_file(part)
     digest, kept, dropped = fingerprint(def_path)
-    FINGERPRINT.parent.mkdir(parents=True, exist_ok=True)
-    FINGERPRINT.write_text(
-        "# Fingerprint of release 2.0's final DEF of qdu: sha256 of its lines, less comment\n"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(
+        f"# Fingerprint of release {PARTS[part][0]}'s final DEF of {part}: sha256 of its lines, less comment\n"
         "# lines that carry a date, and the count of lines hashed. Written by\n"
         f"# scripts/check_frozen.py --write from {source}.\n"
         f"{digest} {kept}\n"
     )
-    print(f"wrote {FINGERPRINT}: {digest} over {kept} lines ({dropped} dated lines left out)")
+    print(f"wrote {path}: {digest} over {kept} lines ({dropped} dated lines left out)")
 
 
-def check_layout(def_path):
-    expected, expected_lines = read_fingerprint()
+def check_layout(part, def_path):
+    release = PARTS[part][0]
+    expected, expected_lines = read_fingerprint(fingerprint_file(part))
     digest, kept, dropped = fingerprint(def_path)
     print(f"info {def_path}: {kept} lines hashed, {dropped} dated comment lines left out")
     if digest != expected or kept != expected_lines:
-        fail(f"{def_path} is not release 2.0's layout: sha256 {digest} over {kept} lines, "
-             f"release 2.0 {expected} over {expected_lines}")
-    print(f"ok   {def_path} equals release 2.0's final DEF ({digest[:16]})")
+        print(f"FAIL {def_path} is not release {release}'s layout: sha256 {digest} over {kept} lines, "
+              f"release {release} {expected} over {expected_lines}")
+        return 1
+    print(f"ok   {def_path} equals release {release}'s final DEF ({digest[:16]})")
+    return 0
 
 
 # Pin order
@@ -142,26 +156,32 @@ def check_pin_order(def_path):
             detail += f"; position {first} holds {found[edge][first]}, release 2.0 {expected[edge][first]}"
         print(f"FAIL {edge:5s} {detail}")
     if faults:
-        fail(f"{def_path}: pin order differs from release 2.0's on {faults} edges")
+        print(f"FAIL {def_path}: pin order differs from release 2.0's on {faults} edges")
+    return faults
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("part", choices=["qdu", "qdu_c"])
+    parser.add_argument("part", choices=list(PARTS))
     parser.add_argument("def_path")
-    parser.add_argument("--write", metavar="SOURCE", help="write the fingerprint of qdu's DEF, naming its run")
+    parser.add_argument("--write", metavar="SOURCE", help="write the fingerprint of a released DEF, naming its run")
     args = parser.parse_args()
     if not Path(args.def_path).is_file():
         fail(f"{args.def_path} is missing")
+    release, keeps_pin_order = PARTS[args.part]
     if args.write:
-        if args.part != "qdu":
-            fail("only qdu has a fingerprint")
-        write_fingerprint(args.def_path, args.write)
+        if release is None:
+            fail(f"{args.part} has no released layout")
+        write_fingerprint(args.part, args.def_path, args.write)
         return
-    if args.part == "qdu":
-        check_layout(args.def_path)
-    else:
-        check_pin_order(args.def_path)
+    faults = 0
+    if release is not None:
+        faults += check_layout(args.part, args.def_path)
+    if keeps_pin_order:
+        faults += check_pin_order(args.def_path)
+    if faults:
+        print("FROZEN CHECK FAIL")
+        sys.exit(1)
     print("FROZEN CHECK PASS")
 
 

@@ -21,6 +21,19 @@ set quad [lmap inst [macros_of fakeram7_64x256] {corners [$inst getBBox]}]
 set score [lmap inst [macros_of fakeregfile_128x64] {corners [$inst getBBox]}]
 set table [corners [[lindex [macros_of fakeram_256x128] 0] getBBox]]
 lassign [corners [$block getCoreArea]] core_lx core_ly core_ux core_uy
+
+# Sixteen banks stand in two tiers. Each lower bank is taken up to the upper tier's
+# top, so that the eight boxes give the regions of the eight-bank parts: the band
+# below them, a channel in each column and the north row between the columns.
+set banks [lmap inst [macros_of fakeregfile_64x64] {corners [$inst getBBox]}]
+if {[llength $banks] > 0} {
+  set lower [lindex [lsort -integer -index 1 $banks] 0 1]
+  set upper [lindex [lsort -integer -index 3 $banks] end 3]
+  set score [lmap box [lsort -integer -index 0 [lsearch -all -inline -index 1 $banks $lower]] {
+    lreplace $box 3 3 $upper
+  }]
+}
+
 lassign [list [lindex $quad 0 3] [lindex $score 0 1] [lindex $table 2]] band_low band_high column_x
 set regions [list [list "band west" $core_lx $band_low [lindex $score 2 0] $band_high] \
   [list "band middle" [lindex $score 2 0] $band_low [lindex $score 4 0] $band_high] \

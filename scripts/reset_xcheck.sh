@@ -96,11 +96,25 @@ main() {
     } >"$files"
   fi
 
+  # Simulator and the part's defines
+  # The RTL takes the scoreboard's bank count from a define, and without it would be
+  # checked at eight banks and pass, so every word of RTL_DEFINES must be on the
+  # simulator's command line. A netlist needs none.
+  local simulator=()
+  simulator_command "$view" simulator || { echo "RESET XCHECK FAIL (no simulator)"; exit 1; }
+  local define
+  local words=" ${simulator[*]} "
+  for define in ${RTL_DEFINES:-}; do
+    if [[ $view == rtl && $words != *" -D$define "* && $words != *" -D $define "* && $words != *" +define+$define "* ]]; then
+      echo "ERROR: the simulator's command line does not define $define"
+      echo "RESET XCHECK FAIL (define $define missing)"
+      exit 1
+    fi
+  done
+
   # Simulation
   local log=$work/$view.log
   local status=0
-  local simulator=()
-  simulator_command "$view" simulator || { echo "RESET XCHECK FAIL (no simulator)"; exit 1; }
   "${simulator[@]}" -f "$files" --top qdu_reset_tb "+fault=$fault" >"$log" 2>&1 || status=$?
   grep -vE '^(rtl|tb)/.*warning' "$log" | tail -n 30 || true
 
