@@ -24,7 +24,7 @@ set spare_mix {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_pitch_x [setting spares,pitch_x 27.0]
 set spare_pitch_y [setting spares,pitch_y 24.12]
-set spare_reach 20.0
+set spare_reach [setting spares,reach 20.0]
 set spare_sample_step 2.0
 set spare_units [setting spares,units {u_csr u_release u_dispatch}]
 
