@@ -51,12 +51,19 @@ decrement-after-input-read.model  := qdu_pipeline
 decrement-after-input-read.edit   := s/^  DECREMENT_SKIPS_INPUT_READ : true;/  DECREMENT_SKIPS_INPUT_READ : false;/; s/^  RING       : 3;/  RING       : 2;/
 decrement-after-input-read.expect := counts at rest equal the quads in flight
 
-# Decided rules at another size: with three quads a stall at placement behind
-# a pending decrement needs a ring of two IDs
-VARIANTS := pipeline-ring2
+# Decided rules at other sizes: with three quads a stall at placement behind
+# a pending decrement needs a ring of two IDs, and the pipeline model runs at
+# both bank counts. The message model has no banks.
+VARIANTS := pipeline-ring2 pipeline-16-banks pipeline-16-banks-ring2
 
 pipeline-ring2.model := qdu_pipeline
 pipeline-ring2.edit  := s/^  RING       : 3;/  RING       : 2;/
+
+pipeline-16-banks.model := qdu_pipeline
+pipeline-16-banks.edit  := s/^  BANKS      : 8;/  BANKS      : 16;/
+
+pipeline-16-banks-ring2.model := qdu_pipeline
+pipeline-16-banks-ring2.edit  := s/^  BANKS      : 8;/  BANKS      : 16;/; s/^  RING       : 3;/  RING       : 2;/
 
 .PHONY: all model model-faults clean $(MODELS:%=check-%) $(FAULTS:%=fault-%) $(VARIANTS:%=variant-%)
 

@@ -3,7 +3,11 @@
 const
   QUADS      : 3;
   LANES      : 2;
-  ENTRIES    : 2;
+  ENTRIES    : 4;
+
+  -- Scoreboard banks, 8 or 16. The count decides which of the entries share
+  -- a bank, so it changes which lanes split and which decrements wait.
+  BANKS      : 8;
   PRIMITIVES : 2;
   COUNT_MAX  : 3;
   OPEN_WARPS : 2;
@@ -34,6 +38,8 @@ type
   Lane       : 0..LANES-1;
   LaneCount  : 0..LANES;
   Entry      : 0..ENTRIES-1;
+  Bank       : 0..BANKS-1;
+  Coordinate : 0..31;
   Primitive  : 0..PRIMITIVES-1;
   Count      : 0..COUNT_MAX;
   Sum        : -8..8;
@@ -104,6 +110,40 @@ var
   tail        : WarpId;
   in_use      : RingCount;
 
+-- Bank map
+
+-- Entries 0, 2 and 3 lie in column 0, two and four rows apart, and entry 1
+-- lies beside entry 0. With 8 banks, bank {y[0], x[1:0]}, entries 0, 2 and 3
+-- share bank 0. With 16 banks, bank {y[1:0], x[1:0]}, only entries 0 and 3
+-- share one.
+function position_y(entry : Entry) : Coordinate;
+begin
+  switch entry
+  case 2:
+    return 2;
+  case 3:
+    return 4;
+  else
+    return 0;
+  endswitch;
+end;
+
+function position_x(entry : Entry) : Coordinate;
+begin
+  if entry = 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function bank_of(entry : Entry) : Bank;
+begin
+  if BANKS = 16 then
+    return (position_y(entry) % 4) * 4 + position_x(entry) % 4;
+  end;
+  return (position_y(entry) % 2) * 4 + position_x(entry) % 4;
+end;
+
 -- Stage functions
 
 procedure clear_lane(var lane : InputLane);
@@ -165,6 +205,14 @@ function release_hits(stage : ReleaseStage; entry : Entry) : boolean;
 begin
   if stage.valid then
     return quads[stage.quad].entry = entry;
+  end;
+  return false;
+end;
+
+function release_hits_bank(stage : ReleaseStage; bank : Bank) : boolean;
+begin
+  if stage.valid then
+    return bank_of(quads[stage.quad].entry) = bank;
   end;
   return false;
 end;
@@ -269,7 +317,7 @@ begin
   n := 1;
   if first + 1 < QUADS & LANES > 1 then
     if quads[first + 1].state = QUAD_QUEUED & !quads[first + 1].first
-       & quads[first + 1].entry != quads[first].entry then
+       & bank_of(quads[first + 1].entry) != bank_of(quads[first].entry) then
       n := 2;
     end;
   end;
@@ -286,11 +334,11 @@ begin
   error "nothing to issue";
 end;
 
-function issue_reads(entry : Entry) : boolean;
+function issue_reads_bank(bank : Bank) : boolean;
 begin
   for l : Lane do
     if l < issue_count() then
-      if quads[issue_first() + l].entry = entry then
+      if bank_of(quads[issue_first() + l].entry) = bank then
         return true;
       end;
     end;
@@ -384,7 +432,7 @@ ruleset arrive : LaneCount; entry_0 : Entry; entry_1 : Entry; step_0 : 0..1; ste
     & (arrive = 0 | (arrived = 0 ? 0 : quads[arrived - 1].primitive) + step_0 + step_1 < PRIMITIVES)
     & (release = QUADS
        | (quads[release].state = QUAD_GRANTED
-          & !issue_reads(quads[release].entry)
+          & !issue_reads_bank(bank_of(quads[release].entry))
           & (!DECREMENT_SKIPS_INPUT_READ | !stage_reads(s1, quads[release].entry))))
   ==>
   var old_1 : InputStage;
@@ -461,7 +509,14 @@ ruleset arrive : LaneCount; entry_0 : Entry; entry_1 : Entry; step_0 : 0..1; ste
       if old_3[l].valid then
         if old_3[l].write then
           entry := quads[old_3[l].quad].entry;
-          assert !release_hits(old_r3, entry) "input and release write one bank at one edge";
+          assert !release_hits_bank(old_r3, bank_of(entry)) "input and release write one bank at one edge";
+          for k : Lane do
+            if k < l & old_3[k].valid then
+              if old_3[k].write then
+                assert bank_of(quads[old_3[k].quad].entry) != bank_of(entry) "two input lanes write one bank at one edge";
+              end;
+            end;
+          end;
           macro_count[entry] := old_3[l].count;
           macro_tag[entry] := quads[old_3[l].quad].primitive;
         end;
@@ -790,6 +845,7 @@ end;
 
 startstate
 begin
+  assert BANKS = 8 | BANKS = 16 "bank count is 8 or 16";
   undefine quads;
   for q : QuadIndex do
     quads[q].state := QUAD_WAITING;
