@@ -657,25 +657,40 @@ earlier form and passes only when the expected counterexample appears.
        warp never completes).
    * - Pipeline model
      - The input and release read-modify-write pipelines edge by edge, with
-       forwarding, placement, stalls and replay. 3 quads, 2 lanes, 2
-       entries each in its own bank, 3 pending stages in each pipeline, 1
-       release decrement path, 2 open warps, a ring of 3 and a count limit
-       of 3. Checks the forwarded count and tag at every read, the wait
-       flag, the counts with both pipelines empty, that no warp holds one
-       entry twice and that no bank is written twice at one edge (O1, O3,
-       O6, O10).
-     - 100,533 states in 8 to 11 s, and 71,681 with a ring of 2, where a
-       placement stall behind a pending decrement can occur. Switches
-       ``r1-forward-one``, ``r1-forward-two`` and
-       ``r6-write-before-placement`` (forwarded count differs),
-       ``r7-stale-compares`` (a warp holds one entry twice) and
-       ``decrement-after-input-read`` (a count stays one too high).
+       forwarding, placement, stalls and replay. 3 quads, 2 lanes, 4
+       entries at quad positions (0, 0), (0, 1), (2, 0) and (4, 0), whose
+       banks follow the bank count (``BANKS``, 8 or 16), 3 pending stages
+       in each pipeline, 1 release decrement path, 2 open warps, a ring of
+       3 and a count limit of 3. Checks the forwarded count and tag at
+       every read, the wait flag, the counts with both pipelines empty,
+       that no warp holds one entry twice and that no bank is written
+       twice at one edge, by the two pipelines or by two input lanes (O1,
+       O3, O6, O10).
+     - 914,171 states in about 3 minutes at 8 banks and 860,747 at 16, and
+       684,683 and 671,279 with a ring of 2, where a placement stall behind
+       a pending decrement can occur. Switches ``r1-forward-one``,
+       ``r1-forward-two`` and ``r6-write-before-placement`` (forwarded count
+       differs), ``r7-stale-compares`` (a warp holds one entry twice) and
+       ``decrement-after-input-read`` (a count stays one too high), at 8
+       banks.
 
 Both models leave out the tag-half rule and tag wrap, coverage of more than
 one pixel, coverage 0 and invalid lanes, the quad buffer and beat order, the
 warp table and its single port, stray completions, resets and configuration.
 A warp may close at any time, which stands for every timeout. The pipeline
-model was cut from four quads to three to finish within five minutes. With
+model was cut from four quads to three to finish within five minutes.
+
+The bank count enters only the pipeline model. The message model places one
+quad and decrements one warp per step, so it has no lanes or bank ports, and
+which of its positions share an entry depends only on the 64 x 64-pixel
+window, so it runs once. With sixteen banks the pipeline model's entries 0
+and 3 share bank 0 in rows 0 and 8 and entry 2 moves to bank 8, so its
+16-bank runs check the split of a group on one bank, a decrement held off
+while the input reads another row of its bank, and a decrement that starts
+beside a read of two lanes, which the 8-bank entries cannot reach. Neither
+model has the lanes' read-data select, the bank groups and their clock
+gates, the clear, more than one decrement start in a cycle or the single
+read of a one-group warp. With
 three quads its count limit of 3 is never reached, so limit stalls and the
 starvation guard are not checked there, and the count-limit cases rest on
 the message model and ``+test=limits``.
