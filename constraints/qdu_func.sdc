@@ -22,7 +22,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64 */fakeram_256x128}]
+# Memories, with the scoreboard banks of either depth
+set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_* */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 

@@ -1,8 +1,17 @@
 // Fragment quad dispatcher with raster-order interlock
+
+// Scoreboard banks, 8 or 16
+// A part's design description and its synthesis set this define, since the sign-off bench never
+// overrides a parameter of the top.
+`ifndef QDU_SCOREBOARD_BANKS
+`define QDU_SCOREBOARD_BANKS 8
+`endif
+
 module qdu
   import qdu_pkg::*;
 #(
-  parameter int OPEN_WARPS = 4
+  parameter int OPEN_WARPS = 4,
+  parameter int SCOREBOARD_BANKS = `QDU_SCOREBOARD_BANKS
 ) (
   // Clocks, resets and scan
   input  logic                  core_clk,
@@ -193,7 +202,9 @@ module qdu
   logic        need_config;
 
   // Fill path
-  qdu_input u_input (
+  qdu_input #(
+    .BANKS (SCOREBOARD_BANKS)
+  ) u_input (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .quad_valid      (quad_valid),
@@ -238,7 +249,9 @@ module qdu
     .qb_wr_busy  (qb_wr_busy)
   );
 
-  qdu_scoreboard u_scoreboard (
+  qdu_scoreboard #(
+    .BANKS (SCOREBOARD_BANKS)
+  ) u_scoreboard (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -300,7 +313,9 @@ module qdu
   );
 
   // Back end
-  qdu_dispatch u_dispatch (
+  qdu_dispatch #(
+    .SINGLE_READ (SCOREBOARD_BANKS == 16)
+  ) u_dispatch (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .dq_valid        (dq_valid),

@@ -5,7 +5,9 @@
 // and a read is issued only when that stage can absorb its data.
 module qdu_dispatch
   import qdu_pkg::*;
-(
+#(
+  parameter bit SINGLE_READ = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -117,16 +119,39 @@ module qdu_dispatch
   warp_half_t pick_half;
 
   logic [1:0] skid_count;
+  logic       one_group;
 
   assign beats_held = {2'b00, warp_valid} + {1'b0, skid_count} + {2'b00, flight_valid};
   assign stage_room = (beats_held <= 3'd2);
+
+  // Single read of a one-group warp
+  // When both halves hold the two sub-groups of one group, they are the two words of one slot. The
+  // first read leaves that slot at the macro outputs, which hold it until the next read even across
+  // a write, so the second half is sent from there without a read and without waiting for its pair.
+  // Only a warp that has sent a half needs the flag, and such a warp is in the queue, so the flag is
+  // taken from the queue entry and stays off the packer's offer path.
+  logic                 queued_used [2];
+  logic                 queued_pair [2];
+  logic [SLOT_BITS-1:0] queued_slot [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      queued_used[h] = queue_warp[queue_read_ptr].half[h].used;
+      queued_pair[h] = queue_warp[queue_read_ptr].half[h].pair;
+      queued_slot[h] = queue_warp[queue_read_ptr].half[h].slot;
+    end
+  end
+
+  assign one_group = SINGLE_READ && queued_used[0] && queued_used[1]
+                   && queued_pair[0] == queued_pair[1] && queued_slot[0] == queued_slot[1];
 
   // The half sent second carries warp_last and waits for the table write, so
   // that no completion can reach the release unit before its ID is SENT.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       half_ready[h] = !half_sent[h]
-                    && (!head.half[h].used || !qb_wr_busy[head.half[h].pair])
+                    && (!head.half[h].used || !qb_wr_busy[head.half[h].pair]
+                        || (one_group && half_sent[1-h]))
                     && (!half_sent[1-h] || table_done);
     end
   end
@@ -137,7 +162,7 @@ module qdu_dispatch
   assign issue_last = half_sent[!pick];
   assign queue_pop = issue && issue_last;
 
-  assign qb_rd_valid = issue && pick_half.used;
+  assign qb_rd_valid = issue && pick_half.used && !(one_group && issue_last);
   assign qb_rd_pair = pick_half.pair;
   assign qb_rd_slot = pick_half.slot;
 
@@ -172,7 +197,7 @@ module qdu_dispatch
       flight_read <= 1'b0;
     end else begin
       flight_valid <= issue;
-      flight_read <= qb_rd_valid;
+      flight_read <= issue && pick_half.used;
     end
   end
 

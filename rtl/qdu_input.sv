@@ -4,7 +4,9 @@
 // of distinct banks, and after a replay request it starts again from the first stalled lane.
 module qdu_input
   import qdu_pkg::*;
-(
+#(
+  parameter int BANKS = 8
+) (
   input  logic                      clk,
   input  logic                      rst_n,
 
@@ -48,6 +50,7 @@ module qdu_input
 
   localparam int QUEUE_BITS = $clog2(GROUP_QUEUE_DEPTH);
   localparam int BUFFER_SLOTS = 2 ** GROUP_SEQ_BITS;
+  localparam int BANK_BITS = $clog2(BANKS);
 
   // West register
   logic [LANES-1:0]          west_valid;
@@ -129,16 +132,16 @@ module qdu_input
   assign source_done = cand_valid ? cand_done : '0;
 
   // Sub-group of distinct banks
-  logic [LANES-1:0] pending;
-  logic [2:0]       lane_bank [LANES];
-  logic [LANES-1:0] clash;
-  logic             issue_enable;
-  logic [LANES-1:0] remaining;
+  logic [LANES-1:0]     pending;
+  logic [BANK_BITS-1:0] lane_bank [LANES];
+  logic [LANES-1:0]     clash;
+  logic                 issue_enable;
+  logic [LANES-1:0]     remaining;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       pending[l] = source_meta[l].valid & ~source_done[l];
-      lane_bank[l] = idx_bank(source_meta[l].idx);
+      lane_bank[l] = BANK_BITS'(idx_bank(BANKS, source_meta[l].idx));
     end
     clash = '0;
     for (int j = 1; j < LANES; j++) begin

@@ -6,7 +6,6 @@ package qdu_pkg;
   localparam int GROUP_BITS = LANES * QUAD_BITS;
   localparam int IDX_BITS = 10;
   localparam int TAG_BITS = 12;
-  localparam int BANKS = 8;
   localparam int ENTRY_BITS = 64;
   localparam int SLOT_BITS = 6;
   localparam int ID_BITS = 8;
@@ -40,11 +39,20 @@ package qdu_pkg;
 
   // Each function reads only the fields it needs
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [2:0] idx_bank(input logic [IDX_BITS-1:0] idx);
-    return {idx[5], idx[1:0]};
+  // Scoreboard bank and row of an index
+  // Eight banks take {y[0], x[1:0]} and sixteen take {y[1:0], x[1:0]}; the row is the rest of the
+  // index. Callers cut both to the widths of their bank count.
+  function automatic logic [3:0] idx_bank(input int banks, input logic [IDX_BITS-1:0] idx);
+    if (banks == 16) begin
+      return {idx[6:5], idx[1:0]};
+    end
+    return {1'b0, idx[5], idx[1:0]};
   endfunction
 
-  function automatic logic [6:0] idx_row(input logic [IDX_BITS-1:0] idx);
+  function automatic logic [6:0] idx_row(input int banks, input logic [IDX_BITS-1:0] idx);
+    if (banks == 16) begin
+      return {1'b0, idx[9:7], idx[4:2]};
+    end
     return {idx[9:6], idx[4:2]};
   endfunction
 
@@ -61,7 +69,6 @@ package qdu_pkg;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Fill path
-  localparam int ROW_BITS = 7;
   localparam int GROUP_SEQ_BITS = 7;
   localparam int GROUP_QUEUE_DEPTH = 8;
 

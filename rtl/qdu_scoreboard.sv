@@ -1,11 +1,13 @@
-// Overlap scoreboard. Eight register-file banks hold, per pixel of the 64 x 64 window, the newest
-// in-flight tag and an in-flight count. Each bank runs one read-modify-write per edge, either an
+// Overlap scoreboard. Eight or sixteen register-file banks hold, per pixel of the 64 x 64 window, the
+// newest in-flight tag and an in-flight count. Each bank runs one read-modify-write per edge, either an
 // input lane (read r, flags r+1, placement r+2, write r+3) or a release decrement (read r, write r+3),
 // and a read adds every update of its bank that is still pending as a delta to the macro word.
-// After reset all rows are cleared before the fill path is ready.
+// After reset all rows are cleared, in 128 cycles at either count, before the fill path is ready.
 module qdu_scoreboard
   import qdu_pkg::*;
-(
+#(
+  parameter int BANKS = 8
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
@@ -39,13 +41,20 @@ module qdu_scoreboard
   input  logic [127:0]              dec_entry
 );
 
-  localparam int GROUPS = BANKS / 2;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BANKS = BANKS / GROUPS;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int ROW_BITS = IDX_BITS - BANK_BITS;
   localparam int JOB_QUADS = 8;
   localparam int PIXELS = 4;
 
   // Post-reset clear
-  logic                clearing;
-  logic [ROW_BITS-1:0] clear_row;
+  // The clear always runs 128 cycles, so sixteen banks of 64 rows write every row twice. quad_ready
+  // then rises at the same edge after a core reset in every part, which keeps qdu_s a drop-in for qdu.
+  localparam int CLEAR_BITS = 7;
+
+  logic                  clearing;
+  logic [CLEAR_BITS-1:0] clear_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,8 +76,11 @@ module qdu_scoreboard
   logic [ROW_BITS-1:0]       p1_row     [BANKS];
   logic [3:0]                p1_cov     [BANKS];
   logic [TAG_BITS-1:0]       p1_tag     [BANKS];
-  logic [1:0]                p1_lane    [BANKS];
   logic [2:0]                p1_hit     [BANKS];
+  // Only the lane select of eight banks reads the lane in S1
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                p1_lane    [BANKS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                      p2_valid   [BANKS];
   logic                      p2_release [BANKS];
@@ -92,23 +104,23 @@ module qdu_scoreboard
   // Each bank takes the data of the first lane that claims it. A lane claims its bank whenever the
   // issue could read it this cycle, so the data routing and the decrement selection never wait for
   // the bank-conflict logic of the issue, which only decides the read enables.
-  logic [LANES-1:0]    in_first [BANKS];
-  logic                in_claim [BANKS];
-  logic                in_read  [BANKS];
-  logic [ROW_BITS-1:0] in_row   [BANKS];
-  logic [3:0]          in_cov   [BANKS];
-  logic [TAG_BITS-1:0] in_tag   [BANKS];
-  logic [1:0]          in_lane  [BANKS];
-  logic [2:0]          in_hit   [BANKS];
-  logic [2:0]          lane_bank [LANES];
-  logic [ROW_BITS-1:0] lane_row  [LANES];
-  logic [2:0]          lane_hit  [LANES];
+  logic [LANES-1:0]     in_first [BANKS];
+  logic                 in_claim [BANKS];
+  logic                 in_read  [BANKS];
+  logic [ROW_BITS-1:0]  in_row   [BANKS];
+  logic [3:0]           in_cov   [BANKS];
+  logic [TAG_BITS-1:0]  in_tag   [BANKS];
+  logic [1:0]           in_lane  [BANKS];
+  logic [2:0]           in_hit   [BANKS];
+  logic [BANK_BITS-1:0] lane_bank [LANES];
+  logic [ROW_BITS-1:0]  lane_row  [LANES];
+  logic [2:0]           lane_hit  [LANES];
 
   // Row compares against the updates that will be pending at the read edge
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_bank[l] = idx_bank(issue_meta[l].idx);
-      lane_row[l] = idx_row(issue_meta[l].idx);
+      lane_bank[l] = BANK_BITS'(idx_bank(BANKS, issue_meta[l].idx));
+      lane_row[l] = ROW_BITS'(idx_row(BANKS, issue_meta[l].idx));
       lane_hit[l][0] = (lane_row[l] == p1_row[lane_bank[l]]);
       lane_hit[l][1] = (lane_row[l] == p2_row[lane_bank[l]]);
       lane_hit[l][2] = (lane_row[l] == p3_row[lane_bank[l]]);
@@ -120,7 +132,7 @@ module qdu_scoreboard
       in_first[b] = '0;
       in_claim[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        if (claim_lanes[l] && lane_bank[l] == 3'(b) && !in_claim[b]) begin
+        if (claim_lanes[l] && lane_bank[l] == BANK_BITS'(b) && !in_claim[b]) begin
           in_first[b][l] = 1'b1;
           in_claim[b] = 1'b1;
         end
@@ -143,7 +155,7 @@ module qdu_scoreboard
 
   // Decrement jobs, two entries
   // The bank of each quad, and which earlier quads of the job share it, are decoded as the job
-  // arrives. A pop only moves the read pointer.
+  // arrives. A pop only moves the read pointer. dec_done marks the started quads of the head job.
   logic [127:0]         job_entry [2];
   logic [BANKS-1:0]     job_bank  [2][JOB_QUADS];
   logic [JOB_QUADS-1:0] job_same  [2][JOB_QUADS];
@@ -154,10 +166,9 @@ module qdu_scoreboard
   logic [JOB_QUADS-1:0] entry_same [JOB_QUADS];
   logic                 head_valid;
   logic [127:0]         head_entry;
-  logic [BANKS-1:0]     head_bank [JOB_QUADS];
-  logic [JOB_QUADS-1:0] head_same [JOB_QUADS];
   logic [JOB_QUADS-1:0] dec_done;
   logic [JOB_QUADS-1:0] dec_issued;
+  logic [JOB_QUADS-1:0] carried_done;
   logic                 dec_push;
   logic                 dec_pop;
 
@@ -167,11 +178,12 @@ module qdu_scoreboard
   always_comb begin
     for (int q = 0; q < JOB_QUADS; q++) begin
       for (int b = 0; b < BANKS; b++) begin
-        entry_bank[q][b] = (idx_bank(dec_entry[15*q +: IDX_BITS]) == 3'(b));
+        entry_bank[q][b] = (idx_bank(BANKS, dec_entry[15*q +: IDX_BITS]) == 4'(b));
       end
       for (int k = 0; k < JOB_QUADS; k++) begin
         entry_same[q][k] = (k < q)
-                         && (idx_bank(dec_entry[15*k +: IDX_BITS]) == idx_bank(dec_entry[15*q +: IDX_BITS]));
+                         && (idx_bank(BANKS, dec_entry[15*k +: IDX_BITS])
+                             == idx_bank(BANKS, dec_entry[15*q +: IDX_BITS]));
       end
     end
   end
@@ -204,83 +216,216 @@ module qdu_scoreboard
       if (dec_pop) begin
         job_read_ptr <= ~job_read_ptr;
       end
-      dec_done <= dec_pop ? '0 : dec_done | dec_issued;
+      dec_done <= dec_pop ? carried_done : dec_done | dec_issued;
     end
   end
 
   assign head_valid = job_valid[job_read_ptr];
   assign head_entry = job_entry[job_read_ptr];
-  assign head_bank = job_bank[job_read_ptr];
-  assign head_same = job_same[job_read_ptr];
 
   // Decrement selection
   // A quad may go when its bank is not claimed by the input and the input did not read its entry at
   // the previous edge, since that update may still be dropped. Each bank takes the first such quad.
-  logic [IDX_BITS-1:0]  job_idx   [JOB_QUADS];
   logic [3:0]           job_cov   [JOB_QUADS];
-  logic [ROW_BITS-1:0]  job_row   [JOB_QUADS];
   logic [JOB_QUADS-1:0] job_epoch;
   logic [JOB_QUADS-1:0] job_pending;
-  logic [JOB_QUADS-1:0] job_ready;
-  logic [2:0]           job_hit   [JOB_QUADS];
-  logic [JOB_QUADS-1:0] dec_pick  [BANKS];
   logic                 dec_issue [BANKS];
   logic [ROW_BITS-1:0]  dec_row   [BANKS];
   logic [3:0]           dec_cov   [BANKS];
   logic [2:0]           dec_hit   [BANKS];
+  logic                 dec_waiting;
+  logic                 dec_started;
 
   always_comb begin
     for (int q = 0; q < JOB_QUADS; q++) begin
-      logic                claimed;
-      logic                read_before;
-      logic [ROW_BITS-1:0] row1;
-      logic [ROW_BITS-1:0] row2;
-      logic [ROW_BITS-1:0] row3;
-
-      job_idx[q] = head_entry[15*q +: IDX_BITS];
       job_cov[q] = head_entry[15*q + IDX_BITS +: 4];
       job_epoch[q] = head_entry[15*q + 14];
-      job_row[q] = idx_row(job_idx[q]);
-      job_pending[q] = head_valid & (|job_cov[q]) & ~dec_done[q];
-      claimed = 1'b0;
-      read_before = 1'b0;
-      row1 = '0;
-      row2 = '0;
-      row3 = '0;
-      for (int l = 0; l < LANES; l++) begin
-        claimed = claimed | (claim_lanes[l] & (lane_bank[l] == idx_bank(job_idx[q])));
-      end
-      for (int b = 0; b < BANKS; b++) begin
-        read_before = read_before | (head_bank[q][b] & p1_valid[b] & ~p1_release[b]);
-        row1 = row1 | ({ROW_BITS{head_bank[q][b]}} & p1_row[b]);
-        row2 = row2 | ({ROW_BITS{head_bank[q][b]}} & p2_row[b]);
-        row3 = row3 | ({ROW_BITS{head_bank[q][b]}} & p3_row[b]);
-      end
-      job_hit[q][0] = (job_row[q] == row1);
-      job_hit[q][1] = (job_row[q] == row2);
-      job_hit[q][2] = (job_row[q] == row3);
-      job_ready[q] = job_pending[q] & ~claimed & ~(read_before & job_hit[q][0]) & ~clearing;
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < JOB_QUADS; q++) begin
-      dec_issued[q] = job_ready[q] & ~|(job_ready & head_same[q]);
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      for (int q = 0; q < JOB_QUADS; q++) begin
-        dec_pick[b][q] = dec_issued[q] & head_bank[q][b];
+  // Both jobs at once
+  // With sixteen banks one job at a time cannot keep up with scattered input, because a job leaves
+  // only when its last quad has found a free bank. So both entries start quads, the head job with
+  // the first pick of every bank, and the quads that the next job started are carried over as the
+  // head pops. Decrements commute, so their order across jobs does not matter. Each entry is worked
+  // from its own registers, and the read pointer only picks the head at the end.
+  if (BANKS == 16) begin : gen_two_jobs
+    logic [JOB_QUADS-1:0]   next_done;
+    logic [JOB_QUADS-1:0]   next_issued;
+    logic [JOB_QUADS-1:0]   queue_done    [2];
+    logic [ROW_BITS-1:0]    queue_row     [2][JOB_QUADS];
+    logic [3:0]             queue_cov     [2][JOB_QUADS];
+    logic [2:0]             queue_hit     [2][JOB_QUADS];
+    logic [JOB_QUADS-1:0]   queue_pending [2];
+    logic [JOB_QUADS-1:0]   queue_ready   [2];
+    logic [JOB_QUADS-1:0]   queue_first   [2];
+    logic [BANKS-1:0]       queue_wanted  [2];
+    logic [JOB_QUADS-1:0]   queue_issued  [2];
+    logic [2*JOB_QUADS-1:0] dec_pick      [BANKS];
+
+    assign queue_done[0] = job_read_ptr ? next_done : dec_done;
+    assign queue_done[1] = job_read_ptr ? dec_done : next_done;
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          logic [IDX_BITS-1:0] idx;
+          logic                claimed;
+          logic                read_before;
+          logic [ROW_BITS-1:0] row1;
+          logic [ROW_BITS-1:0] row2;
+          logic [ROW_BITS-1:0] row3;
+
+          idx = job_entry[k][15*q +: IDX_BITS];
+          queue_cov[k][q] = job_entry[k][15*q + IDX_BITS +: 4];
+          queue_row[k][q] = ROW_BITS'(idx_row(BANKS, idx));
+          queue_pending[k][q] = job_valid[k] & (|queue_cov[k][q]) & ~queue_done[k][q];
+          claimed = 1'b0;
+          read_before = 1'b0;
+          row1 = '0;
+          row2 = '0;
+          row3 = '0;
+          for (int l = 0; l < LANES; l++) begin
+            claimed = claimed | (claim_lanes[l] & (lane_bank[l] == BANK_BITS'(idx_bank(BANKS, idx))));
+          end
+          for (int b = 0; b < BANKS; b++) begin
+            read_before = read_before | (job_bank[k][q][b] & p1_valid[b] & ~p1_release[b]);
+            row1 = row1 | ({ROW_BITS{job_bank[k][q][b]}} & p1_row[b]);
+            row2 = row2 | ({ROW_BITS{job_bank[k][q][b]}} & p2_row[b]);
+            row3 = row3 | ({ROW_BITS{job_bank[k][q][b]}} & p3_row[b]);
+          end
+          queue_hit[k][q][0] = (queue_row[k][q] == row1);
+          queue_hit[k][q][1] = (queue_row[k][q] == row2);
+          queue_hit[k][q][2] = (queue_row[k][q] == row3);
+          queue_ready[k][q] = queue_pending[k][q] & ~claimed & ~(read_before & queue_hit[k][q][0])
+                            & ~clearing;
+        end
       end
-      dec_issue[b] = |dec_pick[b];
-      dec_row[b] = '0;
-      dec_cov[b] = '0;
-      dec_hit[b] = '0;
-      for (int q = 0; q < JOB_QUADS; q++) begin
-        dec_row[b] = dec_row[b] | ({ROW_BITS{dec_pick[b][q]}} & job_row[q]);
-        dec_cov[b] = dec_cov[b] | ({4{dec_pick[b][q]}} & job_cov[q]);
-        dec_hit[b] = dec_hit[b] | ({3{dec_pick[b][q]}} & job_hit[q]);
+    end
+
+    // The head job has the first pick of every bank
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        queue_wanted[k] = '0;
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          queue_first[k][q] = queue_ready[k][q] & ~|(queue_ready[k] & job_same[k][q]);
+          queue_wanted[k] = queue_wanted[k] | ({BANKS{queue_ready[k][q]}} & job_bank[k][q]);
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          queue_issued[k][q] = queue_first[k][q]
+                             & ~((job_read_ptr != k[0]) & |(job_bank[k][q] & queue_wanted[1-k]));
+        end
       end
     end
+
+    assign job_pending = job_read_ptr ? queue_pending[1] : queue_pending[0];
+    assign dec_issued = job_read_ptr ? queue_issued[1] : queue_issued[0];
+    assign next_issued = job_read_ptr ? queue_issued[0] : queue_issued[1];
+
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          for (int q = 0; q < JOB_QUADS; q++) begin
+            dec_pick[b][JOB_QUADS*k + q] = queue_issued[k][q] & job_bank[k][q][b];
+          end
+        end
+        dec_issue[b] = |dec_pick[b];
+        dec_row[b] = '0;
+        dec_cov[b] = '0;
+        dec_hit[b] = '0;
+        for (int k = 0; k < 2; k++) begin
+          for (int q = 0; q < JOB_QUADS; q++) begin
+            dec_row[b] = dec_row[b] | ({ROW_BITS{dec_pick[b][JOB_QUADS*k + q]}} & queue_row[k][q]);
+            dec_cov[b] = dec_cov[b] | ({4{dec_pick[b][JOB_QUADS*k + q]}} & queue_cov[k][q]);
+            dec_hit[b] = dec_hit[b] | ({3{dec_pick[b][JOB_QUADS*k + q]}} & queue_hit[k][q]);
+          end
+        end
+      end
+    end
+
+    // The next job's started quads become the head's when the head pops
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_done <= '0;
+      end else if (dec_pop) begin
+        next_done <= '0;
+      end else begin
+        next_done <= next_done | next_issued;
+      end
+    end
+
+    assign carried_done = next_done | next_issued;
+    assign dec_waiting = |{queue_pending[0], queue_pending[1]};
+    assign dec_started = |{queue_issued[0], queue_issued[1]};
+  end else begin : gen_head_job
+    logic [BANKS-1:0]     head_bank [JOB_QUADS];
+    logic [JOB_QUADS-1:0] head_same [JOB_QUADS];
+    logic [IDX_BITS-1:0]  job_idx   [JOB_QUADS];
+    logic [ROW_BITS-1:0]  job_row   [JOB_QUADS];
+    logic [JOB_QUADS-1:0] job_ready;
+    logic [2:0]           job_hit   [JOB_QUADS];
+    logic [JOB_QUADS-1:0] dec_pick  [BANKS];
+
+    assign head_bank = job_bank[job_read_ptr];
+    assign head_same = job_same[job_read_ptr];
+
+    always_comb begin
+      for (int q = 0; q < JOB_QUADS; q++) begin
+        logic                claimed;
+        logic                read_before;
+        logic [ROW_BITS-1:0] row1;
+        logic [ROW_BITS-1:0] row2;
+        logic [ROW_BITS-1:0] row3;
+
+        job_idx[q] = head_entry[15*q +: IDX_BITS];
+        job_row[q] = ROW_BITS'(idx_row(BANKS, job_idx[q]));
+        job_pending[q] = head_valid & (|job_cov[q]) & ~dec_done[q];
+        claimed = 1'b0;
+        read_before = 1'b0;
+        row1 = '0;
+        row2 = '0;
+        row3 = '0;
+        for (int l = 0; l < LANES; l++) begin
+          claimed = claimed | (claim_lanes[l] & (lane_bank[l] == BANK_BITS'(idx_bank(BANKS, job_idx[q]))));
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          read_before = read_before | (head_bank[q][b] & p1_valid[b] & ~p1_release[b]);
+          row1 = row1 | ({ROW_BITS{head_bank[q][b]}} & p1_row[b]);
+          row2 = row2 | ({ROW_BITS{head_bank[q][b]}} & p2_row[b]);
+          row3 = row3 | ({ROW_BITS{head_bank[q][b]}} & p3_row[b]);
+        end
+        job_hit[q][0] = (job_row[q] == row1);
+        job_hit[q][1] = (job_row[q] == row2);
+        job_hit[q][2] = (job_row[q] == row3);
+        job_ready[q] = job_pending[q] & ~claimed & ~(read_before & job_hit[q][0]) & ~clearing;
+      end
+    end
+
+    always_comb begin
+      for (int q = 0; q < JOB_QUADS; q++) begin
+        dec_issued[q] = job_ready[q] & ~|(job_ready & head_same[q]);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          dec_pick[b][q] = dec_issued[q] & head_bank[q][b];
+        end
+        dec_issue[b] = |dec_pick[b];
+        dec_row[b] = '0;
+        dec_cov[b] = '0;
+        dec_hit[b] = '0;
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          dec_row[b] = dec_row[b] | ({ROW_BITS{dec_pick[b][q]}} & job_row[q]);
+          dec_cov[b] = dec_cov[b] | ({4{dec_pick[b][q]}} & job_cov[q]);
+          dec_hit[b] = dec_hit[b] | ({3{dec_pick[b][q]}} & job_hit[q]);
+        end
+      end
+    end
+
+    assign carried_done = '0;
+    assign dec_waiting = |job_pending;
+    assign dec_started = |dec_issued;
   end
 
   assign dec_pop = head_valid & ~|(job_pending & ~dec_issued);
@@ -293,7 +438,7 @@ module qdu_scoreboard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_blocked <= '0;
-    end else if (|job_pending && !(|dec_issued)) begin
+    end else if (dec_waiting && !dec_started) begin
       dec_blocked <= dec_blocked + {1'b0, ~&dec_blocked};
     end else begin
       dec_blocked <= '0;
@@ -315,7 +460,7 @@ module qdu_scoreboard
       bank_ren[b] = in_read[b] | dec_issue[b];
       bank_raddr[b] = in_claim[b] ? in_row[b] : dec_row[b];
       bank_wen[b] = clearing | p3_valid[b];
-      bank_waddr[b] = clearing ? clear_row : p3_row[b];
+      bank_waddr[b] = clearing ? clear_row[ROW_BITS-1:0] : p3_row[b];
       bank_wdata[b] = clearing ? '0 : p3_value[b];
     end
   end
@@ -414,9 +559,9 @@ module qdu_scoreboard
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_enable[g] = clearing;
-      for (int k = 0; k < 2; k++) begin
-        group_enable[g] = group_enable[g] | bank_ren[2*g+k] | p1_valid[2*g+k] | p2_valid[2*g+k]
-                        | p3_valid[2*g+k];
+      for (int k = 0; k < GROUP_BANKS; k++) begin
+        group_enable[g] = group_enable[g] | bank_ren[GROUP_BANKS*g+k] | p1_valid[GROUP_BANKS*g+k]
+                        | p2_valid[GROUP_BANKS*g+k] | p3_valid[GROUP_BANKS*g+k];
       end
     end
   end
@@ -432,8 +577,10 @@ module qdu_scoreboard
 
   // Banks and their pipeline data
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
-    qdu_scoreboard_bank u_bank (
-      .clk   (group_clk[b/2]),
+    qdu_scoreboard_bank #(
+      .ROWS (2 ** ROW_BITS)
+    ) u_bank (
+      .clk   (group_clk[b/GROUP_BANKS]),
       .ren   (bank_ren[b]),
       .raddr (bank_raddr[b]),
       .rdata (bank_rdata[b]),
@@ -464,7 +611,7 @@ module qdu_scoreboard
     logic [3:0]            cov_4;
     logic [TAG_BITS-1:0]   tag_4;
 
-    always_ff @(posedge group_clk[b/2]) begin
+    always_ff @(posedge group_clk[b/GROUP_BANKS]) begin
       release_1 <= ~in_claim[b];
       row_1 <= bank_raddr[b];
       cov_1 <= in_claim[b] ? in_cov[b] : dec_cov[b];
@@ -552,13 +699,51 @@ module qdu_scoreboard
     s2_meta <= s1_meta;
     s2_seq <= s1_seq;
     s2_last <= s1_last;
-    for (int l = 0; l < LANES; l++) begin
-      s2_wait[l] <= 1'b0;
-      s2_full[l] <= 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (p1_valid[b] && !p1_release[b] && p1_lane[b] == 2'(l)) begin
-          s2_wait[l] <= bank_wait[b];
-          s2_full[l] <= bank_full[b];
+  end
+
+  // Wait and limit flags of each lane
+  // With eight banks a lane takes the flags of the bank that registered its lane number. Sixteen
+  // banks make this select one level deeper on the path from the hit registers to S2, so there each
+  // lane registers the one-hot bank that it claimed and read, and the flags pass an AND-OR whose
+  // controls are ready at the edge. The forwarding mux stays the last step before the wait logic.
+  if (BANKS == 16) begin : gen_claim_select
+    logic [BANKS-1:0] lane_claim [LANES];
+    logic [LANES-1:0] lane_wait;
+    logic [LANES-1:0] lane_full;
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          lane_claim[l][b] <= in_first[b][l] & in_read[b];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_wait[l] = 1'b0;
+        lane_full[l] = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          lane_wait[l] = lane_wait[l] | (lane_claim[l][b] & bank_wait[b]);
+          lane_full[l] = lane_full[l] | (lane_claim[l][b] & bank_full[b]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      s2_wait <= lane_wait;
+      s2_full <= lane_full;
+    end
+  end else begin : gen_lane_select
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < LANES; l++) begin
+        s2_wait[l] <= 1'b0;
+        s2_full[l] <= 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (p1_valid[b] && !p1_release[b] && p1_lane[b] == 2'(l)) begin
+            s2_wait[l] <= bank_wait[b];
+            s2_full[l] <= bank_full[b];
+          end
         end
       end
     end
