@@ -190,7 +190,11 @@ eco: $(RESULTS_DIR)/5_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 
 # Stream-out
-gds: $(RESULTS_DIR)/6_final.gds
+# qdu's GDS view is the merged GDS itself. A derivative's is a copy in its views folder
+# whose top cell carries the part's name, so that a cluster can read both parts.
+GDS_VIEW := $(if $(filter $(TOP),$(PART)),$(RESULTS_DIR)/6_final.gds,$(RESULTS_DIR)/views/$(PART).gds)
+
+gds: $(RESULTS_DIR)/6_final.gds $(GDS_VIEW)
 
 $(HASH_DIR)/gds.sha: $(RESULTS_DIR)/6_final.def FORCE
 	$(call content_stamp,$(FLOW_DIR)/merge_gds.py $(RESULTS_DIR)/6_final.def $(SETUP_STAMP) $(PLATFORM))
@@ -202,6 +206,16 @@ $(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha
 	$(WRITES) klayout -zz -r $(FLOW_DIR)/merge_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd out=$@ \
 		-rd lefs="$${views[0]}" -rd gds="$${views[1]}" -rd lyt="$${views[2]}" -rd empty="$${views[3]/\*/.*}" \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+ifneq ($(PART),$(TOP))
+$(HASH_DIR)/views_gds.sha: $(RESULTS_DIR)/6_final.gds FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_gds.py $(RESULTS_DIR)/6_final.gds)
+
+$(GDS_VIEW): $(HASH_DIR)/views_gds.sha
+	@mkdir -p $(LOG_DIR) $(@D)
+	$(WRITES) klayout -zz -r $(FLOW_DIR)/views_gds.py -rd gds=$(RESULTS_DIR)/6_final.gds -rd out=$@ -rd part=$(PART) \
+		> $(LOG_DIR)/views_gds.log 2>&1 || { tail -20 $(LOG_DIR)/views_gds.log; exit 1; }
+endif
 
 # Pin order for the cluster integrator, the source of doc/pin_order.txt and
 # doc/qdu_c_pin_order.txt
@@ -254,32 +268,55 @@ $(RESULTS_DIR)/congestion.png $(RESULTS_DIR)/congestion.csv &: $(RESULTS_DIR)/4_
 # Hand-off views
 # The timing models take one session a corner, the constraint views one a mode.
 # Each grade of a part gets its functional constraint view; the shift mode is common.
+# Every view names the part's cell. The flow's netlist and SPEF name the cell qdu and
+# are qdu's views; a derivative gets copies under its own name in its views folder.
 VIEW_CORNERS := SS TT FF
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib)
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(TOP)_$(mode).sdc)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(PART)_$(shell echo $(corner) | tr A-Z a-z).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS_DIR)/views/$(PART)_$(mode).sdc)
+ifeq ($(PART),$(TOP))
+NETLIST_VIEW := $(RESULTS_DIR)/6_final.v
+SPEF_VIEW := $(RESULTS_DIR)/6_final.spef
+else
+NETLIST_VIEW := $(RESULTS_DIR)/views/$(PART).v
+SPEF_VIEW := $(RESULTS_DIR)/views/$(PART).spef
+endif
 
-views: $(VIEW_LIBS) $(VIEW_SDCS)
+# Files of the views folder under another cell's name, such as release 3.0's qdu.lef
+# in a derivative's folder, are removed so that they never reach a cluster.
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(NETLIST_VIEW) $(SPEF_VIEW)
+	$(WRITES) find $(RESULTS_DIR)/views -maxdepth 1 -type f ! -name '$(PART).*' ! -name '$(PART)_*' -print -delete
+
+ifneq ($(PART),$(TOP))
+$(HASH_DIR)/views_copies.sha: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_copies.tcl $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef)
+
+$(NETLIST_VIEW) $(SPEF_VIEW) &: $(HASH_DIR)/views_copies.sha
+	@mkdir -p $(LOG_DIR)
+	$(WRITES) tclsh $(FLOW_DIR)/views_copies.tcl > $(LOG_DIR)/views_copies.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/views_copies.log; exit 1; }
+endif
 
 $(HASH_DIR)/views.sha: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef FORCE
 	$(call content_stamp,$(FLOW_DIR)/views.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
 
-$(RESULTS_DIR)/views/$(TOP)_%.lib: $(HASH_DIR)/views.sha
+$(RESULTS_DIR)/views/$(PART)_%.lib: $(HASH_DIR)/views.sha
 	@mkdir -p $(LOG_DIR)
 	CORNER=$$(echo $* | tr a-z A-Z) $(WRITES) $(call layout,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/views_$*.log) > /dev/null \
 		|| { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(HASH_DIR)/views_sdc.sha: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef FORCE
-	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(STAGE_INPUTS))
+$(HASH_DIR)/views_sdc.sha: $(NETLIST_VIEW) $(SPEF_VIEW) FORCE
+	$(call content_stamp,$(FLOW_DIR)/views_sdc.tcl $(NETLIST_VIEW) $(SPEF_VIEW) $(STAGE_INPUTS))
 
 # OpenROAD writes the constraint views, as flow/views_sdc.tcl says why.
-$(RESULTS_DIR)/views/$(TOP)_%.sdc: $(HASH_DIR)/views_sdc.sha
+$(RESULTS_DIR)/views/$(PART)_%.sdc: $(HASH_DIR)/views_sdc.sha
 	@mkdir -p $(LOG_DIR) $(@D)
 	MODE=$* $(WRITES) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) $(FLOW_DIR)/views_sdc.tcl \
 		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 # Every view read back: LEF and Liberty against the routed DEF, constraint views against
-# their mode's constraints
-check-views: $(VIEW_LIBS) $(VIEW_SDCS) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
+# their mode's constraints, a derivative's copies against the flow's files, and each
+# view's cell name against the part
+check-views: views $(GDS_VIEW) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
 	tclsh scripts/check_views.tcl
 
 # Correlation of the flow's endpoint slack with the sign-off command's timing

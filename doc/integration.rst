@@ -329,29 +329,53 @@ One set of views serves both grades. ``make gds views`` builds them under
 ``build/qdu`` after synthesis and the layout stages. The timing models are
 written one corner a session from the routed database and its extracted
 parasitics, and they hold no clock period. OpenROAD writes the constraint
-views one mode a session from the routed DEF, a functional view for each
-grade and one shift view. ``make check-views`` reads every view back, and
-``make signoff`` runs it after the sign-off command.
+views one mode a session from the netlist and SPEF views, a functional view
+for each grade and one shift view. ``make check-views`` reads every view
+back, and ``make signoff`` runs it after the sign-off command.
 
-===============  ======================================  =============  ======================================
-View             File                                    Make target    Read back with
-===============  ======================================  =============  ======================================
-GDS              ``build/qdu/6_final.gds``               ``gds``        the sign-off command's DRC and LVS
-LEF (abstract)   ``build/qdu/views/qdu.lef``             ``views``      ``check-views``: size and pins
-                                                                        against the routed DEF
-Liberty          ``build/qdu/views/qdu_ss.lib``,         ``views``      ``check-views``: read, with every
-                 ``qdu_tt.lib``, ``qdu_ff.lib``                         port as a pin
-Netlist          ``build/qdu/6_final.v``                 ``final``      the sign-off command's equivalence,
-                                                                        gate-level bench runs and LVS
-SPEF             ``build/qdu/6_final.spef``              ``final``      ``check-views``, with the SDC views
-                                                                        (the sign-off command extracts its own)
-SDC, 800 MHz     ``build/qdu/views/qdu_func.sdc``        ``views``      ``check-views``: same worst setup,
-                                                                        hold and TNS as the constraints,
-                                                                        port paths within 2 ps
-SDC, 1 GHz       ``build/qdu/views/qdu_1g_func.sdc``     ``views``      ``check-views``, as the 800 MHz one
-SDC, shift       ``build/qdu/views/qdu_shift.sdc``       ``views``      ``check-views``, as the 800 MHz one
-SDC, models      ``build/qdu/views/qdu.sdc``             ``views``      not read back
-===============  ======================================  =============  ======================================
+Every view names its part's cell, so that a cluster can read the views of
+several parts at once. ``qdu``'s views name the cell ``qdu``, and its GDS,
+netlist and SPEF views are the flow's own files. A derivative's views name
+its own cell, ``qdu_c`` or ``qdu_s``, and all of them stand in its
+``views`` folder, where the GDS, netlist and SPEF are copies of the flow's
+files with the cell renamed. The flow's databases and files keep the name
+``qdu``, which the sign-off command reads. In the table ``PART`` stands for
+the derivative's name.
+
+===============  ===========================  ===========================  ===========  ======================================
+View             ``qdu``, in ``build/qdu``    ``qdu_c`` and ``qdu_s``, in  Make target  Read back with
+                                              ``build/PART``
+===============  ===========================  ===========================  ===========  ======================================
+GDS              ``6_final.gds``              ``views/PART.gds``           ``gds``      the sign-off command's DRC and LVS
+                                                                                        (``6_final.gds``), ``check-views``:
+                                                                                        top cell
+LEF (abstract)   ``views/qdu.lef``            ``views/PART.lef``           ``views``    ``check-views``: macro, size and pins
+                                                                                        against the routed DEF
+Liberty          ``views/qdu_ss.lib``,        ``views/PART_ss.lib``,       ``views``    ``check-views``: library and cell,
+                 ``qdu_tt.lib``,              ``PART_tt.lib``,                          read, with every port as a pin
+                 ``qdu_ff.lib``               ``PART_ff.lib``
+Netlist          ``6_final.v``                ``views/PART.v``             ``final``,   the sign-off command's equivalence,
+                                                                           ``views``    gate-level bench runs and LVS
+                                                                                        (``6_final.v``), ``check-views``:
+                                                                                        module, ports and instances
+SPEF             ``6_final.spef``             ``views/PART.spef``          ``final``,   ``check-views``: design, and with the
+                                                                           ``views``    SDC views (the sign-off command
+                                                                                        extracts its own)
+SDC, 800 MHz     ``views/qdu_func.sdc``       ``views/PART_func.sdc``      ``views``    ``check-views``: ``current_design``,
+                                                                                        same worst setup, hold and TNS as
+                                                                                        the constraints, port paths within
+                                                                                        2 ps
+SDC, 1 GHz       ``views/qdu_1g_func.sdc``    none                         ``views``    ``check-views``, as the 800 MHz one
+SDC, shift       ``views/qdu_shift.sdc``      ``views/PART_shift.sdc``     ``views``    ``check-views``, as the 800 MHz one
+SDC, models      ``views/qdu.sdc``            ``views/PART.sdc``           ``views``    ``check-views``: ``current_design``
+===============  ===========================  ===========================  ===========  ======================================
+
+Inside each file the name stands as the GDS's top cell, the LEF's macro, the
+Liberty library (``qdu_c_ss`` and so on) and its cell, the netlist's module,
+the SPEF's ``*DESIGN`` and the SDC's ``current_design``. For a derivative
+``make gds`` also writes the GDS copy, and ``make views`` the netlist and
+SPEF copies. ``check-views`` holds each copy to the flow's file, which it
+must equal apart from the name.
 
 In run 27 OpenROAD's own timing of the flow's SPEF at SS gave the same
 worst slack from each constraint view as from its constraints:
@@ -477,14 +501,15 @@ On the workload it takes 94.03 mW at TT (memories 74.93, registers 9.10,
 logic 6.10, clock tree 3.89), with 1.683 mW of leakage, an estimate on the
 same terms as ``qdu``'s.
 
-The derivative's views stand under ``build/qdu_c`` with the names of section
-Hand-off views (``6_final.gds``, ``6_final.v``, ``6_final.spef``, and in
-``views/`` the abstract ``qdu.lef``, ``qdu_ss.lib``, ``qdu_tt.lib``,
-``qdu_ff.lib``, ``qdu_func.sdc``, ``qdu_shift.sdc`` and ``qdu.sdc``). ``make
-PART=qdu_c gds views`` builds them, and ``make PART=qdu_c check-views`` reads
-them back as for ``qdu``. The timing models and ``qdu.sdc`` come from the
-800 MHz constraints, and there is no 1 GHz view. The cell keeps the name
-``qdu``, so a cluster reads the views of one part.
+The derivative's views stand in ``build/qdu_c/views`` under its own name,
+as section Hand-off views gives them (``qdu_c.gds``, the abstract
+``qdu_c.lef``, ``qdu_c_ss.lib``, ``qdu_c_tt.lib``, ``qdu_c_ff.lib``,
+``qdu_c.v``, ``qdu_c.spef``, ``qdu_c_func.sdc``, ``qdu_c_shift.sdc`` and
+``qdu_c.sdc``), and each of them names the cell ``qdu_c``. ``make
+PART=qdu_c gds views`` builds them, and ``make PART=qdu_c check-views``
+reads them back as for ``qdu``. The timing models and ``qdu_c.sdc`` come
+from the 800 MHz constraints, and there is no 1 GHz view. A cluster can read
+them beside ``qdu``'s views.
 
 In run 30 OpenROAD's own timing of the flow's SPEF at SS gave the same worst
 slack from each constraint view as from its constraints:

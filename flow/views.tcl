@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lib.tcl
 
 set corner $::env(CORNER)
+set part $::env(PART)
 set folder $::env(RESULTS_DIR)/views
 file mkdir $folder
 
@@ -43,8 +44,33 @@ source $::platform(rc_setup)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-write_timing_model -library_name qdu_[string tolower $corner] $folder/qdu_[string tolower $corner].lib
+set model ${part}_[string tolower $corner]
+write_timing_model -library_name $model -cell_name $part $folder/$model.lib
+
+# Abstract and the models' constraints under the part's name
+# The database keeps the cell name qdu, which sign-off reads, and the router has no
+# command to rename a design. Both files are therefore written under qdu and copied
+# with the name replaced on the lines that carry it, each of which must occur once.
+proc copy_named {from to cell part patterns} {
+  set in [open $from rb]
+  set text [read $in]
+  close $in
+  foreach pattern $patterns {
+    set count [regsub -all -line "^($pattern)$cell\\M" $text "\\1$part" text]
+    if {$count != 1} {
+      error "$from: $count lines match '$pattern$cell', not 1"
+    }
+  }
+  set out [open $to wb]
+  puts -nonewline $out $text
+  close $out
+}
+
 if {$corner eq "TT"} {
-  write_abstract_lef -bloat_occupied_layers $folder/qdu.lef
-  write_sdc $folder/qdu.sdc
+  set cell [[ord::get_db_block] getName]
+  set work $::env(RESULTS_DIR)/logs
+  write_abstract_lef -bloat_occupied_layers $work/views_abstract.lef
+  write_sdc $work/views_models.sdc
+  copy_named $work/views_abstract.lef $folder/$part.lef $cell $part {{MACRO } {  FOREIGN } {END }}
+  copy_named $work/views_models.sdc $folder/$part.sdc $cell $part {{current_design }}
 }

@@ -1,17 +1,28 @@
 # Constraint view of one mode, written from the routed layout
 # OpenROAD writes these views, since the router's timer picked a reference register
 # behind a clock gate in the shift mode, which a reader's timer leaves unclocked.
-# OpenROAD reads the layout as DEF.
+# OpenROAD reads the part's netlist and SPEF views, so that the view's current_design
+# is the part's cell. The flow's own files name the cell qdu and serve as qdu's views.
 source $::env(FLOW_DIR)/lib.tcl
 
 set mode $::env(MODE)
+set part $::env(PART)
 set folder $::env(RESULTS_DIR)/views
 file mkdir $folder
 
+if {$part eq "qdu"} {
+  set netlist $::env(RESULTS_DIR)/6_final.v
+  set parasitics $::env(RESULTS_DIR)/6_final.spef
+} else {
+  set netlist $folder/$part.v
+  set parasitics $folder/$part.spef
+}
+
 read_platform SS
-read_def $::env(RESULTS_DIR)/6_final.def
+read_verilog $netlist
+link_design $part
 source $::platform(rc_setup)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $parasitics
 
 # Port budgets
 # The mode's constraints take their port budgets from the mean clock arrival of the
@@ -21,4 +32,4 @@ set ::clock_tree_built 1
 read_sdc constraints/qdu_$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_sdc $folder/qdu_$mode.sdc
+write_sdc $folder/${part}_$mode.sdc
