@@ -378,15 +378,13 @@ Part qdu_s
 ==========
 
 The derivative ``qdu_s`` has every port, register, budget and rule of this
-document, with three differences that follow from its sixteen scoreboard
+document, with two differences that follow from its sixteen scoreboard
 banks.
 
 - The bank of a scoreboard index is ``{y[1:0], x[1:0]}`` in ``qdu_s`` and
   ``{y[0], x[1:0]}`` in the other parts. Lanes of one group are sent in one
   sub-group only while their banks differ (see Collisions), so the quads of
   a group are split less often, and fewer warps leave with an empty slot.
-- ``quad_ready`` rises no sooner than 64 core cycles after a core reset
-  ends, where the other parts take 128.
 - When a group is split and its two sub-groups fill one warp, both beats
   are read from the quad buffer at once, so they are offered in consecutive
   cycles even while the rasterizer sends a group every cycle. The beats

@@ -195,7 +195,7 @@ Bank of index          ``{y[0], x[1:0]}``              ``{y[1:0], x[1:0]}``
 Row in the bank        ``{y[4:1], x[4:2]}``            ``{y[4:2], x[4:2]}``
 Macro                  ``fakeregfile_128x64``          ``fakeregfile_64x64``
 Bank groups (gates)    4 of 2 banks                    4 of 4 banks
-Post-reset clear       128 cycles                      64 cycles
+Post-reset clear       128 cycles                      128 cycles, every row twice
 One-group warp         two reads of one pair           one read
 =====================  ==============================  ======================
 
@@ -204,8 +204,10 @@ Here x and y are the quad position bits of the scoreboard index
 block at any alignment fall in four different banks with sixteen banks.
 Bank group g holds banks 4g to 4g+3, which stand in one column of the
 floorplan, and each group has its own clock gate, so the block keeps eight
-clock gates. The clear writes all 64 rows of every bank in parallel before
-``quad_ready`` can rise.
+clock gates. The clear writes all 64 rows of every bank in parallel, twice
+over, so it takes 128 cycles as with eight banks. ``quad_ready`` then rises at
+the same edge after a core reset in every part, which the testbench's
+reference model requires and which keeps the part a drop-in for ``qdu``.
 
 The input's bank-conflict logic, each lane's read-data select, the write
 ports and the release's decrement scheduler cover all sixteen banks. A
