@@ -28,6 +28,10 @@ synthesis_lint = $(GATESYN) lint --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(
 simulate = $(POPPY) sim --top $(BENCH_TOP) --seed 1 --threads $(NUM_THREADS) $(addprefix -D,$(RTL_DEFINES)) \
 	$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS) $(BENCH_FILES) $(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
 
+# One run of another bench: $(call simulate_top,TOP,FILES AND PLUSARGS,LOG)
+simulate_top = $(POPPY) sim --top $(1) --seed 1 --threads $(NUM_THREADS) $(addprefix -D,$(RTL_DEFINES)) \
+	$(RTL_FILES) $(MACRO_MODELS) $(KIT_CELL_MODELS) $(2) +period_ns=$(CORE_PERIOD_NS) > $(3) 2>&1
+
 # Equivalence of a layout netlist with the RTL in functional mode
 # The reference has no scan outputs, and the netlist copy loses them too; scan_en and
 # scan_mode are held low. Both clocks are listed, so the pulse rule is off.
