@@ -89,7 +89,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/floorplan_steps.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design banks-design correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design banks-design bench-banks correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
 	release release-qdu release-qdu_c release-qdu_s clean FORCE
 
@@ -167,9 +167,9 @@ $(GRADE_DESIGN): design.json Makefile
 	mv $@.new $@
 
 # Description of the sixteen-bank derivative
-# design.json with the bank count's define at 16 and the 64 x 64 register file in
-# place of the 128 x 64, so that the bench, the mutants and the sign-off command's
-# reads of the RTL see sixteen banks.
+# design.json with the bank count's define at 16 and the 64 x 64 register file among
+# the macros, so that the bench, the mutants and the sign-off command's reads of the
+# RTL see sixteen banks. The 128 x 64 stays listed, since the bank wrapper names both.
 banks-design: $(BANKS_DESIGN)
 
 $(BANKS_DESIGN): design.json Makefile
@@ -178,7 +178,7 @@ $(BANKS_DESIGN): design.json Makefile
 		d = json.load(open("design.json")); \
 		assert "defines" not in d, "design.json sets defines already"; \
 		d["defines"] = {"QDU_SCOREBOARD_BANKS": 16}; \
-		d["macros"] = ["fakeregfile_64x64" if name == "fakeregfile_128x64" else name for name in d["macros"]]; \
+		d["macros"] = d["macros"] + ["fakeregfile_64x64"]; \
 		print(json.dumps(d, indent=2))' > $@.new
 	mv $@.new $@
 
@@ -387,6 +387,8 @@ ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
 	$(MAKE) PART=qdu_s clock-gates
+	$(MAKE) bench-banks
+	$(MAKE) PART=qdu_s bench-banks
 	for part in $(PARTS); do $(MAKE) --no-print-directory PART=$$part ci-part; done
 
 ci-part:
@@ -490,6 +492,24 @@ clock-gates:
 		fi; \
 	done
 	@echo "CLOCK GATES PASS"
+
+# The bank bench at the part's bank count, with the release queue probe bound in
+# A run passes only when its last bench line is BENCH PASS; the scattered run's figure
+# and the probe's backlog are printed.
+BANK_BENCH_FILES := $(filter-out tb/qdu_tb.sv,$(BENCH_FILES)) tb/qdu_bank_tb.sv tb/qdu_release_queue_probe.sv
+BANK_BENCH_RUNS := scattered split_fill bank_bits limit_replay tag_turn resets
+
+bench-banks:
+	@mkdir -p $(RESULTS_DIR)/bank_bench
+	for run in $(BANK_BENCH_RUNS); do \
+		log=$(RESULTS_DIR)/bank_bench/$$run.log; \
+		if $(call simulate_top,qdu_bank_tb,$(BANK_BENCH_FILES) +test=$$run,$$log) \
+			&& [[ "$$(grep '^BENCH' $$log | tail -1)" == "BENCH PASS" ]]; then \
+			echo "pass $$run $$(grep -h -e '^FIGURE' -e '^BENCH release queue' $$log | tr '\n' ' ')"; \
+		else \
+			echo "FAIL $$run, see $$log"; exit 1; \
+		fi; \
+	done
 
 # Negative runs of the bench, each of which must fail on its own message
 bench-faults:
