@@ -118,6 +118,7 @@ module qdu
   logic [SLOT_BITS-1:0]  qb_rd_slot;
   logic [GROUP_BITS-1:0] qb_rd_data;
   logic [1:0]            qb_wr_busy;
+  logic                  qb_data_pair;
 
   // Dispatch to input stage
   logic                 beat_read_valid;
@@ -235,18 +236,21 @@ module qdu
     .ev_quads_in     (ev_quads_in)
   );
 
-  qdu_quad_buffer u_quad_buffer (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .wr_valid    (wr_valid),
-    .wr_pair     (wr_pair),
-    .wr_slot     (wr_slot),
-    .wr_data     (wr_data),
-    .qb_rd_valid (qb_rd_valid),
-    .qb_rd_pair  (qb_rd_pair),
-    .qb_rd_slot  (qb_rd_slot),
-    .qb_rd_data  (qb_rd_data),
-    .qb_wr_busy  (qb_wr_busy)
+  qdu_quad_buffer #(
+    .DATA_PAIR_INPUT (SCOREBOARD_BANKS == 16)
+  ) u_quad_buffer (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .wr_valid     (wr_valid),
+    .wr_pair      (wr_pair),
+    .wr_slot      (wr_slot),
+    .wr_data      (wr_data),
+    .qb_rd_valid  (qb_rd_valid),
+    .qb_rd_pair   (qb_rd_pair),
+    .qb_rd_slot   (qb_rd_slot),
+    .qb_data_pair (qb_data_pair),
+    .qb_rd_data   (qb_rd_data),
+    .qb_wr_busy   (qb_wr_busy)
   );
 
   qdu_scoreboard #(
@@ -330,6 +334,8 @@ module qdu
     .qb_rd_slot      (qb_rd_slot),
     .qb_rd_data      (qb_rd_data),
     .qb_wr_busy      (qb_wr_busy),
+    .qb_wr_slot      (wr_slot),
+    .qb_data_pair    (qb_data_pair),
     .beat_read_valid (beat_read_valid),
     .beat_read_pair  (beat_read_pair),
     .beat_read_slot  (beat_read_slot),

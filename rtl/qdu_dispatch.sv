@@ -28,6 +28,11 @@ module qdu_dispatch
   output logic [SLOT_BITS-1:0]  qb_rd_slot,
   input  logic [GROUP_BITS-1:0] qb_rd_data,
   input  logic [1:0]            qb_wr_busy,
+  // Only the held reads of sixteen banks use the write slot
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SLOT_BITS-1:0]  qb_wr_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  qb_data_pair,
 
   // Slot references released to the input stage
   output logic                  beat_read_valid,
@@ -119,39 +124,17 @@ module qdu_dispatch
   warp_half_t pick_half;
 
   logic [1:0] skid_count;
-  logic       one_group;
+  logic [1:0] held_hit;
 
   assign beats_held = {2'b00, warp_valid} + {1'b0, skid_count} + {2'b00, flight_valid};
   assign stage_room = (beats_held <= 3'd2);
-
-  // Single read of a one-group warp
-  // When both halves hold the two sub-groups of one group, they are the two words of one slot. The
-  // first read leaves that slot at the macro outputs, which hold it until the next read even across
-  // a write, so the second half is sent from there without a read and without waiting for its pair.
-  // Only a warp that has sent a half needs the flag, and such a warp is in the queue, so the flag is
-  // taken from the queue entry and stays off the packer's offer path.
-  logic                 queued_used [2];
-  logic                 queued_pair [2];
-  logic [SLOT_BITS-1:0] queued_slot [2];
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      queued_used[h] = queue_warp[queue_read_ptr].half[h].used;
-      queued_pair[h] = queue_warp[queue_read_ptr].half[h].pair;
-      queued_slot[h] = queue_warp[queue_read_ptr].half[h].slot;
-    end
-  end
-
-  assign one_group = SINGLE_READ && queued_used[0] && queued_used[1]
-                   && queued_pair[0] == queued_pair[1] && queued_slot[0] == queued_slot[1];
 
   // The half sent second carries warp_last and waits for the table write, so
   // that no completion can reach the release unit before its ID is SENT.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       half_ready[h] = !half_sent[h]
-                    && (!head.half[h].used || !qb_wr_busy[head.half[h].pair]
-                        || (one_group && half_sent[1-h]))
+                    && (!head.half[h].used || !qb_wr_busy[head.half[h].pair] || held_hit[h])
                     && (!half_sent[1-h] || table_done);
     end
   end
@@ -162,9 +145,127 @@ module qdu_dispatch
   assign issue_last = half_sent[!pick];
   assign queue_pop = issue && issue_last;
 
-  assign qb_rd_valid = issue && pick_half.used && !(one_group && issue_last);
-  assign qb_rd_pair = pick_half.pair;
-  assign qb_rd_slot = pick_half.slot;
+  if (SINGLE_READ) begin : gen_held_reads
+    // Held reads
+    // Each pair's macro outputs keep the word of its last read, even across writes, until the pair is
+    // read again. We keep the slot of that read for each pair, and a half whose slot is still there
+    // is sent without a read, as the second half of a one-group warp always is. A cycle whose beat
+    // needs no read uses the port to read ahead, for the other half of the head or for the first half
+    // of the next warp, so that a write to that half's pair later costs no beat. A read ahead never
+    // goes to the pair of a held half still to be sent, which covers a beat sent now without a read,
+    // and a beat that needs a read takes the port itself. Only warps in the queue take part, which
+    // keeps the tags off the packer's offer path.
+    logic                 held_valid [2];
+    logic [SLOT_BITS-1:0] held_slot  [2];
+    logic                 queued_used [2];
+    logic                 queued_pair [2];
+    logic [SLOT_BITS-1:0] queued_slot [2];
+    logic                 next_valid;
+    logic                 next_pair;
+    logic [SLOT_BITS-1:0] next_slot;
+    logic                 next_held;
+    logic [1:0]           pair_pending;
+    logic [1:0]           head_wanted;
+    logic [1:0]           head_ahead;
+    logic                 next_ahead;
+    logic                 beat_read;
+    logic                 ahead_read;
+    logic                 ahead_pair;
+    logic [SLOT_BITS-1:0] ahead_slot;
+
+    always_comb begin
+      for (int h = 0; h < 2; h++) begin
+        queued_used[h] = queue_warp[queue_read_ptr].half[h].used;
+        queued_pair[h] = queue_warp[queue_read_ptr].half[h].pair;
+        queued_slot[h] = queue_warp[queue_read_ptr].half[h].slot;
+      end
+    end
+
+    // A warp always holds half 0
+    assign next_valid = (queue_count >= 3'd2);
+    assign next_pair = queue_warp[queue_read_ptr + 2'd1].half[0].pair;
+    assign next_slot = queue_warp[queue_read_ptr + 2'd1].half[0].slot;
+
+    always_comb begin
+      for (int h = 0; h < 2; h++) begin
+        held_hit[h] = !queue_empty && queued_used[h]
+                    && held_valid[queued_pair[h]] && held_slot[queued_pair[h]] == queued_slot[h];
+      end
+    end
+
+    assign next_held = held_valid[next_pair] && held_slot[next_pair] == next_slot;
+
+    always_comb begin
+      pair_pending = '0;
+      for (int h = 0; h < 2; h++) begin
+        if (held_hit[h] && !half_sent[h]) begin
+          pair_pending[queued_pair[h]] = 1'b1;
+        end
+      end
+    end
+
+    // Read for the beat sent now, else a read ahead
+    assign beat_read = issue && pick_half.used && !held_hit[pick];
+
+    always_comb begin
+      for (int h = 0; h < 2; h++) begin
+        head_wanted[h] = !queue_empty && queued_used[h] && !half_sent[h] && !held_hit[h];
+        head_ahead[h] = head_wanted[h] && !qb_wr_busy[queued_pair[h]] && !pair_pending[queued_pair[h]];
+      end
+    end
+
+    assign next_ahead = next_valid && !(|head_wanted) && !next_held && !qb_wr_busy[next_pair]
+                      && !pair_pending[next_pair];
+    assign ahead_read = !beat_read && (|head_ahead || next_ahead);
+
+    always_comb begin
+      if (head_ahead[0]) begin
+        ahead_pair = queued_pair[0];
+        ahead_slot = queued_slot[0];
+      end else if (head_ahead[1]) begin
+        ahead_pair = queued_pair[1];
+        ahead_slot = queued_slot[1];
+      end else begin
+        ahead_pair = next_pair;
+        ahead_slot = next_slot;
+      end
+    end
+
+    assign qb_rd_valid = beat_read || ahead_read;
+    assign qb_rd_pair = beat_read ? pick_half.pair : ahead_pair;
+    assign qb_rd_slot = beat_read ? pick_half.slot : ahead_slot;
+
+    // Slot tags of the pair outputs
+    // A write into the held slot means that the slot was freed and taken by a new group. Some read of
+    // the pair always comes between, so the clear only guards that rule of the slot allocation.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[0] <= 1'b0;
+        held_valid[1] <= 1'b0;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (qb_rd_valid && qb_rd_pair == p[0]) begin
+            held_valid[p] <= 1'b1;
+          end else if (qb_wr_busy[p] && qb_wr_slot == held_slot[p]) begin
+            held_valid[p] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++) begin
+        if (qb_rd_valid && qb_rd_pair == p[0]) begin
+          held_slot[p] <= qb_rd_slot;
+        end
+      end
+    end
+  end else begin : gen_two_reads
+    assign held_hit = '0;
+    assign qb_rd_valid = issue && pick_half.used;
+    assign qb_rd_pair = pick_half.pair;
+    assign qb_rd_slot = pick_half.slot;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,6 +313,7 @@ module qdu_dispatch
     end
   end
 
+  assign qb_data_pair = flight_pair;
   assign beat_read_valid = flight_read;
   assign beat_read_pair = flight_pair;
   assign beat_read_slot = flight_slot;

@@ -2,7 +2,9 @@
 // the pair chosen by the input stage, and the dispatch reads a group's two words from the other pair.
 module qdu_quad_buffer
   import qdu_pkg::*;
-(
+#(
+  parameter bit DATA_PAIR_INPUT = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -16,6 +18,10 @@ module qdu_quad_buffer
   input  logic                  qb_rd_valid,
   input  logic                  qb_rd_pair,
   input  logic [SLOT_BITS-1:0]  qb_rd_slot,
+  // Only sixteen banks take the data pair from the dispatch
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  qb_data_pair,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [GROUP_BITS-1:0] qb_rd_data,
   output logic [1:0]            qb_wr_busy
 );
@@ -46,9 +52,16 @@ module qdu_quad_buffer
   assign qb_wr_busy[0] = wr_valid & ~wr_pair;
   assign qb_wr_busy[1] = wr_valid & wr_pair;
 
-  always_ff @(posedge clk) begin
-    if (qb_rd_valid) begin
-      read_pair <= qb_rd_pair;
+  // Read data pair
+  // When the dispatch reads ahead, the beat in flight may come from the pair that was not read last,
+  // so the dispatch names the pair.
+  if (DATA_PAIR_INPUT) begin : gen_data_pair_input
+    assign read_pair = qb_data_pair;
+  end else begin : gen_last_read_pair
+    always_ff @(posedge clk) begin
+      if (qb_rd_valid) begin
+        read_pair <= qb_rd_pair;
+      end
     end
   end
 
