@@ -1138,6 +1138,122 @@ module qdu_bank_tb;
     end
   endtask
 
+  // Forwarding of release decrements
+  // Two quads of two primitives on one entry are held by the partner. The
+  // older one is completed at a set edge, and a third quad, of the younger
+  // one's primitive, is taken at a set offset from that edge on one pixel
+  // only. The offsets run from three edges before the completion to twelve
+  // after, which moves the third quad's read from before the decrement's read
+  // to past the last edge at which that decrement can be pending. The third
+  // quad's flag is free from offset 0 on (rule 4), so the exact checks come
+  // later. The third quad writes the forwarded word back on the pixels that
+  // it does not cover, where one quad stays in flight. A fourth quad of its
+  // primitive on those pixels, taken once the decrement has surely landed,
+  // must not wait, and after the drain a new primitive must not wait on any
+  // pixel. Two passes, with the third quad on pixel 0 and then on pixel 3,
+  // leave every pixel uncovered once. The four quads lie 32 quads apart, on
+  // one scoreboard index.
+  localparam int FORWARD_FIRST = -3;
+  localparam int FORWARD_LAST = 12;
+  localparam int FORWARD_LEAD = 6;
+  localparam int FORWARD_TIMEOUT = 2;
+
+  task automatic push_covering(input int x, input int y, input logic [3:0] coverage, input int primitive_number,
+                               output int serial);
+    lanes_t serial_lanes;
+    push_lanes(4'b0001, '{x, 0, 0, 0}, '{y, 0, 0, 0}, coverage, primitive_number, 1, serial_lanes);
+    serial = serial_lanes[0];
+  endtask
+
+  task automatic forwarding_case(input int x, input int y, input logic [3:0] coverage, input int offset,
+                                 output bit held);
+    int older;
+    int younger;
+    int partial;
+    int settled;
+    int younger_primitive;
+    int completion_edge;
+    int waited;
+    string what;
+    what = $sformatf("forwarding in bank %0d at (%0d, %0d), third quad on coverage %b, offset %0d", bank_of(x, y), x,
+                     y, coverage, offset);
+    wait_idle(what);
+
+    // Two quads in flight, completed only by the bench
+    shader_array.hold_next_warps(1'b1);
+    push_covering(x, y, 4'hF, new_primitive(1), older);
+    younger_primitive = new_primitive(1);
+    push_covering(x + 32, y, 4'hF, younger_primitive, younger);
+    wait_sent(younger, 200, what);
+    shader_array.hold_next_warps(1'b0);
+
+    // A push at a falling edge is taken at the second rising edge after it
+    completion_edge = model.cycle + FORWARD_LEAD;
+    shader_array.send_completion_at(model.quad_warp_id(older), completion_edge);
+    core_cycles(completion_edge + offset - 2 - model.cycle);
+    push_covering(x, y + 32, coverage, younger_primitive, partial);
+    wait_sent(partial, 200, what);
+    if (model.quad_complete_cycle(older) != completion_edge ||
+        model.quad_accept_cycle(partial) - completion_edge != offset) begin
+      fail($sformatf("%s: completion taken at edge %0d and the third quad at %0d, expected %0d and %0d", what,
+                     model.quad_complete_cycle(older), model.quad_accept_cycle(partial), completion_edge,
+                     completion_edge + offset));
+    end
+    held = model.quad_wait(partial);
+    if (offset < 0 && !held) begin
+      fail($sformatf("%s: the third quad was taken before the oldest quad's completion but left without warp_wait",
+                     what));
+    end
+
+    // Only a quad of its own primitive is left in flight on the other pixels
+    waited = 0;
+    while (model.quad_grant_cycle(older) < 0 || model.cycle < model.quad_grant_cycle(older) + RELEASE_MARGIN) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("%s: the oldest quad's warp was not granted", what));
+      end
+    end
+    push_covering(x + 32, y + 32, ~coverage, younger_primitive, settled);
+    wait_sent(settled, 200, what);
+    if (model.quad_wait(settled)) begin
+      fail($sformatf("%s: a quad of primitive %0d on coverage %b waits behind only its own primitive's quad, so the entry kept a wrong tag or count",
+                     what, younger_primitive, ~coverage));
+    end
+    shader_array.release_warp(model.quad_warp_id(younger));
+  endtask
+
+  task automatic run_forwarding();
+    logic [3:0] coverage [2] = '{4'b0001, 4'b1000};
+    apb_write(REG_TIMEOUT, FORWARD_TIMEOUT);
+    shader_array.configure(100, 100, 256, 1, 1, 1'b0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int x;
+      int y;
+      x = 8 + bank % 4;
+      y = 12 + bank / 4;
+      if (bank_of(x, y) != bank) begin
+        fail($sformatf("forwarding: the bench's position (%0d, %0d) lies in bank %0d, not %0d", x, y, bank_of(x, y),
+                       bank));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        string flags;
+        flags = "";
+        for (int offset = FORWARD_FIRST; offset <= FORWARD_LAST; offset++) begin
+          bit held;
+          forwarding_case(x, y, coverage[pass], offset, held);
+          flags = {flags, held ? "1" : "0"};
+        end
+        $display("BENCH forwarding in bank %0d at (%0d, %0d), coverage %b: warp_wait of the third quad at offsets %0d to %0d: %s",
+                 bank, x, y, coverage[pass], FORWARD_FIRST, FORWARD_LAST, flags);
+      end
+      drain($sformatf("forwarding in bank %0d", bank));
+      probe_no_wait(x, y, $sformatf("forwarding in bank %0d, after the drain", bank));
+    end
+    check_counters("forwarding");
+    apb_write(REG_TIMEOUT, {20'h0, TIMEOUT_RESET});
+  endtask
+
   // Resets in traffic over all banks
   task automatic all_bank_traffic(input int groups);
     int primitive_number;
@@ -1275,6 +1391,7 @@ module qdu_bank_tb;
       "bank_bits": run_bank_bits();
       "limit_replay": run_limit_replay();
       "tag_turn": run_tag_turn();
+      "forwarding": run_forwarding();
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
