@@ -16,27 +16,19 @@ set dbu [$block getDefUnits]
 swap_scan_flops
 
 # Outline
-# The core is the 3:2 rectangle, long side west to east, that holds the scan netlist's
-# cells and the 21 macros at 53% utilization, before taps. Its width is a whole number
-# of sites and its height a multiple of eight rows, a whole number of M4 tracks.
+# The core is the 3:2 rectangle, long side west to east, that held the frozen RTL's
+# scan netlist at 53% utilization before taps: 20,022.5 um2 of cells and macros in
+# run 38 asked for 37,778 um2, which gave 4,409 sites by 592 rows, a whole number of
+# sites wide and a multiple of eight rows (a whole number of M4 tracks) tall. It is
+# now held, so later netlists change the utilization, not the outline.
 set halo 1.0
-set utilization 0.53
-set aspect 1.5
-set track_rows 8
+set sites 4409
+set rows 592
 
 set site [platform_site]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set netlist_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core_area [expr {$netlist_area / $utilization}]
-set sites [expr {int(ceil(sqrt($aspect * $core_area) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {$track_rows * int(ceil($core_area / $core_width / ($track_rows * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
 
 set margin [expr {8 * $row_height}]
@@ -46,8 +38,8 @@ set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set die_ux [expr {$core_ux + $margin}]
 set die_uy [expr {$core_uy + $margin}]
-puts [format "netlist %.1f um2, core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, %.1f um2" \
-  $netlist_area $core_width $core_height $sites $rows $die_ux $die_uy [expr {$die_ux * $die_uy}]]
+puts [format "core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um, %.1f um2" \
+  $core_width $core_height $sites $rows $die_ux $die_uy [expr {$die_ux * $die_uy}]]
 
 initialize_floorplan -site $::platform(site) \
   -die_area [list 0 0 $die_ux $die_uy] \

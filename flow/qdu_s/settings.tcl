@@ -6,12 +6,12 @@
 set ::part_setting(recovery,setup) 55.0
 
 # Spare cells
-# Seven lattice columns and five rows over the 237.654 x 159.840 um core give 30
+# Seven lattice columns and five rows over the 238.086 x 159.840 um core give 30
 # groups in the standard-cell area, and groups at the centres of four units bring the
-# count to release 2.0's 36 (792 cells). The lattice cell's half diagonal is 23.3 um,
+# count to release 2.0's 36 (792 cells). The lattice cell's half diagonal is 23.4 um,
 # so the reach grows from 20 to 24 um, and the two points that the lattice leaves
 # beyond it get a group of their own.
-set ::part_setting(spares,pitch_x) 33.9506
+set ::part_setting(spares,pitch_x) 34.0123
 set ::part_setting(spares,pitch_y) 31.968
 set ::part_setting(spares,reach) 24.0
 set ::part_setting(spares,units) {u_csr u_release u_dispatch u_packer}
