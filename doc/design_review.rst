@@ -7,8 +7,9 @@ since (R11 to R16), in a later reading of the plan with the design
 built (R17 to R20), in the closure after the first sign-off (R21 to
 R26), in the plan of the 1 GHz grade of release 2.0 (G1 to G5) and in
 release 2.0 as released (G6 and G7), and in
-the plan of the compact derivative of release 3.0 (D1 to D5), each with
-the case that shows it. The changes of R14 and R16 were
+the plan of the compact derivative of release 3.0 (D1 to D5), in the
+plan of the sixteen-bank derivative of release 4.0 (S1 to S4) and in its
+first layout and bench runs (S5 to S8), each with the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
 change, before they were routed. R21, R22 and R26 and the second warp of R14
 came from those readings. The later cases were
@@ -25,6 +26,11 @@ abstracts and the floorplan document, integration notes and run records
 of release 2.0. Each was fixed in the plan before the derivative was
 laid out, and their layout figures come from run 29, which built both
 parts to the final database.
+Rows S1 to S4 come from a reading of the release 4.0 plan with the
+requirements and small cycle models of the plan's rules, and were fixed
+in the plan before the RTL. Rows S5 to S8 were found by the testbench, the
+bank bench and cycle traces of the sixteen-bank RTL, and their figures
+come from run 36, the derivative's first full layout.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +540,104 @@ parts to the final database.
        rebuilt ``qdu`` with the changed scripts and gave the same
        fingerprint, and so did runs 31 and 35, ``make release`` from a
        clean checkout, which applied the release bars to both parts.
+   * - S1
+     - Every bank's pins lie on one side edge, so one channel serves at
+       most the two banks of a mirrored pair. Sixteen banks in one north
+       row need eight channels, and with release 2.0's 16.2 um channels
+       that row is about 264 um wide, against about 194 um between the
+       west edge and the east column. The widest channel that fits is
+       9.4 um, below the 14 um that a row needs for a tap.
+     - high
+     - Two tiers of eight banks along the north edge, each tier release
+       2.0's four mirrored pairs at their x positions, with the channels
+       lined up into four columns of four banks that open south. Each
+       column is one bank group, and the rows between the columns hold
+       the scoreboard's logic. The tiers take 58 um, and the band keeps
+       55 um.
+     - ``scripts/check_floorplan.tcl`` with ``PART=qdu_s`` (the ``tiers``
+       line: 16 banks in 4 columns, pins facing the channels). The
+       channel's track count in the Floorplan document, section Macro
+       tiers and channels. Run 36: global route with every gcell edge
+       inside its free tracks and detailed routing with no violation.
+   * - S2
+     - When both halves of a warp come from one split group, both beats
+       lie in one quad-buffer pair, which a group written every cycle
+       leaves free only every other cycle. The warp then leaves in three
+       or four cycles instead of two (group banks 5, 9, 5, 12, split at
+       lane 2: beats at edges 8 and 10 instead of 7 and 8). A cycle model
+       gives 2.55 quads a cycle with sixteen banks, below the plan's bar.
+     - high
+     - With sixteen banks the dispatch reads such a warp's slot once and
+       sends the second beat from the same read data with the second
+       half's lane mask and wait flags. The eight-bank parts keep release
+       2.0's dispatch.
+     - ``+test=split_fill`` of the bank bench (both beats in consecutive
+       cycles under one group a cycle) and ``+test=scattered``.
+   * - S3
+     - Read alone, the plan issues a warp's eight decrements in the two
+       cycles after its grant. On scattered traffic 41% of warps cannot,
+       while avoiding the input's banks.
+     - low
+     - The release's decrement jobs wait in the scoreboard's two job
+       entries and start in later cycles. See also S6.
+     - The bench's release queue probe on ``+test=scattered`` (29 waiting
+       quad decrements at most with sixteen banks, 33 with eight).
+   * - S4
+     - A 229 x 153 um core at 53% holds release 2.0's cell area with
+       nothing for the wider bank logic.
+     - low
+     - The outline is taken from the part's own synthesis, and held once
+       the RTL is frozen.
+     - The outline's derivation in the Floorplan document, section
+       Outline of qdu_s, and the die goal once it joins the limits. Run
+       36: 55,778 synthesized cells, 19,950.7 um2 of cells and macros
+       after the scan swap, a die of 241.974 x 164.160 um (39,722 um2),
+       above the plan's 36,900 to 37,200 um2.
+   * - S5
+     - The testbench's reference model requires ``quad_ready`` to stay low
+       for at least 128 cycles after a core reset, and its minimum-reset
+       case checks the same. With the plan's 64-cycle clear for sixteen
+       banks, every run of the testbench failed at power-on (``quad_ready
+       rose 65 cycles after core reset``).
+     - high
+     - The clear keeps its 128 cycles at sixteen banks and writes every
+       row twice, so ``quad_ready`` rises at the same edge in every part
+       and ``qdu_s`` stays a drop-in for ``qdu``. The interface states no
+       difference in reset timing.
+     - Every run of the testbench at sixteen banks (``signoff run
+       signoff/qdu_s.toml``, run 36) and ``scripts/reset_xcheck.sh`` on
+       the RTL with the define (``quad_ready`` at cycle 131).
+   * - S6
+     - With sixteen banks and decrements taken from the head job only, the
+       scoreboard finished 0.405 jobs a cycle on scattered traffic, while
+       the input opened about 0.5 warps a cycle. The warps in flight rose
+       to 254 and the scattered rate fell to 2.248 quads a cycle, then to
+       0.996 once the ring was full.
+     - high
+     - With sixteen banks both job entries start decrements in the same
+       cycle, the older job taking first pick of each bank, and the quads
+       that the younger job started are carried over when the older
+       leaves. The eight-bank parts keep release 2.0's scheduler.
+     - ``+test=scattered`` of the bank bench at sixteen banks (warps in
+       flight stay at 3).
+   * - S7
+     - The plan's cycle model gave 2.08 quads a cycle on scattered traffic
+       with eight banks. The bench gives 0.800: the release path grants
+       about 0.30 warps a cycle with eight banks, the ring fills, positions
+       come back while their quads are in flight, and held warps are
+       granted one after another.
+     - low
+     - None for ``qdu`` and ``qdu_c``, whose layouts are released. The
+       figure is recorded, and S6's scheduler is listed as a later change
+       for them.
+     - ``make bench-banks`` on ``qdu`` (``+test=scattered``, 0.800).
+   * - S8
+     - The scattered rate at sixteen banks depends on the order of the
+       positions: over seeds 1 to 20 it ranged from 2.658 to 2.994, and
+       seeds 2, 9 and 15 fell below the limit of 2.7. A cycle trace shows
+       two steady states of the plan's rules. In one the dispatch queue
+       stays full, about 15% of warps wait a cycle for a pair that is
+       written, and the packer replays for want of a free slot.
+     - medium
+     - See the Release 4.0 section of the README for what was decided.
+     - ``+test=scattered +seed=N`` of the bank bench.

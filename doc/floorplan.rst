@@ -665,3 +665,174 @@ Farthest sampled point from a group (um)  18.4                   16.1
 
 In run 29 no group spreads more than 4.0 um from its anchor
 (``build/qdu_c/reports/spares.rpt``).
+
+Sixteen-bank derivative
+-----------------------
+
+The derivative ``qdu_s`` holds the scoreboard in sixteen ``fakeregfile_64x64``
+banks (8.36 x 28.00 um) in place of eight 128 x 64 banks (8.36 x 33.60 um). Its
+floorplan, settings and spare lattice are ``flow/qdu_s/floorplan.tcl`` and
+``flow/qdu_s/settings.tcl``, which only the build in ``build/qdu_s`` reads. It
+takes release 2.0's grid from ``flow/pdn.tcl`` unchanged. The figures in this
+section come from run 36, the derivative's first full layout, unless the text
+names another source. ``make PART=qdu_s doc-pictures`` drew it:
+
+.. image:: qdu_s_floorplan.png
+   :width: 100%
+   :alt: Floorplan of qdu_s with its two tiers of scoreboard banks, cell area, spare groups, pins and M9 straps
+
+Outline of qdu_s
+~~~~~~~~~~~~~~~~
+
+The part's own synthesis sets the outline, as the specification's 53%
+starting utilization and 3:2 shape ask. After the scan flops are swapped in,
+the netlist holds 19,950.7 um2 of cells and macros (11,374 um2 of macros and
+8,576.7 um2 of cells, before taps). At 53% that asks for a core of 37,643 um2,
+and a 3:2 rectangle of that area is 237.6 um wide. The floorplan rounds the
+width up to whole sites and the height up to whole blocks of eight rows, as
+for the other parts, so that the macros keep their pins on the M4 tracks.
+
+=================================================  =================
+Outline, run 36                                    Figure
+=================================================  =================
+Cells and macros after the scan swap               19,950.7 um2
+Core at 53%                                        37,643 um2
+Core width, 4,401 sites of 0.054 um                237.654 um
+Core height, 592 rows (74 blocks of eight)         159.840 um
+Aspect                                             1.49:1
+Die, with 2.16 um margins                          241.974 x 164.160 um
+Die area                                           39,722.5 um2
+Utilization at the floorplan, taps included        53.0%
+=================================================  =================
+
+The die is 20.9% larger than release 2.0's 32,869 um2, where the plan
+expected 12 to 13%. The macros add 1,499 um2, but the synthesized netlist has
+55,778 cells against 43,946 for ``qdu`` at 1 GHz and 42,160 for ``qdu_c``,
+because every bank carries its own read-modify-write stage registers and the
+registered claims, the job decode and the read-data selects grow with the
+bank count. The cell area by unit is in the table under Cell area of qdu_s.
+The outline is taken from the netlist until the RTL is frozen, and then held
+as release 2.0's is.
+
+Macro tiers and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south row is release 2.0's: two quad buffer pairs with their 20 um
+channels and the warp table, placed from the west edge, so the east column
+starts at 196.0 um as in release 2.0 and is 43.8 um wide. Every register
+file has its pins on one side edge, so one channel can serve only the two
+banks of a mirrored pair. Sixteen banks in one row would need eight
+channels, which at 16.2 um make a row of about 264 um, wider than the 194 um
+west of the east column. The banks therefore stand in two tiers of eight
+along the north edge. Each tier has release 2.0's four mirrored pairs at
+release 2.0's x positions, and the channels of the two tiers line up, so
+each bank group (banks 4g to 4g+3) is one column of four banks whose pins all
+face one channel that opens south into the band.
+
+The bank is 28.00 um tall, which is not a whole number of M4 tracks (48 nm),
+and its pins lie 12 nm above a multiple of 48 nm from its lower edge. Each
+tier's lower edge is therefore put on a multiple of 48 nm from the die's
+origin, the upper tier 32 nm below the north edge and the lower tier 2.00 um
+below it, the two keep-out halos. The tiers take 58.03 um, and the band
+between the south row and the lower tier runs from 48.96 to 103.97 um, 55.0 um
+tall. The warp table's top edge lies at 86.16 um, 17.8 um below the lower tier.
+
+A column carries four banks' signals to the band: 64 read data, 64 write
+data, 12 address and 2 enable bits a bank, 568 in all, with the 64 write mask
+pins of each bank tied at the pins and the gated clock. They leave the
+column on the vertical layers, M3, M5 and M7 in the channel and M5 and M7
+over the banks, whose macros block M1 to M4.
+
+=============================================  ======  ==========================
+Vertical tracks at a column's mouth            Tracks  After the router's
+                                                       reduction by layer
+=============================================  ======  ==========================
+Channel, 16.2 um: M3 (0.036 um)                450     315
+Channel: M5 (0.048 um), less 3 grid straps     325     260
+Channel: M7 (0.064 um), less 1.5 grid straps   238     190
+Over the two banks, 16.72 um: M5 less the      286     229
+macro grid's pairs at 2.16 um
+Over the two banks: M7 less their own straps   220     176
+Column                                         1,519   1,170
+=============================================  ======  ==========================
+
+The 568 signals take 49% of the column's tracks after the reduction, about
+the share that release 2.0's channels carry (two banks' 284 signals in a
+16.2 um channel beside two banks). The channel keeps release 2.0's 16.2 um,
+the least width whose rows, 14.2 um after the halos, get taps, and is not
+widened. The 19.8 um between two columns hold standard-cell rows in both
+tiers, which the placement fills with the scoreboard's logic, so that the
+read-modify-write of each column sits beside its mouth. A soft blockage keeps
+global placement out of each tier's channel, as in the other parts.
+
+West-to-east routing of qdu_s
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A north-south cut at x = 30 um crosses quad buffer bank 0 (46.80 um), the band
+(55.0 um) and scoreboard banks 0 and 2 (56.0 um). Over the macros only M6 runs
+west to east. The counts below are taken from the layer pitches, with each M6
+strap pair of the grids (5.4 um pitch) taking about 12 tracks and each row's
+M2 rail one.
+
+===========================  ===========  =====  ======  ============  =====
+Part of the cut              Height (um)  Layer  Tracks  Under straps  Free
+===========================  ===========  =====  ======  ============  =====
+Over the three macros        102.80       M6     1,606   228           1,378
+Band                         55.01        M6     859     122           737
+Band                         55.01        M4     1,146   0             1,146
+Band                         55.01        M2     1,426   204 (rails)   1,222
+M4 and M6                                                              3,261
+===========================  ===========  =====  ======  ============  =====
+
+The two buses need 1,024 tracks, 31% of the free M4 and M6 tracks, against 41%
+in ``qdu_c``, since the band is 14 um taller. Global routing of run 36 left
+3,360 gcell edges above the capacity that the router keeps after its
+reduction by layer, all with free tracks, against 189 in ``qdu_c``. The
+router's report puts 9% of the die above what detailed routing can fill, at
+most 134% near (118.6, 45.6) um, the top edge of quad buffer bank 2, where
+the bank's pins and both buses meet. Detailed routing of run 36 ended with no
+violations.
+
+Cell area of qdu_s
+~~~~~~~~~~~~~~~~~~
+
+``make PART=qdu_s region-area`` counts each column of the two tiers as one
+bank pair, so the regions are those of the other parts. The placement target
+density is release 2.0's 0.60.
+
+=================  =========  =======  =======  ======================================
+Region             Rows       Placed   Density  Largest units (um2), run 36
+                   (um2)      (um2)
+=================  =========  =======  =======  ======================================
+Band west          2,849      1,124    39.5%    input stage 714, scoreboard 300
+Band middle        2,888      1,502    52.0%    scoreboard 868, input stage 506
+Band east          4,002      2,002    50.0%    scoreboard 1,264, dispatch 442
+North row          3,320      1,335    40.2%    scoreboard 1,271
+East column north  4,894      2,280    46.6%    packer 681, release 673, dispatch 389
+East column south  2,009      657      32.7%    dispatch 498, release 144
+Channels           4,817      147      3.0%     scoreboard 102, dispatch 37
+=================  =========  =======  =======  ======================================
+
+The scoreboard has 4,022 um2 of placed cells, 44% of the block's 9,047 um2
+(run 36's placed database), and more than half of it lies in the band
+below the tiers and in the rows between the columns.
+
+Power grid and spare cells of qdu_s
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.0's, over the larger core. The limits count 2 mW for
+each 64 x 64 bank, as for a 128 x 64, so the macros come to 48 mW of stated
+power against 32 mW in ``qdu``. Run 36's sign-off took 145.3 mW on the
+workload and found the static drop within the 3% a rail. These figures rest
+on the memories' typical-only views and the stated macro powers, so they are
+estimates.
+
+The spare groups keep release 2.0's mix of 22 cells and its count of 36
+groups. A lattice of seven columns and five rows over the larger core
+(33.9506 x 31.968 um) puts 30 groups in the standard-cell area, and groups at
+the placed centres of the configuration and status unit, the release unit,
+the dispatch stage and the packer bring the count to 34. Its cells' half
+diagonal is 23.3 um, above the 20 um reach of the other parts, so the reach is
+24 um for this part, and the two sampled points beyond it get a group each,
+which makes 36 groups and 792 cells. The farthest sampled point lies 23.5 um
+from a group.

@@ -385,10 +385,12 @@ banks.
   ``{y[0], x[1:0]}`` in the other parts. Lanes of one group are sent in one
   sub-group only while their banks differ (see Collisions), so the quads of
   a group are split less often, and fewer warps leave with an empty slot.
-- When a group is split and its two sub-groups fill one warp, both beats
-  are read from the quad buffer at once, so they are offered in consecutive
-  cycles even while the rasterizer sends a group every cycle. The beats
-  carry what they carry in the other parts.
+- A half whose quads the quad buffer still holds from an earlier read is
+  sent without a new read, and a free cycle reads ahead for the next half.
+  So when a group is split and its two sub-groups fill one warp, both beats
+  are offered in consecutive cycles even while the rasterizer sends a group
+  every cycle, and a write to a pair delays fewer beats. The beats carry
+  what they carry in the other parts, and only their timing differs.
 
 Collisions
 ==========
@@ -424,7 +426,8 @@ or resource, or states that the order is free.
        only after its write has been taken. Only latency changes.
    * - Quad-buffer write and beat read on one pair at one edge
      - The write goes first and the read waits a cycle. Only latency
-       changes.
+       changes. In ``qdu_s`` a half whose slot the pair's outputs still
+       hold from an earlier read leaves in that cycle without a read.
    * - Completion for an ID that is not in flight (its table entry not
        yet written, already granted, already completed, or from before a
        core reset)

@@ -196,7 +196,7 @@ Row in the bank        ``{y[4:1], x[4:2]}``            ``{y[4:2], x[4:2]}``
 Macro                  ``fakeregfile_128x64``          ``fakeregfile_64x64``
 Bank groups (gates)    4 of 2 banks                    4 of 4 banks
 Post-reset clear       128 cycles                      128 cycles, every row twice
-One-group warp         two reads of one pair           one read
+Quad-buffer reads      one read a beat                 held slots, read ahead
 =====================  ==============================  ======================
 
 Here x and y are the quad position bits of the scoreboard index
@@ -212,7 +212,14 @@ reference model requires and which keeps the part a drop-in for ``qdu``.
 The input's bank-conflict logic, each lane's read-data select, the write
 ports and the release's decrement scheduler cover all sixteen banks. A
 decrement whose bank is claimed by the input waits in the release's job
-queue and starts in a later cycle, as with eight banks. The select of each
+queue and starts in a later cycle, as with eight banks. With sixteen banks
+both of the scoreboard's job entries start decrements in the same cycle,
+the older job taking first pick of each bank, and the quads that the
+younger job has started are carried over when the older one leaves. Taking
+decrements from the head job alone finished 0.405 jobs a cycle on
+scattered input, fewer than the input opens, and the ring filled. The
+tag-half counters still count a job's quads when it leaves, so they can
+read high for longer, never low. The select of each
 lane's read data grows from 8 to 16 inputs. It is driven by a one-hot bank
 register that is written when the lane claims its bank, so the select is
 settled early in the read cycle and the forwarding mux stays the last stage
@@ -222,12 +229,34 @@ A split group can fill one warp on its own: its first sub-group opens a warp
 in half 0 and its second sub-group fills half 1. Both halves then point to
 the same quad-buffer slot, one pair word with two lane masks. Eight banks
 read that slot twice, and because a pair is free of writes only every other
-cycle under back-to-back input, the second read waits. With sixteen banks
-the dispatch reads the slot once and sends the second beat from the same
-data with the second half's lane mask and wait flags. The beats carry
-exactly what two reads would give, so nothing changes at the ports but the
-timing. A cycle model of these rules gives 2.96 quads a cycle on scattered
-input with the single read, 2.55 without it and 2.08 with eight banks.
+cycle under back-to-back input, the second read waits. A cycle model of the
+plan's rules gave 2.55 quads a cycle on scattered input with sixteen banks
+this way, and 2.96 when the second half is sent from the first read.
+
+With sixteen banks the dispatch keeps, for each pair, the slot of its last
+read, whose word the pair's outputs still hold (section Memories). A half
+whose slot is still held is sent without a read, which covers the second
+half of a one-group warp. A cycle whose beat needs no read uses the port to
+read ahead, for the other half of the head or for half 0 of the next warp in
+the dispatch queue, so that a later write to that half's pair costs no
+beat. A read ahead never goes to a pair that is written in that cycle or
+whose held half is still to be sent, and the quad buffer's read data follow
+the pair of the beat in flight. A write into the held slot clears the
+record. Some read of the pair always comes between the last beat of a slot
+and the next write into it, so the clear only guards the slot allocation.
+Each beat sent, read or not, releases its slot reference. The beats carry
+exactly what a read each would give, so only the timing changes at the
+ports, and the latencies stay 6, 7 and 3 cycles.
+
+Without the read ahead, the rules have two steady states on scattered input.
+In one the dispatch queue stays full, about 15% of warps wait a cycle for a
+pair that is written, all four packer slots hold closed warps, and a
+sub-group that needs a new warp is replayed. Over bank bench seeds 1 to 20 that
+gave 2.658 to 2.994 quads a cycle, three seeds below the limit of 2.7. With
+the held reads and the read ahead the same seeds give 2.858 to 3.028
+(``make PART=qdu_s bench-banks`` and ``+seed``). The eight-bank parts keep
+release 2.0's dispatch, and the README lists the held reads as a later
+change for them.
 
 Units and pipeline
 ==================
@@ -381,8 +410,9 @@ write wins over a read of the same pair, so the dispatch reads a pair only in
 a cycle in which it is not written.
 
 Each slot has a counter, which is 1 while its group is not completely placed,
-plus 1 for each placed half that has not been read, less 1 for each beat read.
-The slot is free at 0.
+plus 1 for each placed half that has not been sent, less 1 for each beat
+sent. With eight banks every beat is read when it is sent. The slot is free
+at 0.
 
 Scoreboard
 ----------
@@ -478,7 +508,8 @@ The dispatch queue holds four closed warps in ring order. A warp that the
 packer offers while the queue is empty is the head in the cycle of the offer,
 and it enters the queue at the next edge with its table write and reads as
 far as they went. For the head the dispatch requests the table write and
-starts at most one half read a cycle. Half 0 goes first unless its pair is
+starts at most one half read a cycle. With sixteen banks it may also read
+ahead (section Sixteen-bank derivative). Half 0 goes first unless its pair is
 written in that cycle. An unused half needs no read and leaves as a beat
 with ``warp_qvalid`` 0, zero data and ``warp_wait`` 0.
 
@@ -774,16 +805,31 @@ Macro                   Count  Size (um)      Use          Power each
 ======================  =====  =============  ===========  ==========
 ``fakeram7_64x256``     4      33.25 x 46.80  quad buffer  3 mW
 ``fakeregfile_128x64``  8      8.36 x 33.60   scoreboard   2 mW
+``fakeregfile_64x64``   16     8.36 x 28.00   scoreboard   2 mW
 ``fakeram_256x128``     1      16.72 x 84.00  warp table   4 mW
 ======================  =====  =============  ===========  ==========
 
-All three are synchronous. Read data appear after the edge that samples the
-read address and hold until the next read. A regfile read at the edge that
-writes the same row returns the old word. Contents start unknown. The
-available macro views are abstract and typical only, so every timing figure
-that rests on them is an estimate. Each macro sits behind its wrapper
-(``qdu_quad_buffer_bank``, ``qdu_scoreboard_bank``, ``qdu_warp_table_ram``),
-and its instance is ``u_ram`` inside the wrapper.
+``qdu_s`` has sixteen 64 x 64 register files in place of the eight 128 x 64
+ones, so 21 macros in all. The limits count 2 mW for the smaller macro too.
+
+All are synchronous. Read data appear after the edge that samples the
+read address and hold until the next read, also across writes. A regfile
+read at the edge that writes the same row returns the old word. Contents
+start unknown. The available macro views are abstract and typical only, so
+every timing figure that rests on them is an estimate. Each macro sits
+behind its wrapper (``qdu_quad_buffer_bank``, ``qdu_scoreboard_bank``,
+``qdu_warp_table_ram``), and its instance is ``u_ram`` inside the wrapper.
+The scoreboard wrapper picks the register file by its depth in a generate
+block, so there the instance is ``gen_ram.u_ram``.
+
+The kit ships no behavioural model of ``fakeram7_64x256``, only an empty
+stub, and the project's model defines the hold of the read data. Release
+2.0's dispatch relies on it for one cycle, when a half's read waits for a
+write to its pair. The held reads of ``qdu_s`` rely on it for as long as no
+other read of the pair comes, across any number of writes. The kit's models
+of some other RAMs load the written word onto the outputs instead, and with
+such a macro the benches fail on both parts. The hold must therefore be
+confirmed for the macro that is built.
 
 Resets
 ======
