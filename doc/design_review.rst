@@ -639,5 +639,16 @@ come from run 36, the derivative's first full layout.
        stays full, about 15% of warps wait a cycle for a pair that is
        written, and the packer replays for want of a free slot.
      - medium
-     - See the Release 4.0 section of the README for what was decided.
-     - ``+test=scattered +seed=N`` of the bank bench.
+     - With sixteen banks the dispatch keeps the slot that each pair's
+       outputs hold, sends a held half without a read and reads ahead in
+       a cycle whose beat needs none (specification, section Sixteen-bank
+       derivative). The change was read again, with the requirements,
+       the interface and the specification, and worked through slot
+       reuse, reads against writes, resets, a stopped east link, timeouts
+       and one-pair warps; no fault at the ports was found. Two terms
+       that never acted were removed. It rests on the macro outputs
+       holding across writes, which the specification's Memories section
+       states as a condition on the macro.
+     - ``+test=scattered +seed=N`` of the bank bench: 2.858 to 3.028 over
+       seeds 1 to 20. Every run of the testbench at both bank counts, and
+       the eight-bank netlist byte for byte as before.
