@@ -285,6 +285,18 @@ while {[llength $loads] > 8} {
 puts "scan enable tree: [llength $tree_cells] buffers on $level levels"
 global_connect
 
+# The functional constraints hold scan_en at 0, so no repair sees the tree's slew,
+# and the repairs may size its buffers down or split its nets with small inverters.
+# A part with the setting keeps the tree as built. qdu_s's shift-mode slew rose to
+# 0.41 ns at 49 register pins that way (runs/15-release-4.0-first-pass.rst).
+if {[setting scan_tree,keep 0]} {
+  foreach name $tree_cells {
+    [$block findInst $name] setDoNotTouch 1
+    [$block findNet "${name}_out"] setDoNotTouch 1
+  }
+  $scan_enable setDoNotTouch 1
+}
+
 # Placement with the chains and the tree, timing-driven
 global_placement -incremental -timing_driven -routability_driven -density $density
 

@@ -5,6 +5,11 @@
 # for the extraction's optimism, as for qdu_c.
 set ::part_setting(recovery,setup) 55.0
 
+# Scan enable tree
+# The tree is kept as built, since repairs that do not see its slew left 49 register
+# pins at 0.41 ns against the limit of 0.32 ns in run 38.
+set ::part_setting(scan_tree,keep) 1
+
 # Spare cells
 # Seven lattice columns and five rows over the 238.086 x 159.840 um core give 30
 # groups in the standard-cell area, and groups at the centres of four units bring the
