@@ -1368,6 +1368,135 @@ module qdu_bank_tb;
     apb_reset_in_traffic(0.55);
   endtask
 
+  // Read ahead
+  // Every group below splits as the split fill group does and fills one warp
+  // by itself, and the groups alternate between the two buffer pairs. With
+  // sixteen banks the dispatch sends the second half of such a warp from the
+  // pair's held outputs and uses that free cycle to read ahead for the next
+  // warp, so a write to a pair must not delay a warp that waits in the queue.
+  localparam int AHEAD_GROUPS = 24;
+  localparam int BACKLOG_WARPS = 8;
+
+  task automatic read_ahead_case(input bit pauses, input bit backlog, input int parity);
+    lanes_t serial [AHEAD_GROUPS];
+    lanes_t subgroup;
+    lanes_t x;
+    lanes_t y;
+    int count;
+    int lone;
+    int spacing;
+    int group_of [AHEAD_GROUPS];
+    int accept [AHEAD_GROUPS];
+    int first_beat [AHEAD_GROUPS];
+    int second_beat [AHEAD_GROUPS];
+    int first_index;
+    int second_index;
+    int resume_cycle;
+    string what;
+
+    resume_cycle = 0;
+    what = $sformatf("read ahead (%s%s, pair phase %0d)", pauses ? "with pauses" : "one group a cycle",
+                     backlog ? ", partner paused" : "", parity);
+    wait_idle(what);
+    core_cycles(RELEASE_MARGIN + 8);
+    if (model.groups_accepted_total % 2 != parity) begin
+      probe_position = (probe_position + 1) % 64;
+      push_single(2048 + probe_position, 2100, new_primitive(1), lone);
+      wait_idle(what);
+    end
+
+    // Split groups, moved by whole bank periods so that no index repeats within sixteen groups
+    beats.delete();
+    logging_beats = 1'b1;
+    for (int group = 0; group < AHEAD_GROUPS; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        x[lane] = split_x[lane] + 12 * (group % 2);
+        y[lane] = split_y[lane] + 4 * (group / 2);
+      end
+      expected_subgroups(4'b1111, x, y, subgroup, count);
+      if (count != 2 || subgroup[0] != 0 || subgroup[1] != 0 || subgroup[2] != 1 || subgroup[3] != 1) begin
+        fail($sformatf("%s: the bench's lanes of group %0d give %0d sub-groups", what, group, count));
+      end
+      spacing = 1;
+      if (pauses && group % 5 == 4) begin
+        spacing = 2 + group % 3;
+      end
+      push_lanes(4'b1111, x, y, 4'hF, new_primitive(1), spacing, serial[group]);
+    end
+    if (backlog) begin
+      shader_array.configure(0, 100, 256, 1, 1, 1'b0);
+      core_cycles(40);
+      resume_cycle = cycle;
+      shader_array.configure(100, 100, 256, 1, 1, 1'b0);
+    end
+    wait_sent(serial[AHEAD_GROUPS - 1][3], 2000, what);
+    core_cycles(20);
+    logging_beats = 1'b0;
+
+    // Beat timing
+    for (int group = 0; group < AHEAD_GROUPS; group++) begin
+      group_of[group] = model.quad_group(serial[group][0]);
+      accept[group] = model.quad_accept_cycle(serial[group][0]) + cycle - model.cycle;
+      first_index = beat_holding(serial[group][0]);
+      second_index = beat_holding(serial[group][2]);
+      if (first_index < 0 || second_index < 0) begin
+        fail($sformatf("%s: the beats of group %0d were not seen at the port", what, group));
+      end
+      if (second_index < first_index) begin
+        fail($sformatf("%s: group %0d left with lanes 2 and 3 first, which the bench does not expect", what, group));
+      end
+      first_beat[group] = beats[first_index].cycle;
+      second_beat[group] = beats[second_index].cycle;
+      $display("BENCH %s: group %0d in pair %0d taken at %0d, beats taken at %0d and %0d, ID %0d", what, group,
+               group_of[group] % 2, accept[group], first_beat[group], second_beat[group],
+               beats[first_index].id);
+
+      // One warp, back to back
+      if (second_index != first_index + 1 || beats[first_index].id !== beats[second_index].id ||
+          beats[first_index].last !== 1'b0 || beats[second_index].last !== 1'b1 ||
+          beats[first_index].qvalid !== 4'b0011 || beats[second_index].qvalid !== 4'b1100) begin
+        fail($sformatf("%s: group %0d left in log entries %0d and %0d with IDs %0d and %0d, warp_last %b %b, warp_qvalid %b %b",
+                       what, group, first_index, second_index, beats[first_index].id, beats[second_index].id,
+                       beats[first_index].last, beats[second_index].last, beats[first_index].qvalid,
+                       beats[second_index].qvalid));
+      end
+      if (BANKS == 16 && first_beat[group] > resume_cycle && second_beat[group] != first_beat[group] + 1) begin
+        fail($sformatf("%s: the beats of group %0d were offered %0d cycles apart, expected consecutive cycles", what,
+                       group, second_beat[group] - first_beat[group]));
+      end
+    end
+
+    // The backlog leaves one beat a cycle
+    // While the partner waits, the east register and its skid queue, the
+    // dispatch queue and the packer's four warps fill with closed warps, at
+    // least the first BACKLOG_WARPS of the run. Their first halves are read
+    // ahead while the input writes both pairs, so none of them may wait.
+    if (BANKS == 16 && backlog) begin
+      for (int group = 1; group < BACKLOG_WARPS; group++) begin
+        if (accept[group] >= resume_cycle - 20) begin
+          fail($sformatf("%s: group %0d was taken too late to be placed before the partner resumed", what, group));
+        end
+        if (first_beat[group] != second_beat[group - 1] + 1) begin
+          fail($sformatf("%s: the first beat of group %0d was taken %0d cycles after the last of group %0d, expected the next cycle",
+                         what, group, first_beat[group] - second_beat[group - 1], group - 1));
+        end
+      end
+    end
+    drain(what);
+  endtask
+
+  task automatic run_read_ahead();
+    shader_array.configure(100, 100, 256, 1, 1, 1'b0);
+    for (int pauses = 0; pauses < 2; pauses++) begin
+      for (int backlog = 0; backlog < 2; backlog++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          read_ahead_case(pauses[0], backlog[0], parity);
+        end
+      end
+    end
+    check_counters("read ahead");
+  endtask
+
   // Test selection
   initial begin : main
     string name;
@@ -1393,6 +1522,7 @@ module qdu_bank_tb;
       "tag_turn": run_tag_turn();
       "forwarding": run_forwarding();
       "resets": run_resets();
+      "read_ahead": run_read_ahead();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
