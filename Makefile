@@ -497,7 +497,7 @@ clock-gates:
 # A run passes only when its last bench line is BENCH PASS; the scattered run's figure
 # and the probe's backlog are printed.
 BANK_BENCH_FILES := $(filter-out tb/qdu_tb.sv,$(BENCH_FILES)) tb/qdu_bank_tb.sv tb/qdu_release_queue_probe.sv
-BANK_BENCH_RUNS := scattered split_fill bank_bits limit_replay tag_turn forwarding resets
+BANK_BENCH_RUNS := scattered split_fill bank_bits limit_replay tag_turn forwarding read_ahead resets
 
 bench-banks:
 	@mkdir -p $(RESULTS_DIR)/bank_bench

@@ -31,4 +31,4 @@ top = "qdu_bank_tb"
 files = ["tb/qdu_tb_pkg.sv", "tb/qdu_apb_master.sv", "tb/qdu_rasterizer.sv", "tb/qdu_shader_array.sv",
          "tb/qdu_reference_model.sv", "tb/qdu_clock_gate_check.sv", "tb/qdu_bank_tb.sv"]
 plusargs = ["+test=scattered", "+test=split_fill", "+test=bank_bits", "+test=limit_replay", "+test=tag_turn",
-            "+test=forwarding", "+test=resets"]
+            "+test=forwarding", "+test=read_ahead", "+test=resets"]
