@@ -130,8 +130,10 @@ foreach inst $macros {
     }
   }
 }
-if {[llength $macros] != 13} {
-  lappend illegal "[llength $macros] macros in place of 13"
+# qdu_s has sixteen scoreboard banks in place of eight.
+set expected [expr {[setting PART qdu] eq "qdu_s" ? 21 : 13}]
+if {[llength $macros] != $expected} {
+  lappend illegal "[llength $macros] macros in place of $expected"
 }
 judge "macros" $illegal
 
