@@ -674,8 +674,8 @@ banks (8.36 x 28.00 um) in place of eight 128 x 64 banks (8.36 x 33.60 um). Its
 floorplan, settings and spare lattice are ``flow/qdu_s/floorplan.tcl`` and
 ``flow/qdu_s/settings.tcl``, which only the build in ``build/qdu_s`` reads. It
 takes release 2.0's grid from ``flow/pdn.tcl`` unchanged. The figures in this
-section come from run 36, the derivative's first full layout, unless the text
-names another source. ``make PART=qdu_s doc-pictures`` drew it:
+section come from run 39, the derivative's first full layout on the frozen
+RTL, unless the text names another source. ``make PART=qdu_s doc-pictures`` drew it:
 
 .. image:: qdu_s_floorplan.png
    :width: 100%
@@ -685,41 +685,43 @@ Outline of qdu_s
 ~~~~~~~~~~~~~~~~
 
 The part's own synthesis sets the outline, as the specification's 53%
-starting utilization and 3:2 shape ask. After the scan flops are swapped in,
-the netlist holds 19,950.7 um2 of cells and macros (11,374 um2 of macros and
-8,576.7 um2 of cells, before taps). At 53% that asks for a core of 37,643 um2,
-and a 3:2 rectangle of that area is 237.6 um wide. The floorplan rounds the
-width up to whole sites and the height up to whole blocks of eight rows, as
+starting utilization and 3:2 shape ask. After the scan flops were swapped in,
+the frozen RTL's netlist held 20,022.5 um2 of cells and macros (11,374 um2 of
+macros and 8,648.3 um2 of cells, before taps). At 53% that asks for a core of
+37,778 um2, and a 3:2 rectangle of that area is 238.05 um wide. The width is
+rounded up to whole sites and the height up to whole blocks of eight rows, as
 for the other parts, so that the macros keep their pins on the M4 tracks.
+``flow/qdu_s/floorplan.tcl`` holds the result, 4,409 sites by 592 rows, so
+that a later netlist changes the utilization and not the outline.
 
 =================================================  =================
-Outline, run 36                                    Figure
+Outline, run 38                                    Figure
 =================================================  =================
-Cells and macros after the scan swap               19,950.7 um2
-Core at 53%                                        37,643 um2
-Core width, 4,401 sites of 0.054 um                237.654 um
+Cells and macros after the scan swap               20,022.5 um2
+Core at 53%                                        37,778 um2
+Core width, 4,409 sites of 0.054 um                238.086 um
 Core height, 592 rows (74 blocks of eight)         159.840 um
 Aspect                                             1.49:1
-Die, with 2.16 um margins                          241.974 x 164.160 um
-Die area                                           39,722.5 um2
-Utilization at the floorplan, taps included        53.0%
+Die, with 2.16 um margins                          242.406 x 164.160 um
+Die area                                           39,793.4 um2
+Utilization at the floorplan, taps included        53.1%
 =================================================  =================
 
-The die is 20.9% larger than release 2.0's 32,869 um2, where the plan
+The die is 21.1% larger than release 2.0's 32,869 um2, where the plan
 expected 12 to 13%. The macros add 1,499 um2, but the synthesized netlist has
-55,778 cells against 43,946 for ``qdu`` at 1 GHz and 42,160 for ``qdu_c``,
+56,759 cells against 43,946 for ``qdu`` at 1 GHz and 42,160 for ``qdu_c``,
 because every bank carries its own read-modify-write stage registers and the
 registered claims, the job decode and the read-data selects grow with the
 bank count. The cell area by unit is in the table under Cell area of qdu_s.
-The outline is taken from the netlist until the RTL is frozen, and then held
-as release 2.0's is.
+Run 36 took its outline from the first sixteen-bank netlist (4,401 sites, a
+die of 39,722 um2), and run 38 from the frozen one.
 
 Macro tiers and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The south row is release 2.0's: two quad buffer pairs with their 20 um
 channels and the warp table, placed from the west edge, so the east column
-starts at 196.0 um as in release 2.0 and is 43.8 um wide. Every register
+starts at 196.0 um as in release 2.0 and is 44.2 um wide. Every register
 file has its pins on one side edge, so one channel can serve only the two
 banks of a mirrored pair. Sixteen banks in one row would need eight
 channels, which at 16.2 um make a row of about 264 um, wider than the 194 um
@@ -785,13 +787,13 @@ M4 and M6                                                              3,261
 ===========================  ===========  =====  ======  ============  =====
 
 The two buses need 1,024 tracks, 31% of the free M4 and M6 tracks, against 41%
-in ``qdu_c``, since the band is 14 um taller. Global routing of run 36 left
-3,360 gcell edges above the capacity that the router keeps after its
-reduction by layer, all with free tracks, against 189 in ``qdu_c``. The
-router's report puts 9% of the die above what detailed routing can fill, at
-most 134% near (118.6, 45.6) um, the top edge of quad buffer bank 2, where
-the bank's pins and both buses meet. Detailed routing of run 36 ended with no
-violations.
+in ``qdu_c``, since the band is 14 um taller. Global routing of run 39 left
+1,980 gcell edges above the capacity that the router keeps after its
+reduction by layer, all with free tracks, against 189 in ``qdu_c`` (3,360 in
+run 36, before the held reads). The router's report puts 7% of the die above
+what detailed routing can fill, at most 131% near (119.7, 45.6) um, the top
+edge of quad buffer bank 2, where the bank's pins and both buses meet.
+Detailed routing of run 39 ended with no violations.
 
 Cell area of qdu_s
 ~~~~~~~~~~~~~~~~~~
@@ -801,38 +803,39 @@ bank pair, so the regions are those of the other parts. The placement target
 density is release 2.0's 0.60.
 
 =================  =========  =======  =======  ======================================
-Region             Rows       Placed   Density  Largest units (um2), run 36
+Region             Rows       Placed   Density  Largest units (um2), run 39
                    (um2)      (um2)
 =================  =========  =======  =======  ======================================
-Band west          2,849      1,124    39.5%    input stage 714, scoreboard 300
-Band middle        2,888      1,502    52.0%    scoreboard 868, input stage 506
-Band east          4,002      2,002    50.0%    scoreboard 1,264, dispatch 442
-North row          3,320      1,335    40.2%    scoreboard 1,271
-East column north  4,894      2,280    46.6%    packer 681, release 673, dispatch 389
-East column south  2,009      657      32.7%    dispatch 498, release 144
-Channels           4,817      147      3.0%     scoreboard 102, dispatch 37
+Band west          2,849      1,154    40.5%    input stage 747, scoreboard 285
+Band middle        2,888      1,469    50.9%    scoreboard 756, input stage 477
+Band east          4,002      2,015    50.4%    scoreboard 1,364, dispatch 373
+North row          3,320      1,480    44.6%    scoreboard 1,202, configuration 207
+East column north  4,943      2,172    43.9%    release 810, packer 650, dispatch 305
+East column south  2,030      672      33.1%    dispatch 618
+Channels           4,817      148      3.1%     scoreboard 107, dispatch 36
 =================  =========  =======  =======  ======================================
 
-The scoreboard has 4,022 um2 of placed cells, 44% of the block's 9,047 um2
-(run 36's placed database), and more than half of it lies in the band
-below the tiers and in the rows between the columns.
+The scoreboard has 4,013 um2 of placed cells, 44% of the block's 9,111 um2
+(run 39's placed database), and most of it lies in the band below the tiers
+and in the rows between the columns.
 
 Power grid and spare cells of qdu_s
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is release 2.0's, over the larger core. The limits count 2 mW for
 each 64 x 64 bank, as for a 128 x 64, so the macros come to 48 mW of stated
-power against 32 mW in ``qdu``. Run 36's sign-off took 145.3 mW on the
-workload and found the static drop within the 3% a rail. These figures rest
+power against 32 mW in ``qdu``. Run 39's sign-off took 145.4 mW on the
+workload, 122.1 mW of it in the memories, and found a worst static drop of
+1.81% (12.7 mV), within the 3% a rail. These figures rest
 on the memories' typical-only views and the stated macro powers, so they are
 estimates.
 
 The spare groups keep release 2.0's mix of 22 cells and its count of 36
 groups. A lattice of seven columns and five rows over the larger core
-(33.9506 x 31.968 um) puts 30 groups in the standard-cell area, and groups at
+(34.0123 x 31.968 um) puts 30 groups in the standard-cell area, and groups at
 the placed centres of the configuration and status unit, the release unit,
 the dispatch stage and the packer bring the count to 34. Its cells' half
-diagonal is 23.3 um, above the 20 um reach of the other parts, so the reach is
+diagonal is 23.4 um, above the 20 um reach of the other parts, so the reach is
 24 um for this part, and the two sampled points beyond it get a group each,
 which makes 36 groups and 792 cells. The farthest sampled point lies 23.5 um
 from a group.

@@ -1145,3 +1145,14 @@ reference model and the testbench, and the layout is built from those
 sources. Release 2.0 adds no pipeline stage and splits no counter (review
 rows G1 and G4). Release 3.0 changes nothing in ``rtl/``, since the
 compact derivative is a second layout of the same sources.
+
+Release 4.0 changed the RTL for the sixteen-bank derivative. The bank count
+became a top parameter, the scoreboard, input stage and dispatch take it,
+and the sixteen-bank build gained the two-entry decrement scheduler, the
+registered claim select and the held reads (review rows S2, S6 and S8). The
+eight-bank build synthesizes to release 3.0's netlist apart from the names
+of its eight scoreboard banks. The RTL of both bank counts is frozen at
+commit ``a1dc3a9``, whose layout of ``qdu_s`` is run 39 (the run records),
+with the outline that its netlist gave held in ``flow/qdu_s/floorplan.tcl``.
+Later changes to ``rtl/`` again need a reason from a report, a review or a
+failing test.

@@ -56,6 +56,10 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 33     correlation of run 30           no run     +61     0    +7.6     0         0    7,160 um2
 34     comments of margins, settings   no run     +18 f   0    +10.5 f  0         0    7,220 um2
 35     3.0 release commit, release     PASS       +61     0    +7.6     0         0    7,160 um2
+36     qdu_s, first sixteen-bank RTL   FAIL (2)   +41     0    +7.8     0         0    9,226 um2
+37     qdu, qdu_c on 4.0's sources     PASS       +23     0    +7.6     0         0    7,220 um2
+38     qdu_s, held reads, outline      FAIL (2)   +70     0    +8.7     0         0    9,318 um2
+39     qdu_s, scan tree kept, record   FAIL (1)   +26     0    +7.1     0         0    9,252 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -136,10 +140,16 @@ Records:
   recovery floors, the build folder lock, the derivative's congestion map
   and the release run.
 
+- ``15-release-4.0-first-pass.rst``: runs 36 to 39, the sixteen-bank
+  derivative ``qdu_s`` from its first synthesis to a routed layout signed off
+  in both modes, its outline, the held reads, the scan enable tree, and
+  release 2.0's and 3.0's layouts rebuilt on release 4.0's sources.
+
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
 against. It was written by ``make signoff SIGNOFF_FLAGS=--record``, which
 runs ``signoff run signoff/qdu.toml --record`` and then the same for
 ``signoff/qdu_1g.toml``; the rows of the retired level ``qdu_eco1`` were
 removed from it by hand. The rows of ``qdu_c`` come from run 30, ``make
-PART=qdu_c signoff-part SIGNOFF_FLAGS=--record``.
+PART=qdu_c signoff-part SIGNOFF_FLAGS=--record``. The rows of ``qdu_s``
+come from run 39, ``make PART=qdu_s signoff-part SIGNOFF_FLAGS=--record``.
