@@ -521,6 +521,56 @@ View                   Setup (ps)    Hold (ps)
 ``qdu_shift.sdc``      +6,328.16     +30.80
 =====================  ============  ============
 
+Sixteen-bank derivative
+=======================
+
+``qdu_s`` has ``qdu``'s ports, pin order, register map, reset behaviour,
+latencies and link budgets, so it can take ``qdu``'s place in a cluster. It
+signs off as ``signoff/qdu_s.toml`` with ``constraints/qdu_func.sdc`` and
+``constraints/qdu_shift.sdc`` at 800 MHz. Release 4.0 brings it to a first
+full pass and is not signed off: the sign-off run of run 39 passed every
+check but one goal, the scattered rate, which its testbench does not
+measure (``signoff/pending``). Its figures come from run 39 and those
+through the memories are estimates.
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Die                    242.406 x 164.160 um (39,793 um2), origin at the
+                       south-west corner
+Core                   238.086 x 159.840 um, 2.16 um inside the die on each side
+Macros                 21: the quad buffer row and warp table of release 2.0,
+                       and 16 ``fakeregfile_64x64`` in two tiers along the north
+                       edge
+Cells                  65,788 placed cells, 792 of them spare cells in 36
+                       groups, 9,252 um2 of cell area
+Wiring                 834,842 um of signal wire, 0 router violations
+Layers                 signals M1 to M7, M8 and M9 supply only
+=====================  ==========================================================
+
+Every signal pin sits on release 2.0's edge and in release 2.0's order
+along it (``scripts/check_frozen.py``), and ``doc/qdu_s_pin_order.txt``
+gives each pin's layer and position on the larger outline. The supply pins
+are the M9 straps at release 2.0's pitch over the wider die. The static IR
+drop on the 800 MHz workload is 1.81% (12.7 mV), against 1.25% for ``qdu``,
+and the workload takes 145.4 mW, 122.1 mW of it in the sixteen banks and the
+other memories. The worst slack in ps:
+
+=======  ======  =========  ======
+Mode     Corner  Setup      Hold
+=======  ======  =========  ======
+func     SS      +25.6      +21.6
+func     TT      +251.6     +13.6
+func     FF      +322.8     +7.1
+shift    SS      +6,328.4   +21.6
+shift    TT      +6,538.8   +13.6
+shift    FF      +6,658.7   +7.1
+=======  ======  =========  ======
+
+The worst setup path at SS runs into the enable of scoreboard bank group 0's
+clock gate. The hand-off views carry the cell name ``qdu_s``
+(``build/qdu_s/views``), so they can be read beside ``qdu``'s.
+
 STATUS
 ======
 
