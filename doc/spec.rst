@@ -774,6 +774,16 @@ Run                                Content
                                    every edge against table writes
 =================================  ==========================================
 
+The testbench runs at either bank count, through ``design.json`` for eight
+banks and ``qdu_s``'s description for sixteen. Its reference model checks
+transactions at the ports, which do not depend on the bank count, so it
+takes none; its one check that does, ``quad_ready`` low for 128 cycles after
+a core reset, set the sixteen-bank clear (review row S5). The bank bench
+(``tb/qdu_bank_tb.sv``, ``make bench-banks``) adds the scattered workload,
+which gives ``scattered_quads_per_cycle``, and directed cases of split
+groups, bank bits, the count limit, tag-half turns, forwarding of
+decrements, the read ahead and resets, at either count.
+
 The shader array model of the bench accesses pixels by the rule of O11 in
 every run and checks the access order of each screen pixel. The reference
 model checks the tag rule of the interface on every quad. ``make
