@@ -568,7 +568,8 @@ shift    FF      +6,658.7   +7.1
 =======  ======  =========  ======
 
 The worst setup path at SS runs into the enable of scoreboard bank group 0's
-clock gate. The hand-off views carry the cell name ``qdu_s``
+clock gate. Of the standard cells 87.0% are RVT and none SLVT, the scoreboard
+having the most LVT cells (79.2% RVT). The hand-off views carry the cell name ``qdu_s``
 (``build/qdu_s/views``), so they can be read beside ``qdu``'s.
 
 STATUS
