@@ -165,6 +165,15 @@ banks, where eight banks have two. The aim for the release, +50 ps at
 21% above release 2.0's, against the plan's 36,900 to 37,200 um2 (review row
 S4); that is the outline for the die goal.
 
+CI
+--
+
+``.ci/run`` on commit ``555d722``, in a fresh clone with an empty build
+folder and home, passed in 22 minutes 4 seconds, with one other job of one
+core on the machine. The mutant checks of both bank counts run side by side
+there, and the first CI run, on the commit before, had failed the flow check
+of ``qdu_s``, which still expected 13 macros.
+
 What was not run
 ----------------
 
