@@ -76,6 +76,31 @@ The mutant check of run 36 left a survivor in bank 5's forwarding of a pending
 decrement's tag, and the bank bench gained ``+test=forwarding``, which
 catches it.
 
+The table gives the frozen RTL's registers (synthesis) and placed cell area
+(``make region-area``, run 39 and the rebuilt release 3.0 layout of run 37)
+by unit, against ``qdu_c``'s:
+
+==================  ===============  ===============  ===============  ===============
+Unit                Registers,       Registers,       Placed cells,    Placed cells,
+                    ``qdu_c``        ``qdu_s``        ``qdu_c`` (um2)  ``qdu_s`` (um2)
+==================  ===============  ===============  ===============  ===============
+Scoreboard          2,641            4,609            2,005.9          4,012.8
+Dispatch            2,269            2,283            1,371.4          1,505.3
+Input stage         1,899            1,899            1,218.5          1,224.1
+Release unit        1,264            1,264            1,115.1          1,102.3
+Packer              789              789              697.4            689.7
+Registers (CSR)     297              297              212.6            212.3
+Other               110              109              353.4            364.1
+Total               9,269            11,250           6,974.4          9,110.6
+==================  ===============  ===============  ===============  ===============
+
+The scoreboard doubles: each bank keeps its own four stage registers, the
+claims are registered per lane, and the job decode and the lanes' selects
+span sixteen banks. The dispatch grows by the held reads. The register
+counts are the RTL's register bits as synthesis records them, which also
+list the bits that it joined or dropped, so they exceed the netlist's
+register cells (9,127 and 11,108).
+
 Run 38: the RTL of the freeze
 -----------------------------
 
