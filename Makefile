@@ -249,6 +249,9 @@ doc-pictures: $(PICTURES)
 # Global-route congestion of the clock-tree stage, for the run records: a heat map
 # picture and its gcell values. OpenROAD can't read the router's databases, so the
 # router writes the stage as DEF first.
+# qdu_s's picture was drawn with CONGESTION_ITERATIONS=5.
+CONGESTION_ITERATIONS ?= 60
+
 congestion-picture: $(RESULTS_DIR)/congestion.png $(RESULTS_DIR)/congestion.csv
 
 $(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb
@@ -260,6 +263,7 @@ $(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/congestion.png $(RESULTS_DIR)/congestion.csv &: $(RESULTS_DIR)/4_cts.def $(FLOW_DIR)/congestion_picture.tcl
 	@mkdir -p $(LOG_DIR)
 	CONGESTION_DEF=$< CONGESTION_PNG=$(abspath $(RESULTS_DIR)/congestion.png) CONGESTION_CSV=$(abspath $(RESULTS_DIR)/congestion.csv) \
+		CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
 		QT_QPA_PLATFORM=offscreen $(WRITES) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
 		$(FLOW_DIR)/congestion_picture.tcl > $(LOG_DIR)/congestion_picture.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/congestion_picture.log; exit 1; }

@@ -20,7 +20,10 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$::platform(max_layer) 0.20
 
 # The overflow that is left is what we want to see, so it doesn't stop the route.
-global_route -congestion_iterations 60 -allow_congestion -verbose
+# CONGESTION_ITERATIONS cuts the rip-up passes: on qdu_s sixty of them took over an
+# hour on one core and then started again without the clock nets' rule.
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 60}]
+global_route -congestion_iterations $iterations -allow_congestion -verbose
 
 # Picture
 # Most of the core is above half full, so the colour scale starts at 50% to set the
