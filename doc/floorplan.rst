@@ -795,6 +795,21 @@ what detailed routing can fill, at most 131% near (119.7, 45.6) um, the top
 edge of quad buffer bank 2, where the bank's pins and both buses meet.
 Detailed routing of run 39 ended with no violations.
 
+``make PART=qdu_s congestion-picture CONGESTION_ITERATIONS=5`` draws
+OpenROAD's global route of run 39's clock tree stage, with five rip-up passes
+in place of sixty, which on this layout ran for over an hour on one core.
+Of its 122,400 gcells the mean is 73.3% full and 2,905 are at or above 100%
+(at most 109.1%), 93% of them between x = 100 and 140 um. They form one
+stripe from the south edge, over the east half of quad buffer bank 2 and the
+channel of the second pair, where both banks' pins face each other, up
+through the band to scoreboard column 2 and the clock, reset and scan pins at
+the middle of the north edge. A second floorplan would widen that stripe
+first.
+
+.. image:: qdu_s_congestion.png
+   :width: 100%
+   :alt: Global-route congestion of qdu_s's clock tree stage
+
 Cell area of qdu_s
 ~~~~~~~~~~~~~~~~~~
 

@@ -144,6 +144,13 @@ checks and failed one, the goal that the locked testbench cannot feed::
    SIGNOFF FAIL qdu_s (not signed off): 26 passed; failed: goals; not
    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The congestion map of run 39's clock tree stage (``doc/qdu_s_congestion.png``,
+OpenROAD's global route with five rip-up passes) puts 2,905 of 122,400 gcells
+at or above 100%, at most 109.1%, in one stripe at x = 100 to 140 um over the
+second quad buffer pair's channel and up to the north pins (the Floorplan
+document, section West-to-east routing of qdu_s). The sixty-pass route of the
+target's default had not ended after 90 minutes on one core, and was stopped.
+
 Every project check passed: floorplan and tiers, pin order against release
 2.0's, Vt mix, clock report, scan shift through all 16 chains, the reset
 check on the RTL and on the final netlist, the clock gate runs at sixteen
