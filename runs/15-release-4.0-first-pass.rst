@@ -1,4 +1,4 @@
-Runs 36 to 39: release 4.0, the sixteen-bank derivative to its first pass
+Runs 36 to 40: release 4.0, the sixteen-bank derivative to its first pass
 =========================================================================
 
 Release 4.0 adds ``qdu_s``, whose scoreboard is sixteen ``fakeregfile_64x64``
@@ -197,6 +197,22 @@ banks, where eight banks have two. The aim for the release, +50 ps at
 21% above release 2.0's, against the plan's 36,900 to 37,200 um2 (review row
 S4); that is the outline for the die goal.
 
+Run 40: a clean checkout
+------------------------
+
+``make release-qdu_s`` from a fresh clone of commit ``c4db48e``, with an empty
+build folder and home and the lock beside the clone, rebuilt the platform and
+``qdu_s`` from synthesis to GDS and views in 35 minutes. Since
+``signoff/pending`` has a row for ``qdu_s``, the target ran without the
+release bars::
+
+   SIGNOFF OPEN qdu_s (not signed off): 28 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock and record checks, which the work tree of runs 36 to 39 could not
+run or had no row for, passed, and so did every project check. The final DEF
+is byte for byte run 39's, with the same figures.
+
 CI
 --
 
@@ -212,5 +228,6 @@ What was not run
 The correlation of the flow's slack with the sign-off command's was not run
 on ``qdu_s``, so its recovery floor of 55 ps rests on ``qdu_c``'s correlation.
 No second floorplan was tried. The Murphi models were run at both bank counts
-(``make model``) but leave out the held reads. The release target was not run
-for ``qdu_s``, since its rows in ``signoff/pending`` keep the release bars off.
+(``make model``) but leave out the held reads. ``make release`` was not run for
+the three other parts from a clean checkout; run 37 rebuilt them in the work
+tree.

@@ -60,6 +60,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 37     qdu, qdu_c on 4.0's sources     PASS       +23     0    +7.6     0         0    7,220 um2
 38     qdu_s, held reads, outline      FAIL (2)   +70     0    +8.7     0         0    9,318 um2
 39     qdu_s, scan tree kept, record   FAIL (1)   +26     0    +7.1     0         0    9,252 um2
+40     qdu_s, clean checkout           OPEN (1)   +26     0    +7.1     0         0    9,252 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17 and 18 ran only the sign-off command's slack and electrical checks
@@ -140,10 +141,11 @@ Records:
   recovery floors, the build folder lock, the derivative's congestion map
   and the release run.
 
-- ``15-release-4.0-first-pass.rst``: runs 36 to 39, the sixteen-bank
+- ``15-release-4.0-first-pass.rst``: runs 36 to 40, the sixteen-bank
   derivative ``qdu_s`` from its first synthesis to a routed layout signed off
   in both modes, its outline, the held reads, the scan enable tree, and
-  release 2.0's and 3.0's layouts rebuilt on release 4.0's sources.
+  release 2.0's and 3.0's layouts rebuilt on release 4.0's sources, and
+  ``qdu_s`` from a clean checkout.
 
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
