@@ -111,3 +111,10 @@ max = 7
 [[goal]]
 figure = "bench_scattered_quads_per_cycle"
 min = 2.7
+
+# Outline of the sixteen-bank derivative: 3:2 at 53% starting utilization of its
+# frozen netlist (39,793 um2 die in its first full pass), held within 2% below and 1% above
+[[goal]]
+figure = "die_area_um2"
+min = 39000
+max = 40190
