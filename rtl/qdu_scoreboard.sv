@@ -235,6 +235,10 @@ module qdu_scoreboard
   logic [2:0]           dec_hit   [BANKS];
   logic                 dec_waiting;
   logic                 dec_started;
+  // Only the sixteen-bank clock gates read the waiting decrements by bank group
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUPS-1:0]    dec_group_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int q = 0; q < JOB_QUADS; q++) begin
@@ -358,6 +362,19 @@ module qdu_scoreboard
 
     assign carried_done = next_done | next_issued;
     assign dec_waiting = |{queue_pending[0], queue_pending[1]};
+
+    // Bank groups with a waiting decrement, for their clock gates
+    always_comb begin
+      dec_group_waiting = '0;
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < JOB_QUADS; q++) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            dec_group_waiting[g] = dec_group_waiting[g]
+                                 | (queue_pending[k][q] & |job_bank[k][q][GROUP_BANKS*g +: GROUP_BANKS]);
+          end
+        end
+      end
+    end
     assign dec_started = |{queue_issued[0], queue_issued[1]};
   end else begin : gen_head_job
     logic [BANKS-1:0]     head_bank [JOB_QUADS];
@@ -426,6 +443,7 @@ module qdu_scoreboard
     assign carried_done = '0;
     assign dec_waiting = |job_pending;
     assign dec_started = |dec_issued;
+    assign dec_group_waiting = '0;
   end
 
   assign dec_pop = head_valid & ~|(job_pending & ~dec_issued);
@@ -556,12 +574,31 @@ module qdu_scoreboard
   logic [GROUPS-1:0] group_enable;
   logic [GROUPS-1:0] group_clk;
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_enable[g] = clearing;
-      for (int k = 0; k < GROUP_BANKS; k++) begin
-        group_enable[g] = group_enable[g] | bank_ren[GROUP_BANKS*g+k] | p1_valid[GROUP_BANKS*g+k]
-                        | p2_valid[GROUP_BANKS*g+k] | p3_valid[GROUP_BANKS*g+k];
+  // With sixteen banks the read enables come too late for a gate that sits ahead of its subtree,
+  // since each passes the bank-conflict logic and the decrement selection. The gate therefore opens
+  // for any claiming lane and any waiting decrement in its group, terms one or two gates from their
+  // registers, which include every read of the group.
+  if (BANKS == 16) begin : gen_early_enable
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_enable[g] = clearing | dec_group_waiting[g];
+        for (int l = 0; l < LANES; l++) begin
+          group_enable[g] = group_enable[g] | (claim_lanes[l] & (lane_bank[l][3:2] == 2'(g)));
+        end
+        for (int k = 0; k < GROUP_BANKS; k++) begin
+          group_enable[g] = group_enable[g] | p1_valid[GROUP_BANKS*g+k] | p2_valid[GROUP_BANKS*g+k]
+                          | p3_valid[GROUP_BANKS*g+k];
+        end
+      end
+    end
+  end else begin : gen_read_enable
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_enable[g] = clearing;
+        for (int k = 0; k < GROUP_BANKS; k++) begin
+          group_enable[g] = group_enable[g] | bank_ren[GROUP_BANKS*g+k] | p1_valid[GROUP_BANKS*g+k]
+                          | p2_valid[GROUP_BANKS*g+k] | p3_valid[GROUP_BANKS*g+k];
+        end
       end
     end
   end
