@@ -31,10 +31,11 @@ set ::margin(eco,hold) [expr {8.5 + $::margin(guard,hold)}]
 # never. The stages before routing keep the margins that closed release 1.0; the
 # ECO stage repairs to 5 ps. At 1.0 ns on release 2.0's layout the estimates read up to
 # 38.1 ps (placement) and 21.2 ps (global route) optimistic on such endpoints, and
-# extraction 4.5 ps; the ECO stage's repair and the recovery floor cover the latter.
+# extraction 4.5 ps; the ECO stage's repair and the recovery floor cover the latter. A part
+# may repair to a higher figure in its own settings.
 set ::margin(cts,setup) 15.0
 set ::margin(route,setup) 10.0
-set ::margin(eco,setup) 5.0
+set ::margin(eco,setup) [setting eco,setup 5.0]
 
 # Threshold recovery: a cell goes from LVT to RVT only while the setup slack at SS,
 # on extracted wires, stays at or above this floor. The floor is the part's setup aim
