@@ -199,10 +199,15 @@ foreach row [$block getRows] {
 judge taps [expr {$row_count > 0 && [llength $bare_rows] == 0}] \
   [expr {[llength $bare_rows] == 0 ? "$row_count row segments, each with a tap" : "[llength $bare_rows] rows without a tap: [join [lrange $bare_rows 0 3] {; }]"}]
 
+# Macros in west to east order
+proc west_to_east {a b} {
+  return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
+}
+
 # Orientation: pairs MY then R0 from west to east, pins facing their channel
 # The sixteen-bank derivative's scoreboard stands in two tiers, judged below.
 set orientation_faults {}
-set rows [list [macros_of fakeram7_64x256] south]
+set rows [list [lsort -command west_to_east [macros_of fakeram7_64x256]] south]
 if {$part ne "qdu_s"} {
   lappend rows [macros_of fakeregfile_128x64] north
 }
@@ -261,10 +266,6 @@ proc pin_edge {inst} {
   set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
     south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
   return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-}
-
-proc west_to_east {a b} {
-  return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
 }
 
 if {$part eq "qdu_s"} {

@@ -17,7 +17,7 @@ proc corners {box} {
 # Regions from the macro rows
 # The band is split below the west banks of scoreboard groups 1 and 2. Channels lie
 # between the banks of a pair, and the north row's cells between the pairs.
-set quad [lmap inst [macros_of fakeram7_64x256] {corners [$inst getBBox]}]
+set quad [lsort -integer -index 0 [lmap inst [macros_of fakeram7_64x256] {corners [$inst getBBox]}]]
 set score [lmap inst [macros_of fakeregfile_128x64] {corners [$inst getBBox]}]
 set table [corners [[lindex [macros_of fakeram_256x128] 0] getBBox]]
 lassign [corners [$block getCoreArea]] core_lx core_ly core_ux core_uy

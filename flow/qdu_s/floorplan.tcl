@@ -57,6 +57,13 @@ if {[llength $quad_banks] != 4 || [llength $score_banks] != 16 || [llength $tabl
   error "expected 4 quad buffer banks, 16 scoreboard banks and one warp table"
 }
 lassign [master_size [lindex $quad_banks 0]] quad_width quad_height
+
+# Quad buffer banks mirrored by word
+# Banks 0 and 2 hold the low word of every slot and banks 1 and 3 the high word, so
+# each two share their write data and a read select. With 0 beside 1, both words'
+# nets crossed the row over bank 2 on M6, where run 39's global route overflowed.
+# Banks 0 and 1 (and 2 and 3) share only their enables and address.
+set quad_banks [lmap index {0 2 1 3} {lindex $quad_banks $index}]
 lassign [master_size [lindex $score_banks 0]] score_width score_height
 lassign [master_size $table] table_width table_height
 
