@@ -1,14 +1,14 @@
 # Settings of the sixteen-bank derivative qdu_s, read by the shared stages through [setting]
 
 # Setup repair on extracted wires and threshold recovery
-# The part closes at 800 MHz, where the aim is +50 ps at sign-off. The correlation on
-# the part's own layout (runs/16-release-4.0-closure.rst, run 41) read extraction at
-# most 2.1 ps more optimistic than sign-off on the endpoints within 250 ps of their
-# required time, and 14.7 ps more pessimistic at the median. The ECO stage therefore
-# repairs setup to the aim plus that optimism, rounded up, and the recovery keeps the
-# same floor.
-set ::part_setting(eco,setup) 53.0
-set ::part_setting(recovery,setup) 53.0
+# The part closes at 800 MHz, where the aim is +50 ps at sign-off. The correlations
+# on the part's own layout (runs/16-release-4.0-closure.rst) read extraction at most
+# 2.1 ps (run 41) and 5.2 ps (run 43, on paths from input ports) more optimistic
+# than sign-off on the endpoints within 250 ps of their required time, and about
+# 15 ps more pessimistic at the median. The ECO stage therefore repairs setup to the
+# aim plus the larger optimism, rounded up, and the recovery keeps the same floor.
+set ::part_setting(eco,setup) 56.0
+set ::part_setting(recovery,setup) 56.0
 
 # Scan enable tree
 # The tree is kept as built, since repairs that do not see its slew left 49 register
