@@ -89,7 +89,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/floorplan_steps.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design banks-design bench-banks correlate cell-kinds quad-input-cost region-area all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design banks-design bench-banks correlate cell-kinds quad-input-cost region-area stripe-nets all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
 	release release-qdu release-qdu_c release-qdu_s clean FORCE
 
@@ -373,6 +373,14 @@ region-area: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
 	$(call layout,scripts/region_area.tcl,$(LOG_DIR)/region_area.log)
 
+# Nets across a window of the globally routed database, by unit, layer and direction
+# The default window is qdu_s's congestion stripe of run 39.
+STRIPE_WINDOW ?= 100 0 140 164.16
+
+stripe-nets: $(RESULTS_DIR)/5_1_grt.odb
+	@mkdir -p $(LOG_DIR)
+	STRIPE_DB=$< STRIPE_WINDOW="$(STRIPE_WINDOW)" $(call layout,scripts/stripe_nets.tcl,$(LOG_DIR)/stripe_nets.log)
+
 # Placed cells by kind at each stage's database, with the hold buffers each stage added
 cell-kinds:
 	scripts/cell_kinds.sh $(RESULTS_DIR) place=3_place.odb cts=4_cts.odb route=5_route.odb eco=5_eco.odb final=6_final.odb
@@ -583,6 +591,9 @@ release-qdu release-qdu_c release-qdu_s: release-%:
 	else \
 		$(MAKE) --no-print-directory PART=$* signoff-part SIGNOFF_FLAGS=--release; \
 	fi
+
+# Bench runs with a quad buffer model whose read data do not hold (tests/read_hold)
+include tests/read_hold/read_hold.mk
 
 clean:
 	rm -rf $(addprefix build/,$(PARTS)) build/$(GRADE) $(dir $(BANKS_DESIGN)) $(PLATFORM_DIR) $(dir $(SETUP_STAMP)) build/signoff build/checks

@@ -1,0 +1,34 @@
+// Warp table macro for simulation only, with read data unknown after every write
+module fakeram_256x128 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input clk;
+  input ce_in;
+  input we_in;
+  input [7:0] addr_in;
+  input [127:0] wd_in;
+  output [127:0] rd_out;
+
+  reg [127:0] memory [0:255];
+  reg [127:0] read_data;
+
+  assign rd_out = read_data;
+
+  // The port is single, so a write edge never reads, and the held word is lost at it
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      read_data <= {128{1'bx}};
+    end
+    if (ce_in && !we_in) begin
+      read_data <= memory[addr_in];
+    end
+  end
+
+endmodule
