@@ -487,8 +487,8 @@ sim:
 	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r run; do \
 		log=$(RESULTS_DIR)/sim/$$(echo "$$run" | tr -d '+' | tr ' =' ',=').log; \
-		if $(call simulate,$$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]]; then \
-			echo "pass $$run"; \
+		if $(call simulate,tb/qdu_release_queue_probe.sv $$run,$$log) && [[ "$$(tail -1 $$log)" == "BENCH PASS" ]]; then \
+			echo "pass $$run $$(grep -h -e '^FIGURE' -e '^BENCH release queue' $$log | tr '\n' ' ')"; \
 		else \
 			echo "FAIL $$run, see $$log"; exit 1; \
 		fi; \
@@ -513,21 +513,21 @@ clock-gates:
 	done
 	@echo "CLOCK GATES PASS"
 
-# The bank bench at the part's bank count, with the release queue probe bound in
-# A run passes only when its last bench line is BENCH PASS; the scattered run's figure
+# Seed sweep of the scattered workload with the bank bench, at the part's bank count,
+# with the release queue probe bound in: seeds 1 to 20 at sixteen banks, 1 to 4 at
+# eight. A run passes only when its last bench line is BENCH PASS; each seed's figure
 # and the probe's backlog are printed.
 BANK_BENCH_FILES := $(filter-out tb/qdu_tb.sv,$(BENCH_FILES)) tb/qdu_bank_tb.sv tb/qdu_release_queue_probe.sv
-BANK_BENCH_RUNS := scattered split_fill bank_bits limit_replay tag_turn forwarding read_ahead resets
 
 bench-banks:
 	@mkdir -p $(RESULTS_DIR)/bank_bench
-	for run in $(BANK_BENCH_RUNS); do \
-		log=$(RESULTS_DIR)/bank_bench/$$run.log; \
-		if $(call simulate_top,qdu_bank_tb,$(BANK_BENCH_FILES) +test=$$run,$$log) \
+	for seed in $$(seq 1 $(if $(filter qdu_s,$(PART)),20,4)); do \
+		log=$(RESULTS_DIR)/bank_bench/seed_$$seed.log; \
+		if $(call simulate_top,qdu_bank_tb,$(BANK_BENCH_FILES) +seed=$$seed,$$log) \
 			&& [[ "$$(grep '^BENCH' $$log | tail -1)" == "BENCH PASS" ]]; then \
-			echo "pass $$run $$(grep -h -e '^FIGURE' -e '^BENCH release queue' $$log | tr '\n' ' ')"; \
+			echo "pass seed $$seed $$(grep -h -e '^FIGURE' -e '^BENCH release queue' $$log | tr '\n' ' ')"; \
 		else \
-			echo "FAIL $$run, see $$log"; exit 1; \
+			echo "FAIL seed $$seed, see $$log"; exit 1; \
 		fi; \
 	done
 

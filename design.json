@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=registers",
       "+test=interlock",
-      "+test=grants"
+      "+test=grants",
+      "+test=scattered +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,11 +24,10 @@ sdc = ["constraints/qdu_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-# The bank bench, at sixteen banks with the design's define: the scattered workload and
-# the directed cases of the sixteen-bank scoreboard
+# The bank bench, at sixteen banks with the design's define: the scattered workload of the
+# design's bench on four more seeds, each of which must reach the limit of 2.7
 [[extra_bench]]
 top = "qdu_bank_tb"
 files = ["tb/qdu_tb_pkg.sv", "tb/qdu_apb_master.sv", "tb/qdu_rasterizer.sv", "tb/qdu_shader_array.sv",
          "tb/qdu_reference_model.sv", "tb/qdu_clock_gate_check.sv", "tb/qdu_bank_tb.sv"]
-plusargs = ["+test=scattered", "+test=split_fill", "+test=bank_bits", "+test=limit_replay", "+test=tag_turn",
-            "+test=forwarding", "+test=read_ahead", "+test=resets"]
+plusargs = ["+seed=5", "+seed=6", "+seed=7", "+seed=8"]

@@ -107,4 +107,49 @@ package qdu_tb_pkg;
     return (limit <= 1) ? 0 : int'(value % limit);
   endfunction
 
+  // The 1,024 positions of the 32 x 32 quad window in one random order
+  // The order has a generator of its own, so a seed gives the same scattered
+  // workload in every bench that draws it.
+  function automatic void window_order(input int unsigned seed, output int order [1024]);
+    int unsigned state;
+    state = 32'h2468_ACE1 ^ (seed * 32'h9E37_79B9);
+    if (state == 0) begin
+      state = 1;
+    end
+    for (int position = 0; position < 1024; position++) begin
+      order[position] = position;
+    end
+    for (int position = 1023; position > 0; position--) begin
+      int other;
+      int swap;
+      other = random_below(state, position + 1);
+      swap = order[position];
+      order[position] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
+endpackage
+
+// Decrement backlog, filled by the release queue probe where a build binds it
+package qdu_release_queue_pkg;
+
+  int probes = 0;
+  int release_quads = 0;
+  int release_jobs = 0;
+  int scoreboard_quads = 0;
+  int scoreboard_jobs = 0;
+  int largest_quads = 0;
+  int largest_jobs = 0;
+  realtime largest_time = 0.0;
+
+  // Quads of a table entry that carry a decrement, those with coverage
+  function automatic logic [7:0] covered_mask(input logic [127:0] entry);
+    logic [7:0] mask;
+    for (int quad = 0; quad < 8; quad++) begin
+      mask[quad] = (entry[15*quad + 10 +: 4] != 4'b0000);
+    end
+    return mask;
+  endfunction
+
 endpackage
