@@ -4,6 +4,7 @@ qdu,bench_fill_latency_one_pair_cycles,7
 qdu,bench_fill_latency_queued_one_pair_cycles,9
 qdu,bench_grant_latency_cycles,3
 qdu,bench_quads_per_cycle,4
+qdu,bench_scattered_quads_per_cycle,0.818
 qdu,cell_area_um2,7219.51
 qdu,core_area_um2,31290.8
 qdu,die_area_um2,32868.7
@@ -22,6 +23,7 @@ qdu_1g,bench_fill_latency_one_pair_cycles,7
 qdu_1g,bench_fill_latency_queued_one_pair_cycles,9
 qdu_1g,bench_grant_latency_cycles,3
 qdu_1g,bench_quads_per_cycle,4
+qdu_1g,bench_scattered_quads_per_cycle,0.818
 qdu_1g,cell_area_um2,7219.51
 qdu_1g,core_area_um2,31290.8
 qdu_1g,die_area_um2,32868.7
@@ -40,6 +42,7 @@ qdu_c,bench_fill_latency_one_pair_cycles,7
 qdu_c,bench_fill_latency_queued_one_pair_cycles,9
 qdu_c,bench_grant_latency_cycles,3
 qdu_c,bench_quads_per_cycle,4
+qdu_c,bench_scattered_quads_per_cycle,0.818
 qdu_c,cell_area_um2,7159.55
 qdu_c,core_area_um2,26153.5
 qdu_c,die_area_um2,27628.8
