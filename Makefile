@@ -91,7 +91,7 @@ FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/floorplan_steps.tcl $(FLOW_DIR)/
 
 .PHONY: grade-design banks-design bench-banks correlate cell-kinds quad-input-cost region-area stripe-nets all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
-	release release-qdu release-qdu_c release-qdu_s clean FORCE
+	release release-lane-qdu release-lane-derivatives release-qdu release-qdu_c release-qdu_s clean FORCE
 
 all: final
 
@@ -395,7 +395,7 @@ test: ci
 # report printed after the other's.
 ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	@mkdir -p build/signoff
-	signoff run signoff/qdu_s.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/qdu_s.ci \
+	signoff run signoff/qdu_s.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/qdu_s.ci \
 		> build/signoff/qdu_s.ci.log 2>&1 & banks=$$!; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_THREADS) \
 		&& status=0 || status=$$?; \
@@ -407,8 +407,6 @@ ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
 	$(MAKE) PART=qdu_s clock-gates
-	$(MAKE) bench-banks
-	$(MAKE) PART=qdu_s bench-banks
 	for part in $(PARTS); do $(MAKE) --no-print-directory PART=$$part ci-part; done
 
 ci-part:
@@ -576,10 +574,26 @@ signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN) $(BANKS_DESIGN)
 
 # Release: each part signed off with the release bars, so that nothing may be open.
 # A part with a row in signoff/pending is signed off without them, and its release
-# is then not signed off, as the README says.
-release:
-	failed=""; \
+# is then not signed off, as the README says. The layouts are built one after
+# another at NUM_THREADS, since each part's DEF repeats only at a fixed thread count.
+# The sign-off then runs in two lanes side by side, qdu's two configurations in one
+# and qdu_c and qdu_s in the other, each at RELEASE_LANE_THREADS threads; a lane's
+# output is printed when it ends.
+RELEASE_LANE_THREADS ?= 7
+
+release: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	for part in $(PARTS); do \
+		$(MAKE) --no-print-directory PART=$$part gds views picture || exit 1; \
+	done
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse NUM_THREADS=$(RELEASE_LANE_THREADS) \
+		release-lane-qdu release-lane-derivatives
+
+release-lane-qdu:
+	$(MAKE) --no-print-directory release-qdu || { echo "release failed: qdu"; exit 1; }
+
+release-lane-derivatives:
+	failed=""; \
+	for part in qdu_c qdu_s; do \
 		$(MAKE) --no-print-directory release-$$part || failed="$$failed $$part"; \
 	done; \
 	if [[ -n "$$failed" ]]; then echo "release failed:$$failed"; exit 1; fi
