@@ -9,7 +9,7 @@ R26), in the plan of the 1 GHz grade of release 2.0 (G1 to G5) and in
 release 2.0 as released (G6 and G7), and in
 the plan of the compact derivative of release 3.0 (D1 to D5), in the
 plan of the sixteen-bank derivative of release 4.0 (S1 to S4) and in its
-first layout and bench runs (S5 to S8), each with the case that shows it. The changes of R14 and R16 were
+first layout and bench runs (S5 to S8) and its closure (S9 and S10), each with the case that shows it. The changes of R14 and R16 were
 each read again, with only the requirements, the specification and the
 change, before they were routed. R21, R22 and R26 and the second warp of R14
 came from those readings. The later cases were
@@ -30,7 +30,9 @@ Rows S1 to S4 come from a reading of the release 4.0 plan with the
 requirements and small cycle models of the plan's rules, and were fixed
 in the plan before the RTL. Rows S5 to S8 were found by the testbench, the
 bank bench and cycle traces of the sixteen-bank RTL, and their figures
-come from run 36, the derivative's first full layout.
+come from run 36, the derivative's first full layout. Rows S9 and S10
+come from the timing and congestion reports of run 39, the layout of
+the RTL freeze, and their figures from runs 41 and 43.
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +654,41 @@ come from run 36, the derivative's first full layout.
      - ``+test=scattered +seed=N`` of the bank bench: 2.858 to 3.028 over
        seeds 1 to 20. Every run of the testbench at both bank counts, and
        the eight-bank netlist byte for byte as before.
+   * - S9
+     - The bank groups' clock gate enables held the three worst setup
+       paths of run 39 (+25.6 to +26.9 ps at SS against the aim of +50).
+       Each enable ORed four banks' read enables, which pass the input's
+       bank-conflict logic and the decrement selection, and a gate's
+       enable is due earlier than its subtree's flops by the subtree's
+       insertion delay.
+     - medium
+     - With sixteen banks a group's gate opens for every lane that claims
+       one of its banks and every waiting decrement of either job entry
+       for one of its banks, terms one or two gates behind their
+       registers that include every read of the group. The eight-bank
+       gates keep their enables, and the eight-bank netlist is byte for
+       byte as before.
+     - Run 41: the enables at +123 ps at sign-off, setup +39.0 ps, now
+       on the forwarding compare and the decrement read address. The
+       clock gate runs at both counts (every gate closed while idle), and
+       every run of the testbench and the bank bench at sixteen banks.
+   * - S10
+     - Run 39's global route overflowed in a stripe at x = 100 to 140 um,
+       from the quad buffer row up to the north pins (up to 131% at the
+       top edge of quad buffer bank 2). The nets across it were mostly
+       the scoreboard's and the quad buffer's, and the APB, clock and scan
+       pins' nets were 1.7% of its wire (``make stripe-nets``). Quad
+       buffer banks 0 and 2 share the low word's write data and read
+       select, and banks 1 and 3 the high word's, but the row mirrored 0
+       beside 1 and 2 beside 3, as in release 2.0, so every data net
+       crossed the row over bank 2 on M6.
+     - medium
+     - ``qdu_s``'s floorplan mirrors bank 0 beside bank 2 and bank 1
+       beside bank 3; banks 0 and 1 share only enables and address. The
+       eight-bank parts keep release 2.0's row, since their layouts are
+       released.
+     - Run 43: the congestion picture's gcells at or above 100% fell from
+       2,905 to 249 (largest 106.1%), the global route's edges over the
+       reduced capacity from 1,980 to 336, the stripe's global route wire
+       from 280 mm to 194 mm, and setup after placement from -64.6 to
+       +45.4 ps.

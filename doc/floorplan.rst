@@ -675,7 +675,7 @@ floorplan, settings and spare lattice are ``flow/qdu_s/floorplan.tcl`` and
 ``flow/qdu_s/settings.tcl``, which only the build in ``build/qdu_s`` reads. It
 takes release 2.0's grid from ``flow/pdn.tcl`` unchanged. The figures in this
 section come from run 39, the derivative's first full layout on the frozen
-RTL, unless the text names another source. ``make PART=qdu_s doc-pictures`` drew it:
+RTL, unless the text names another source; run 44 is the released layout. ``make PART=qdu_s doc-pictures`` drew it:
 
 .. image:: qdu_s_floorplan.png
    :width: 100%
@@ -719,9 +719,11 @@ die of 39,722 um2), and run 38 from the frozen one.
 Macro tiers and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south row is release 2.0's: two quad buffer pairs with their 20 um
-channels and the warp table, placed from the west edge, so the east column
-starts at 196.0 um as in release 2.0 and is 44.2 um wide. Every register
+The south row has release 2.0's positions: two quad buffer pairs with their
+20 um channels and the warp table, placed from the west edge, so the east
+column starts at 196.0 um as in release 2.0 and is 44.2 um wide. From run 43
+the banks are mirrored by word, bank 0 beside bank 2 and bank 1 beside bank
+3, where release 2.0 mirrors 0 beside 1 (section Quad buffer row of qdu_s). Every register
 file has its pins on one side edge, so one channel can serve only the two
 banks of a mirrored pair. Sixteen banks in one row would need eight
 channels, which at 16.2 um make a row of about 264 um, wider than the 194 um
@@ -787,7 +789,8 @@ M4 and M6                                                              3,261
 ===========================  ===========  =====  ======  ============  =====
 
 The two buses need 1,024 tracks, 31% of the free M4 and M6 tracks, against 41%
-in ``qdu_c``, since the band is 14 um taller. Global routing of run 39 left
+in ``qdu_c``, since the band is 14 um taller. Global routing of run 39, with
+release 2.0's quad buffer row, left
 1,980 gcell edges above the capacity that the router keeps after its
 reduction by layer, all with free tracks, against 189 in ``qdu_c`` (3,360 in
 run 36, before the held reads). The router's report puts 7% of the die above
@@ -803,12 +806,54 @@ Of its 122,400 gcells the mean is 73.3% full and 2,905 are at or above 100%
 stripe from the south edge, over the east half of quad buffer bank 2 and the
 channel of the second pair, where both banks' pins face each other, up
 through the band to scoreboard column 2 and the clock, reset and scan pins at
-the middle of the north edge. A second floorplan would widen that stripe
-first.
+the middle of the north edge.
+
+Quad buffer row of qdu_s
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make PART=qdu_s stripe-nets`` lists the nets whose global route guides
+cross a window, by unit. On run 39's global route the stripe (x = 100 to
+140 um, the full height) held 279.6 mm of guides against 177.1 mm in the
+window x = 40 to 80 um. The scoreboard's nets were 59.5% of it and the quad
+buffer's 30.3%, and the APB, clock and scan pins' nets with the APB and
+configuration units 1.7%, so the pins are not the cause. Of the picture's
+2,905 hot gcells 1,413 lay over quad buffer bank 2 and 933 in the band.
+
+Quad buffer banks 0 and 2 hold the low word of every slot and banks 1 and 3
+the high word, so each two share 256 write data bits and a read select of
+256 bits, while banks 0 and 1 (and 2 and 3) share only their enables and
+address. With release 2.0's row, 0 beside 1, the selects sat at the second
+pair's channel, banks 0 and 1 sent their read data east over bank 2 on M6,
+the only horizontal layer free over a macro, and a cut at x = 115 um over
+bank 2 crossed 496 nets. ``flow/qdu_s/floorplan.tcl`` therefore mirrors bank
+0 beside bank 2 and bank 1 beside bank 3. The positions, channels and pins
+stay, and the pin order file is unchanged. The column widths are not the
+cause: column 2's channel averaged 57.7% with 4 hot gcells.
+
+=========================================  ==============  ==============
+Figure                                     Run 39          Run 43
+=========================================  ==============  ==============
+Setup after placement                      -64.6 ps        +45.4 ps
+Setup after the clock tree (flow)          +50.5 ps        +48.8 ps
+Global route edges over reduced capacity   1,980           336
+Router's crowding warning                  7% of the die,  none
+                                           131% at most
+Picture: gcells at or above 100%           2,905           249
+Picture: largest gcell                     109.1%          106.1%
+Stripe's global route guides               279.6 mm        193.9 mm
+Detailed route violations at the end       0               0
+=========================================  ==============  ==============
+
+Run 43's figures in the stripe and the picture are those of run 44, whose
+stages up to the clock tree are byte for byte run 43's. In the picture of run
+43's clock tree stage (``CONGESTION_ITERATIONS=5``) the mean gcell is 71.0%
+full. Of the 249 gcells at or above 100%, 174 lie between x = 100 and 120 um,
+121 of them in the band over the scoreboard's logic, and 39 over the warp
+table's column at x = 180 to 200 um:
 
 .. image:: qdu_s_congestion.png
    :width: 100%
-   :alt: Global-route congestion of qdu_s's clock tree stage
+   :alt: Global-route congestion of qdu_s's clock tree stage, run 43
 
 Cell area of qdu_s
 ~~~~~~~~~~~~~~~~~~

@@ -254,7 +254,8 @@ pair that is written, all four packer slots hold closed warps, and a
 sub-group that needs a new warp is replayed. Over bank bench seeds 1 to 20 that
 gave 2.658 to 2.994 quads a cycle, three seeds below the limit of 2.7. With
 the held reads and the read ahead the same seeds give 2.858 to 3.028
-(``make PART=qdu_s bench-banks`` and ``+seed``). The eight-bank parts keep
+(``make PART=qdu_s bench-banks``), and the design's bench, on seed 4,
+2.981. The eight-bank parts keep
 release 2.0's dispatch, and the README lists the held reads as a later
 change for them.
 
@@ -748,20 +749,27 @@ Run                                Content
                                    ``quads_per_cycle`` and the activity
 ``+test=latency``                  Fill and grant latency, group spacings 1
                                    to 3, a short group in a stream, a warp
-                                   from groups n and n+2 in one buffer pair
+                                   from groups n and n+2 in one buffer pair;
+                                   a split group filling one warp, the read
+                                   ahead with the east link stopped and
+                                   restarted
 ``+test=overlap``                  Overlapping sprites, aliasing, updates 1
                                    to 3 groups apart, groups n and n+2,
-                                   releases against input reads, full slots
+                                   releases against input reads, full slots;
+                                   a conflict at each bank bit, forwarding
+                                   of a pending decrement
 ``+test=limits``                   Count 15, tag halves, full ring, stopped
                                    east link, TIMEOUT 0, a partner with room
-                                   for two warps
+                                   for two warps; a count limit with replay
+                                   and tag-half turns in every bank
 ``+test=random +seed=1``           Random traffic in an 8 x 8 quad window
 ``+test=random_wide +seed=2``      Random traffic in a 24 x 6 quad window
 ``+test=random_resets +seed=3``    Random traffic with resets of either
                                    domain
 ``+test=resets``                   Each reset alone in mid-traffic and at
                                    every phase of an APB access, with an
-                                   access in the first cycle after it
+                                   access in the first cycle after it; each
+                                   reset alone in traffic over all banks
 ``+test=registers``                Every register, strobes, unknown
                                    addresses, PSLVERR in a core reset
 ``+test=interlock``                A decrement against a dropped input
@@ -772,17 +780,22 @@ Run                                Content
 ``+test=grants``                   ``grant_ready`` low while the ring wraps
                                    with 256 warps held, then completions at
                                    every edge against table writes
+``+test=scattered +seed=4``        Scattered workload: a new primitive each
+                                   group, positions in a random order of the
+                                   window's 1,024, gives
+                                   ``scattered_quads_per_cycle``
 =================================  ==========================================
 
 The testbench runs at either bank count, through ``design.json`` for eight
 banks and ``qdu_s``'s description for sixteen. Its reference model checks
 transactions at the ports, which do not depend on the bank count, so it
 takes none; its one check that does, ``quad_ready`` low for 128 cycles after
-a core reset, set the sixteen-bank clear (review row S5). The bank bench
-(``tb/qdu_bank_tb.sv``, ``make bench-banks``) adds the scattered workload,
-which gives ``scattered_quads_per_cycle``, and directed cases of split
-groups, bank bits, the count limit, tag-half turns, forwarding of
-decrements, the read ahead and resets, at either count.
+a core reset, set the sixteen-bank clear (review row S5). The cases after
+the semicolons above, and the scattered run, come with release 4.0, and
+each states its expectation for the bank count. The scattered run fails
+below 2.7 quads a cycle at sixteen banks and only prints the figure at
+eight. The bank bench (``tb/qdu_bank_tb.sv``, ``make bench-banks``) runs
+the same scattered workload over seeds 1 to 20, for its spread.
 
 The shader array model of the bench accesses pixels by the rule of O11 in
 every run and checks the access order of each screen pixel. The reference
@@ -802,6 +815,10 @@ One-pair fill (cycles)  7       at most 8, and 7 for  ``+test=latency``
                                 ``qdu_c``
 Queued one-pair fill    9       none                  ``+test=latency``
 Grant latency (cycles)  3       at most 7             ``+test=latency``
+Scattered rate          2.981   at least 2.7 for      ``+test=scattered``
+                        at 16,  ``qdu_s``
+                        0.818
+                        at 8
 ======================  ======  ====================  ====================
 
 Every run passes with the core clock at 1.25 ns and at 1.0 ns, with the
@@ -833,13 +850,24 @@ The scoreboard wrapper picks the register file by its depth in a generate
 block, so there the instance is ``gen_ram.u_ram``.
 
 The kit ships no behavioural model of ``fakeram7_64x256``, only an empty
-stub, and the project's model defines the hold of the read data. Release
-2.0's dispatch relies on it for one cycle, when a half's read waits for a
-write to its pair. The held reads of ``qdu_s`` rely on it for as long as no
-other read of the pair comes, across any number of writes. The kit's models
-of some other RAMs load the written word onto the outputs instead, and with
-such a macro the benches fail on both parts. The hold must therefore be
-confirmed for the macro that is built.
+stub, and the project's model defines the hold of the read data. The
+``read-hold`` runs (``make read-hold``, ``tests/read_hold``) replace the
+model with one whose read data become unknown at every write, or at every
+edge without a read, and run every run of the design's bench. At sixteen
+banks the dispatch sends a beat without a new read in three cases: the half
+read ahead, the second half of a one-group warp from the first half's read,
+and the next warp's sub-group of the same group from the previous warp's
+read. Each may follow writes to other rows of the pair and idle cycles, so
+``qdu_s`` needs the read data to hold until the next read of the macro,
+across writes and idle cycles. No beat was sent after a write to the row that
+it read. The 8-bank parts take every beat's data at the first edge after its
+read, also where that edge writes the pair, so they need the data only past
+that edge, as the macro's clock-to-output delay gives. Their runs pass with
+either model, and the warp table's macro needs no hold in any part. The kit's
+models of some other RAMs load the written word onto the outputs, and with
+such a macro ``qdu_s``'s runs fail. The hold is therefore a condition on the
+quad buffer macro that is built, and the integration notes state it for
+every part.
 
 Resets
 ======
@@ -966,6 +994,18 @@ There are eight clock gates (``ICGx1_ASAP7_75t_R``). Each open-warp slot has
 one, enabled while the slot is written. Each scoreboard bank group (banks 2g
 and 2g+1) has one on both banks' clocks and the group's per-bank write
 registers, enabled while the group is read, written or cleared.
+
+With sixteen banks the group's gate (banks 4g to 4g+3) opens one step
+earlier in the logic. Its enable takes every lane that claims a bank of the
+group, whether or not the bank-conflict logic lets it read, and every
+decrement of either job entry that waits for a bank of the group, together
+with the stage valids and the clear. These terms lie one or two gates behind
+their registers, and they include every read of the group. A read enable
+itself passes the conflict logic and the decrement selection, and came too
+late for a gate whose subtree's insertion delay makes its enable due early
+(run 39: the three worst setup paths, +25.6 to +26.9 ps, ended at these
+enables). The gates stay closed while the scoreboard is idle, as the clock
+gate runs show at both counts.
 
 Floorplan and clocking
 ======================
