@@ -61,16 +61,17 @@ qdu_s,bench_fill_latency_one_pair_cycles,7
 qdu_s,bench_fill_latency_queued_one_pair_cycles,9
 qdu_s,bench_grant_latency_cycles,3
 qdu_s,bench_quads_per_cycle,4
-qdu_s,cell_area_um2,9252.09
+qdu_s,bench_scattered_quads_per_cycle,2.981
+qdu_s,cell_area_um2,9281.45
 qdu_s,core_area_um2,38055.7
 qdu_s,die_area_um2,39793.4
 qdu_s,excepted_endpoints,344
 qdu_s,exceptions,18
-qdu_s,hold_slack_ns,0.007118
+qdu_s,hold_slack_ns,0.007771
 qdu_s,max_delays_ns,11.25
 qdu_s,period_ns,1.25
-qdu_s,power_mw,145.372
-qdu_s,setup_slack_ns,0.025569
-qdu_s,synth_cells,56738
+qdu_s,power_mw,144.649
+qdu_s,setup_slack_ns,0.061372
+qdu_s,synth_cells,56765
 qdu_s,timed_endpoints,50483
-qdu_s,wire_length_um,834842
+qdu_s,wire_length_um,716192
