@@ -407,7 +407,13 @@ ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	$(MAKE) bench-faults
 	$(MAKE) clock-gates
 	$(MAKE) PART=qdu_s clock-gates
-	for part in $(PARTS); do $(MAKE) --no-print-directory PART=$$part ci-part; done
+	$(MAKE) --no-print-directory setup
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(addprefix ci-part-,$(PARTS))
+
+# The parts build in their own folders, so their checks run side by side once the
+# shared platform is set up; each keeps NUM_THREADS, so that its placement repeats.
+ci-part-%:
+	$(MAKE) --no-print-directory PART=$* ci-part
 
 ci-part:
 	$(MAKE) ci-flow
