@@ -395,6 +395,52 @@ written from, so that the cluster's own drivers count instead. The
 constraints by mode stand in ``constraints/``, with the budgets of section
 Timing.
 
+Quad buffer read data
+=====================
+
+Every part needs the quad buffer macro (``fakeram7_64x256``) to keep its
+read data on its outputs after a read until the next read of that macro.
+The kit ships only an empty stub of this macro, so the condition comes from
+the project's model (the Kythira-QDU specification, section Memories), and
+the macro that is built must meet it. The 8-bank parts use less of it than
+``qdu_s``, but one macro serves every part, so the requirement is stated for
+all of them.
+
+The ``read-hold`` runs (``make read-hold``, with ``PART=qdu_s`` for sixteen
+banks) run every run of the design's bench with a model whose read data
+become unknown at every write of the macro. A second model makes them
+unknown at every edge without a read, and a third only after a write to the
+row last read. With the first model, 11 of the 12 runs fail at sixteen
+banks (all but ``+test=workload``) and all 12 pass at eight. The behaviours
+that depend on the hold are these:
+
+========================================  ==========  ========================================
+Behaviour                                 Parts       What fails without the hold
+========================================  ==========  ========================================
+A half read ahead and sent in a later     ``qdu_s``   ``+test=overlap``: a warp slot holds an
+cycle without a read                                  unknown quad; also limits, random_wide,
+                                                      resets, registers, interlock, grants,
+                                                      scattered
+The second half of a one-group warp       ``qdu_s``   ``+test=random +seed=1`` and latency
+sent from the first half's read
+The next warp's sub-group of the same     ``qdu_s``   ``+test=random_resets +seed=3``
+group sent from the previous warp's
+read
+Each beat taken at the first edge after   all parts   nothing: the output register takes the
+its read, also where that edge writes                 data at that edge, before the macro's
+the pair                                              outputs change
+========================================  ==========  ========================================
+
+With writes to other rows of a pair and idle cycles between the read and
+the beat, ``qdu_s`` needs the data to hold across both. No beat of any run
+was sent after a write to the row that it read, so a macro that keeps its
+read data except after a write to the same row also serves. The 8-bank
+parts pass every run with each model, and rely only on the macro's
+clock-to-output delay at the edge after a read, which its timing view
+gives. The warp table's macro needs no hold in any part. A macro that
+drives the written word onto its outputs, as the kit's models of some
+other RAMs do, fails ``qdu_s``'s runs.
+
 Compact derivative
 ==================
 
@@ -525,26 +571,29 @@ Sixteen-bank derivative
 =======================
 
 ``qdu_s`` has ``qdu``'s ports, pin order, register map, reset behaviour,
-latencies and link budgets, so it can take ``qdu``'s place in a cluster. It
-signs off as ``signoff/qdu_s.toml`` with ``constraints/qdu_func.sdc`` and
-``constraints/qdu_shift.sdc`` at 800 MHz. Release 4.0 brings it to a first
-full pass and is not signed off: the sign-off run of run 39 passed every
-check but one goal, the scattered rate, which its testbench does not
-measure (``signoff/pending``). Its figures come from run 39 and those
-through the memories are estimates.
+latencies and link budgets, so it can take ``qdu``'s place in a cluster.
+After a core reset its scoreboard clear takes 128 cycles, as in ``qdu``, so
+``quad_ready`` rises at the same edge. It signs off as ``signoff/qdu_s.toml``
+with ``constraints/qdu_func.sdc`` and ``constraints/qdu_shift.sdc`` at
+800 MHz, with its own limits, which hold its die between 39,000 and
+40,190 um2. Its figures come from run 45, the sign-off of run 44's layout,
+which ``make release`` reproduced in run 46. Those through the memories are
+estimates.
 
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
 Die                    242.406 x 164.160 um (39,793 um2), origin at the
-                       south-west corner
+                       south-west corner, against 220.536 x 149.040 um for
+                       ``qdu``
 Core                   238.086 x 159.840 um, 2.16 um inside the die on each side
-Macros                 21: the quad buffer row and warp table of release 2.0,
-                       and 16 ``fakeregfile_64x64`` in two tiers along the north
-                       edge
-Cells                  65,788 placed cells, 792 of them spare cells in 36
-                       groups, 9,252 um2 of cell area
-Wiring                 834,842 um of signal wire, 0 router violations
+Macros                 21: the quad buffer row (banks mirrored by word) and the
+                       warp table at release 2.0's positions, and 16
+                       ``fakeregfile_64x64`` in two tiers along the north edge,
+                       in place of ``qdu``'s eight ``fakeregfile_128x64``
+Cells                  65,757 placed cells, 792 of them spare cells in 36
+                       groups, 9,281 um2 of cell area
+Wiring                 716,192 um of signal wire, 0 router violations
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
 
@@ -553,24 +602,78 @@ along it (``scripts/check_frozen.py``), and ``doc/qdu_s_pin_order.txt``
 gives each pin's layer and position on the larger outline. The supply pins
 are the M9 straps at release 2.0's pitch over the wider die. The static IR
 drop on the 800 MHz workload is 1.81% (12.7 mV), against 1.25% for ``qdu``,
-and the workload takes 145.4 mW, 122.1 mW of it in the sixteen banks and the
-other memories. The worst slack in ps:
+and the workload takes 144.6 mW, 121.9 mW of it in the sixteen banks and the
+other memories (93.5 mW and 74.9 mW in ``qdu``, run 37), with 2.72 mW of
+leakage. The worst slack in ps:
 
 =======  ======  =========  ======
 Mode     Corner  Setup      Hold
 =======  ======  =========  ======
-func     SS      +25.6      +21.6
-func     TT      +251.6     +13.6
-func     FF      +322.8     +7.1
-shift    SS      +6,328.4   +21.6
-shift    TT      +6,538.8   +13.6
-shift    FF      +6,658.7   +7.1
+func     SS      +61.4      +32.2
+func     TT      +229.6     +18.7
+func     FF      +315.2     +7.8
+shift    SS      +6,187.0   +32.2
+shift    TT      +6,448.0   +18.7
+shift    FF      +6,594.9   +7.8
 =======  ======  =========  ======
 
-The worst setup path at SS runs into the enable of scoreboard bank group 0's
-clock gate. Of the standard cells 87.0% are RVT and none SLVT, the scoreboard
-having the most LVT cells (79.2% RVT). The hand-off views carry the cell name ``qdu_s``
-(``build/qdu_s/views``), so they can be read beside ``qdu``'s.
+The worst setup paths at SS run from the ``warp_ready`` input into the
+dispatch's output tag registers (+61.4 to +62.7 ps, within the port's
+budget), and the worst register to register path has +64.3 ps. The worst
+hold paths at FF run from ``cmpl_id`` into the release unit (+7.8 ps) and
+between release unit registers (+9.1 ps). Of the standard cells 96.4% are RVT
+and none SLVT, the scoreboard keeping the most LVT cells (94.2% RVT):
+
+===================  ======  =====  ======
+Unit                 RVT     LVT    RVT %
+===================  ======  =====  ======
+clock tree           0       595    0.0%
+ports                1,975   18     99.1%
+scan                 578     0      100.0%
+spare                792     0      100.0%
+u_apb                287     0      100.0%
+u_apb_reset_sync     6       0      100.0%
+u_core_reset_sync    8       0      100.0%
+u_csr                1,585   9      99.4%
+u_dispatch           9,698   16     99.8%
+u_input              7,497   32     99.6%
+u_packer             4,858   11     99.8%
+u_quad_buffer        1,037   3      99.7%
+u_release            8,177   41     99.5%
+u_scoreboard         26,886  1,648  94.2%
+===================  ======  =====  ======
+
+The hand-off of ``qdu_s`` stands in ``build/qdu_s`` after ``make
+PART=qdu_s signoff-part``, or ``make release``, under the cell name
+``qdu_s`` (section Hand-off views):
+
+=============================  ==================================================
+Item                           Where
+=============================  ==================================================
+GDS, LEF, Liberty (SS, TT,     ``build/qdu_s/views/qdu_s.gds``, ``qdu_s.lef``,
+FF), netlist, SPEF             ``qdu_s_ss.lib``, ``qdu_s_tt.lib``,
+                               ``qdu_s_ff.lib``, ``qdu_s.v``, ``qdu_s.spef``
+Constraint views               ``build/qdu_s/views/qdu_s_func.sdc``,
+                               ``qdu_s_shift.sdc``, ``qdu_s.sdc``
+Sign-off timing, worst paths   ``build/signoff/qdu_s/timing/MODE/CORNER/``
+                               (``setup.rpt``, ``hold.rpt``); excerpts in
+                               ``runs/16-release-4.0-closure.rst``
+Vt mix by unit                 the table above, ``scripts/vt_mix.tcl``
+Pin order                      ``doc/qdu_s_pin_order.txt``
+Pictures                       ``doc/qdu_s_layout.png``, ``doc/qdu_s_floorplan.png``,
+                               ``doc/qdu_s_congestion.png``
+Run records                    ``runs/15-release-4.0-first-pass.rst``,
+                               ``runs/16-release-4.0-closure.rst``, the ``qdu_s``
+                               rows of ``runs/signoff.csv``
+=============================  ==================================================
+
+Against ``qdu`` the part differs in outline (21% more die, 1.49:1 in place
+of 1.48:1 on a taller and wider rectangle), in its macros (21 in place of
+13, with 48 mW of stated macro power against 32 mW) and in power and IR
+drop. It needs the quad buffer's read data to hold across writes and idle
+cycles (section Quad buffer read data). Its scattered rate is 2.981 quads a
+cycle on the design's bench (2.858 to 3.028 over seeds 1 to 20), against
+0.818 for ``qdu``.
 
 STATUS
 ======

@@ -61,9 +61,15 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 38     qdu_s, held reads, outline      FAIL (2)   +70     0    +8.7     0         0    9,318 um2
 39     qdu_s, scan tree kept, record   FAIL (1)   +26     0    +7.1     0         0    9,252 um2
 40     qdu_s, clean checkout           OPEN (1)   +26     0    +7.1     0         0    9,252 um2
+41     qdu_s, early gate enables       PART (2)   +39     0    +8.9     0         0    n/r
+42     qdu_s, ECO setup to 53 ps       PART (2)   +54     0    +8.9     0         0    n/r
+43     qdu_s, quad banks by word       PART (2)   +61     0    +7.8     0         0    n/r
+44     qdu_s, ECO setup to 56 ps       PART (2)   +61     0    +7.8     0         0    9,281 um2
+45     qdu_s, bench cases, record      PASS       +61     0    +7.8     0         0    9,281 um2
+46     release 4.0, clean checkout     PASS (4)   +61     0    +7.6     0         0    9,281 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
-Runs 17 and 18 ran only the sign-off command's slack and electrical checks
+Runs 17, 18 and 41 to 44 ran only the sign-off command's slack and electrical checks
 (PART: a partial run, with the number of checks, all passed); their cell area
 is the flow's own count, which equals the sign-off command's on the runs that
 have both. Run 18 built the layout of run 19 in a scratch copy. Run 16
@@ -146,6 +152,12 @@ Records:
   in both modes, its outline, the held reads, the scan enable tree, and
   release 2.0's and 3.0's layouts rebuilt on release 4.0's sources, and
   ``qdu_s`` from a clean checkout.
+- ``16-release-4.0-closure.rst``: runs 41 to 46, the closure of ``qdu_s``:
+  the bank group clock gate enables, the correlation on its own layout
+  (``correlation-4.0-qdu_s.txt``) and the ECO margin and recovery floor
+  taken from it, the quad buffer row mirrored by word against the congestion
+  stripe, the design's bench with the sixteen-bank cases, the read-hold
+  runs, and the release of all four configurations from a clean checkout.
 
 ``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
 which the sign-off command's ``record`` check compares each later run
@@ -154,4 +166,6 @@ runs ``signoff run signoff/qdu.toml --record`` and then the same for
 ``signoff/qdu_1g.toml``; the rows of the retired level ``qdu_eco1`` were
 removed from it by hand. The rows of ``qdu_c`` come from run 30, ``make
 PART=qdu_c signoff-part SIGNOFF_FLAGS=--record``. The rows of ``qdu_s``
-come from run 39, ``make PART=qdu_s signoff-part SIGNOFF_FLAGS=--record``.
+come from run 45, ``make PART=qdu_s signoff-part SIGNOFF_FLAGS=--record``,
+and the 8-bank configurations' scattered rate from ``signoff run
+signoff/CONFIG.toml --only design,bench --record`` on the same bench.
