@@ -404,16 +404,18 @@ ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	[[ $$status -eq 0 && $$banks_status -eq 0 ]]
 	signoff run signoff/$(GRADE).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/$(GRADE).ci
 	signoff run signoff/qdu_c.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/qdu_c.ci
-	$(MAKE) bench-faults
-	$(MAKE) clock-gates
-	$(MAKE) PART=qdu_s clock-gates
 	$(MAKE) --no-print-directory setup
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(addprefix ci-part-,$(PARTS))
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse bench-faults clock-gates-qdu clock-gates-qdu_s \
+		$(addprefix ci-part-,$(PARTS))
 
-# The parts build in their own folders, so their checks run side by side once the
-# shared platform is set up; each keeps NUM_THREADS, so that its placement repeats.
+# The parts build in their own folders, so their checks and the simulator's runs go
+# side by side once the shared platform is set up; each keeps NUM_THREADS, so that
+# its placement repeats.
 ci-part-%:
 	$(MAKE) --no-print-directory PART=$* ci-part
+
+clock-gates-%:
+	$(MAKE) --no-print-directory PART=$* clock-gates
 
 ci-part:
 	$(MAKE) ci-flow
