@@ -253,3 +253,13 @@ alone. The survivors are the scan-mode term of the core reset bypass and the
 lost resets of ``slot_refs`` and ``pending_valid`` in every configuration,
 and the stuck enable of bank group 3's clock gate at eight banks (the
 Testbench document argues each).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``c84ea2e`` with an empty home passed in
+20 min 12 s, 6 minutes of it in the simulator's bench faults and clock gate
+runs before the three parts' checks, which then ran side by side. With those
+runs moved beside the parts' checks, ``.ci/run`` in a fresh clone of
+``5d1215b`` passed in 14 min 43 s on this machine, with no other job
+running.
