@@ -99,10 +99,12 @@ all: final
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
 # changes, so a stage reruns when the content of a script, netlist, constraint or
 # database that it reads changes, and never for a new date alone.
+# Sub-makes that run side by side may check the same stamp (the platform's), so each
+# writes its hash to a file of its own and replaces the stamp by one rename.
 define content_stamp
-@mkdir -p $(@D)
-@(sha256sum $(1) && echo "$(2)") | sha256sum | cut -d' ' -f1 > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+@mkdir -p $(@D); new=$$(mktemp $@.new.XXXXXX); \
+(sha256sum $(1) && echo "$(2)") | sha256sum | cut -d' ' -f1 > $$new; \
+if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Reduced platform
@@ -226,7 +228,7 @@ pin-order: $(RESULTS_DIR)/2_floorplan.odb
 # Pictures of the final DEF, the sources of doc/layout.png and doc/floorplan.png, and
 # of doc/qdu_c_layout.png and doc/qdu_c_floorplan.png
 PICTURES := $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/floorplan.png
-PLATFORM_LEFS = $(shell echo 'source $(PLATFORM); puts [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)]' | tclsh)
+PLATFORM_LEFS = $(shell [[ ! -f $(PLATFORM) ]] || echo 'source $(PLATFORM); puts [concat $$::platform(tech_lef) $$::platform(std_lefs) $$::platform(macro_lefs)]' | tclsh)
 
 picture: $(PICTURES)
 
@@ -448,7 +450,9 @@ check-frozen: $(RESULTS_DIR)/6_final.def
 # Equivalence of the last CI netlist with the RTL
 EQUIV_DIR := $(RESULTS_DIR)/equiv
 EQUIV_SOURCE ?= $(RESULTS_DIR)/3_place.odb
-EQUIV_LIBS = $(shell echo 'source $(PLATFORM); puts $$::platform(libs,SS)' | tclsh)
+# Read only once the platform exists (every recipe that uses it depends on it); the
+# variable is exported through the equivalence job, so it is expanded for every recipe.
+EQUIV_LIBS = $(shell [[ ! -f $(PLATFORM) ]] || echo 'source $(PLATFORM); puts $$::platform(libs,SS)' | tclsh)
 EQUIV_IGNORED := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L
 EQUIV_WALL_S := 1800
 
