@@ -12,7 +12,7 @@ from pathlib import Path
 PARTS = {
     "qdu": ("2.0", False),
     "qdu_c": ("3.0", True),
-    "qdu_s": (None, True),
+    "qdu_s": ("4.0", True),
 }
 PIN_ORDER = Path("doc/pin_order.txt")
 EDGES = ("west", "east", "north")
@@ -41,12 +41,14 @@ def fingerprint_file(part):
 # block, which adds gen_ram to the names of the eight scoreboard banks and of the tie
 # cells and nets named after them, and changes nothing else. The released layouts were
 # hashed with their own names, so these names are read back as they were before hashing.
+# Release 4.0's own layouts are hashed with their names as they are.
+RENAMED_BEFORE = ("2.0", "3.0")
 RENAMED = (re.compile(rb"(u_scoreboard\.gen_bank\\\[\d+\\\]\.u_bank)\.gen_ram\.u_ram"), rb"\1.u_ram")
 
 
 # DEF fingerprint
 # Comment lines that carry a date are left out, so a rebuild on another day matches.
-def fingerprint(def_path):
+def fingerprint(def_path, rename):
     digest = hashlib.sha256()
     kept = 0
     dropped = 0
@@ -58,8 +60,9 @@ def fingerprint(def_path):
             if line.lstrip().startswith("#") and DATE.search(line):
                 dropped += 1
                 continue
-            raw, count = pattern.subn(replacement, raw)
-            renamed += count
+            if rename:
+                raw, count = pattern.subn(replacement, raw)
+                renamed += count
             digest.update(raw)
             kept += 1
     return digest.hexdigest(), kept, dropped, renamed
@@ -80,7 +83,7 @@ def read_fingerprint(path):
 
 def write_fingerprint(part, def_path, source):
     path = fingerprint_file(part)
-    digest, kept, dropped, _ = fingerprint(def_path)
+    digest, kept, dropped, _ = fingerprint(def_path, PARTS[part][0] in RENAMED_BEFORE)
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(
         f"# Fingerprint of release {PARTS[part][0]}'s final DEF of {part}: sha256 of its lines, less comment\n"
@@ -94,7 +97,7 @@ def write_fingerprint(part, def_path, source):
 def check_layout(part, def_path):
     release = PARTS[part][0]
     expected, expected_lines = read_fingerprint(fingerprint_file(part))
-    digest, kept, dropped, renamed = fingerprint(def_path)
+    digest, kept, dropped, renamed = fingerprint(def_path, release in RENAMED_BEFORE)
     print(f"info {def_path}: {kept} lines hashed, {dropped} dated comment lines left out, "
           f"{renamed} scoreboard bank names read as release {release}'s")
     if digest != expected or kept != expected_lines:
