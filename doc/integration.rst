@@ -577,8 +577,8 @@ After a core reset its scoreboard clear takes 128 cycles, as in ``qdu``, so
 with ``constraints/qdu_func.sdc`` and ``constraints/qdu_shift.sdc`` at
 800 MHz, with its own limits, which hold its die between 39,000 and
 40,190 um2. Its figures come from run 45, the sign-off of run 44's layout,
-which ``make release`` reproduced in run 46. Those through the memories are
-estimates.
+which ``make release`` reproduced in runs 46 and 47 (the release commit). Those
+through the memories are estimates.
 
 =====================  ==========================================================
 Item                   Value

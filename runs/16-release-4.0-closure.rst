@@ -1,11 +1,11 @@
-Runs 41 to 46: release 4.0, closure of qdu_s and the release
+Runs 41 to 47: release 4.0, closure of qdu_s and the release
 =============================================================
 
 These runs close ``qdu_s`` on the outline that its limits now hold (a die of
 39,000 to 40,190 um2) and release all four configurations. Runs 41 to 45 used
 8 threads in working trees outside the project's folder, so the sign-off
-command's ``lock`` check reported N/A there; run 46 ran in a clean checkout
-with the lock beside it. Slack is in ps at SS in the functional mode, "flow"
+command's ``lock`` check reported N/A there; runs 46 and 47 ran in clean
+checkouts with the lock beside them. Slack is in ps at SS in the functional mode, "flow"
 is the layout's own timing on its extracted wires and "sign-off" the sign-off
 command's, unless a line says otherwise.
 
@@ -254,6 +254,47 @@ lost resets of ``slot_refs`` and ``pending_valid`` in every configuration,
 and the stuck enable of bank group 3's clock gate at eight banks (the
 Testbench document argues each).
 
+Run 47: the release again, on the stamp fix
+-------------------------------------------
+
+CI failed on the commits that followed run 46 (exit 2 after 837 s): in ``make
+ci``, the parts' checks and the simulator's runs go side by side as
+sub-makes, and each checks the platform's content stamp. Each wrote its hash
+to the same ``setup.sha.new``, compared it with the stamp and removed it, so
+a second sub-make found the file gone and stopped on ``mv: cannot stat
+'build/hash/setup.sha.new'``. ``make release`` has the same race between its
+two lanes, which run 46 did not meet. Commit ``78b9e7d`` writes each stamp's
+hash to a file of its own (``mktemp``) and replaces the stamp by one rename,
+and reads the platform's file lists only once the platform exists (the
+exported equivalence job had printed "couldn't read file" before the
+platform was built). Six sub-makes checking the stamp at once, 20 times:
+34 of the 120 failed with the old stamp and none with the new one. The stamp's
+hash is computed from the same inputs in the same way as before.
+
+A fresh clone of ``78b9e7d`` (tag ``v4.0``, moved from ``f2f75c4``, which
+had not left this machine) in the project's parent folder, with the lock
+beside it, an empty build folder and an empty home, ran ``make release
+NUM_THREADS=8`` in 72 minutes (memory in use peaked at 31,808 MiB, sampled
+every 15 s)::
+
+  SIGNOFF PASS qdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS qdu_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdu_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qdu_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each with the release bars (lock, goals and record passed in each), every
+project check passing on each layout, ``qdu``'s final DEF giving release
+2.0's fingerprint and ``qdu_c``'s release 3.0's. Every figure that the
+sign-off command printed equals run 46's, mutants (28/30 and 18/20 on the
+8-bank parts, 29/30 and 18/20 on ``qdu_s``) and coverage (100% of lines and
+branches on each) included. Run 44's and run 46's ``qdu_s`` DEFs were no
+longer on the machine, so the byte comparison was not repeated; run 47's
+DEF was written as ``qdu_s``'s release 4.0 fingerprint
+(``tests/cases/frozen/qdu_s_4.0_final_def.sha256``), which
+``scripts/check_frozen.py`` has checked for ``qdu_s`` since. That check
+passed on run 47's DEF and failed on an earlier ``qdu_s`` DEF from the first
+pass.
+
 CI
 --
 
@@ -263,3 +304,7 @@ runs before the three parts' checks, which then ran side by side. With those
 runs moved beside the parts' checks, ``.ci/run`` in a fresh clone of
 ``5d1215b`` passed in 14 min 43 s on this machine, with no other job
 running.
+
+CI failed once on the commits after run 46, on the stamp race above.
+``.ci/run`` in a fresh clone of ``78b9e7d`` with an empty home passed in
+12 min 38 s (758 s) on this machine, with no other job running.

@@ -66,7 +66,8 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 43     qdu_s, quad banks by word       PART (2)   +61     0    +7.8     0         0    n/r
 44     qdu_s, ECO setup to 56 ps       PART (2)   +61     0    +7.8     0         0    9,281 um2
 45     qdu_s, bench cases, record      PASS       +61     0    +7.8     0         0    9,281 um2
-46     release 4.0, clean checkout     PASS (4)   +61     0    +7.6     0         0    9,281 um2
+46     release 4.0 on f2f75c4          PASS (4)   +61     0    +7.6     0         0    9,281 um2
+47     4.0 release commit, release     PASS (4)   +61     0    +7.6     0         0    9,281 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17, 18 and 41 to 44 ran only the sign-off command's slack and electrical checks
@@ -152,7 +153,7 @@ Records:
   in both modes, its outline, the held reads, the scan enable tree, and
   release 2.0's and 3.0's layouts rebuilt on release 4.0's sources, and
   ``qdu_s`` from a clean checkout.
-- ``16-release-4.0-closure.rst``: runs 41 to 46, the closure of ``qdu_s``:
+- ``16-release-4.0-closure.rst``: runs 41 to 47, the closure of ``qdu_s``:
   the bank group clock gate enables, the correlation on its own layout
   (``correlation-4.0-qdu_s.txt``) and the ECO margin and recovery floor
   taken from it, the quad buffer row mirrored by word against the congestion
