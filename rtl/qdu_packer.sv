@@ -242,6 +242,19 @@ module qdu_packer
     end
   end
 
+  // Wait for a warp ID
+  // A sub-group that can open a warp only with a new ID waits while that ID is in flight
+  // or its last grant waits at the grant port. It is replayed and comes back to S2 only
+  // every few cycles, so the wait is held from one attempt to the next, each attempt
+  // setting or clearing it, and every cycle of it in which the ID is still not free
+  // counts in RING_FULL_CYCLES.
+  logic attempt;
+  logic id_wait;
+  logic id_wait_now;
+
+  assign attempt = |s2_lanes & ~replay_valid;
+  assign id_wait_now = attempt ? (wanted & ~existing_ok & any_free & (ring_full | alloc_held)) : id_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
@@ -250,6 +263,7 @@ module qdu_packer
       placed_slot_q <= '0;
       placed_lanes_q <= '0;
       placed_held_q <= '0;
+      id_wait <= 1'b0;
       ev_ring_full <= 1'b0;
     end else begin
       replay_valid <= stall;
@@ -258,7 +272,8 @@ module qdu_packer
       placed_slot_q <= target;
       placed_lanes_q <= place_lanes;
       placed_held_q <= place_lanes & s2_wait;
-      ev_ring_full <= wanted & ~existing_ok & any_free & (ring_full | alloc_held);
+      id_wait <= id_wait_now;
+      ev_ring_full <= id_wait_now & (ring_full | alloc_held);
     end
   end
 
