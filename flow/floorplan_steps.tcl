@@ -1,8 +1,8 @@
 # Floorplan steps that the derivatives' floorplans share
 
 # Scan flops
-# Every plain flop takes the scan flop of the same clock edge and drive. The reset
-# synchronizer flops keep their asynchronous reset, which no scan flop has, and stay plain.
+# Every flop takes the scan flop of the same clock edge and drive. The design has no
+# flop with an asynchronous reset, and the reset synchronizers' stages are swapped too.
 
 # The scan flop has two more pins, so the database cannot swap the master in place:
 # a new instance takes over the connections and then the name.

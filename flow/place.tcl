@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages
 # The two-flop synchronizer wrapper names its registers first_stage and second_stage.
 # Each first stage goes into its chain just ahead of its own second stage, so that
-# no chain ends on it and the shift path repeats the synchronizer's own path. The
-# reset synchronizers keep plain flops and are on no chain.
+# no chain ends on it and the shift path repeats the synchronizer's own path. This
+# holds for the reset synchronizers as well as for the signal ones.
 proc stage_key {name stage} {
   set at [string first $stage $name]
   if {$at < 0} {
