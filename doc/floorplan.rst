@@ -207,18 +207,18 @@ Scan chains
 
 The floorplan stage swaps each plain flop for the scan flop of the same clock edge
 and drive (``DFFHQNx1`` to ``SDFHx1`` and so on) and ties its scan enable to
-``scan_en``. The reset synchronizer flops keep their asynchronous reset and stay plain.
-After a first global placement the placement stage (``flow/place.tcl``) stitches 16
-chains by location:
+``scan_en``. The design has no flop with an asynchronous reset, so this takes every
+flop, the two stages of each reset synchronizer included. After a first global
+placement the placement stage (``flow/place.tcl``) stitches 16 chains by location:
 
 - Chains 0 to 14 hold the core-domain flops, cut into 15 equal parts by x. Each chain
   runs south down the west half of its strip and back north up the east half, so it
   starts and ends near its pins on the north edge.
 - Chain 15 holds the APB-domain flops on their own, so no chain crosses a clock and no
   lockup latch is needed.
-- Each synchronizer first stage goes into its chain just ahead of its own second
-  stage, so that no chain ends on it and the shift path repeats the synchronizer's
-  path.
+- Each synchronizer first stage, that of a reset synchronizer too, goes into its
+  chain just ahead of its own second stage, so that no chain ends on it and the shift
+  path repeats the synchronizer's path.
 - ``scan_en`` drives a buffer tree built by location, with groups of at most 24 loads
   per buffer and the port driving eight buffers or fewer.
 

@@ -122,10 +122,15 @@ TIMEOUT has been sent to the core since that reset, at most six taken groups
 (the newest included) are not yet completely placed in warps, and the next
 two quad-buffer slots are free. A stall on a count limit, a tag half, a
 full ring or an ID whose grant waits at the grant port leaves groups
-unplaced, so ``quad_ready`` falls once six wait.
+unplaced. Because ``quad_ready`` is registered from the cycle before, it
+falls at the edge after a seventh taken group waits unplaced, and that edge
+can still take an eighth. Up to eight groups can wait, which the group
+queue holds.
 
-A quad with coverage 0 is legal. It is packed and sent like any other but
-takes no part in the scoreboard and is never held.
+A quad with coverage 0 is legal. It is packed and sent like any other and is
+never held. It takes no part in the scoreboard, but still counts for the
+bank split and for the rule that a warp holds no two quads with one
+scoreboard index.
 
 Tags are numbered for each cluster on its own. Every primitive that sends
 this block at least one covered quad takes the tag after that of the last
@@ -207,7 +212,10 @@ The block pulses ``cmpl_credit`` for one cycle for each completion it has
 removed from its queue, stray ones included, so every completion earns back
 exactly one credit. With the queue empty the pulse is registered at the
 edge after the one that took the completion. A completion sent without a credit
-breaks the protocol, and the block's behaviour is then not specified.
+breaks the protocol, and the block's behaviour is then not specified. The
+shader array must send no completion before the third core edge after
+``core_rst_n`` rises. The block's logic leaves reset two edges after the
+pin rises, and a completion taken earlier is lost with its credit.
 
 A warp is in flight from the edge at which the block writes its table entry,
 which is at least one edge before its first beat is offered. For a warp with
@@ -258,7 +266,9 @@ Ordering at the ports
 =====================
 
 These rules are what a checker tests. Older means taken earlier at the west
-port, or in a lower lane of the same group.
+port, or in a lower lane of the same group. Rules 3 to 5 are judged at the
+edge at which the scoreboard reads the quad. That edge is no earlier than
+the one that takes it and comes before its beat is offered.
 
 1. Grant order. For two quads of different tags that cover one scoreboard
    pixel, the grant of the older quad's warp is taken before the grant of
@@ -266,10 +276,9 @@ port, or in a lower lane of the same group.
 2. Wait order. A warp with any ``warp_wait`` bit set is granted only after
    every older warp has been granted. A warp with no bit set is granted as
    soon as its completion has been read, in completion order.
-3. Must hold. A quad is held when, at the edge that takes it, one of its
-   scoreboard pixels is covered by an older quad of another tag whose warp
-   has not completed, or by two older quads of any tag whose warps have not
-   completed.
+3. Must hold. A quad is held when one of its scoreboard pixels is covered
+   by an older quad of another tag whose warp has not completed, or by two
+   older quads of any tag whose warps have not completed.
 4. May hold. A quad may also be held when two or more older quads cover one
    of its scoreboard pixels and have not had their counts decremented,
    whatever their tags, or when the only such older quad has been granted
@@ -366,8 +375,10 @@ block. After the reset ends, ``quad_ready`` rises no sooner than 128 core
 cycles later, after the scoreboard has been cleared and TIMEOUT has been
 sent again from the APB side. The counters read 0, the core copy of TIMEOUT
 is the master copy again, the first warp has ID 0, and the partner holds
-four credits. The APB port goes on. Accesses end with ``apb_pslverr`` while
-the APB side sees the core in reset, and then wait for the resend.
+four credits. The core logic leaves reset two edges after ``core_rst_n``
+rises, and the shader array must send no completion before the third edge.
+The APB port goes on. Accesses end with ``apb_pslverr`` while the APB side
+sees the core in reset, and then wait for the resend.
 
 An APB reset forces ``apb_pready`` low from the moment ``apb_rst_n`` falls
 and returns the master copy of TIMEOUT to 0x040, which the APB side then
@@ -388,9 +399,10 @@ banks.
 - A half whose quads the quad buffer still holds from an earlier read is
   sent without a new read, and a free cycle reads ahead for the next half.
   So when a group is split and its two sub-groups fill one warp, both beats
-  are offered in consecutive cycles even while the rasterizer sends a group
-  every cycle, and a write to a pair delays fewer beats. The beats carry
-  what they carry in the other parts, and only their timing differs.
+  are offered in consecutive cycles, even while the rasterizer sends a group
+  every cycle, when no other warp is being sent just ahead of it. A write
+  to a pair also delays fewer beats. The beats carry what they carry in
+  the other parts, and only their timing differs.
 
 Collisions
 ==========
@@ -428,11 +440,16 @@ or resource, or states that the order is free.
      - The write goes first and the read waits a cycle. Only latency
        changes. In ``qdu_s`` a half whose slot the pair's outputs still
        hold from an earlier read leaves in that cycle without a read.
-   * - Completion for an ID that is not in flight (its table entry not
-       yet written, already granted, already completed, or from before a
-       core reset)
+   * - Completion for an ID that is not in flight when the block reads it
+       from its queue (its table entry not yet written, already granted or
+       already completed)
      - Dropped without a grant or a decrement. STRAY_CMPL counts it and
-       its credit is returned.
+       its credit is returned. A completion that waits in the queue while
+       its ID is written for a new warp completes that warp.
+   * - Completion just after a core reset
+     - The shader array sends no completion before the third core edge
+       after ``core_rst_n`` rises. One taken earlier is lost with its
+       credit.
    * - Second completion for a warp that waits for its turn
      - Dropped and counted as stray. The warp is granted once.
    * - Waiting warp reaches its turn while a completion arrives
