@@ -106,3 +106,9 @@ max = 7
 figure = "die_area_um2"
 min = 32200
 max = 33200
+
+# Rate on scattered quads, from release 5.0: the eight-bank release path keeps up
+# with the front end (about 2.3 quads a cycle with the single read of a one-group warp)
+[[goal]]
+figure = "bench_scattered_quads_per_cycle"
+min = 2.1
