@@ -89,7 +89,7 @@ SYNTH_NETLIST := $(RESULTS_DIR)/synth/$(TOP).v
 FLOW_LIBRARY := $(FLOW_DIR)/lib.tcl $(FLOW_DIR)/floorplan_steps.tcl $(FLOW_DIR)/hooks.tcl $(FLOW_DIR)/margins.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/spares.tcl \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/vt_recovery.tcl $(wildcard tools/hooks/*.tcl) $(if $(PART_DIR),$(wildcard $(PART_DIR)/*.tcl))
 
-.PHONY: grade-design banks-design bench-banks correlate cell-kinds quad-input-cost region-area stripe-nets all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
+.PHONY: grade-design banks-design bench-banks bench-ring-full correlate cell-kinds quad-input-cost region-area stripe-nets all setup synth floorplan place cts route eco final gds picture congestion-picture doc-pictures pin-order views check-views test \
 	ci ci-part ci-flow check-flow check-floorplan check-frozen equiv early lint sim bench-faults clock-gates model signoff signoff-part \
 	release release-lane-qdu release-lane-derivatives release-qdu release-qdu_c release-qdu_s clean FORCE
 
@@ -408,7 +408,7 @@ ci: $(GRADE_DESIGN) $(BANKS_DESIGN)
 	signoff run signoff/qdu_c.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/qdu_c.ci
 	$(MAKE) --no-print-directory setup
 	$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse bench-faults clock-gates-qdu clock-gates-qdu_s \
-		$(addprefix ci-part-,$(PARTS))
+		ring-full-qdu ring-full-qdu_s $(addprefix ci-part-,$(PARTS))
 
 # The parts build in their own folders, so their checks and the simulator's runs go
 # side by side once the shared platform is set up; each keeps NUM_THREADS, so that
@@ -418,6 +418,9 @@ ci-part-%:
 
 clock-gates-%:
 	$(MAKE) --no-print-directory PART=$* clock-gates
+
+ring-full-%:
+	$(MAKE) --no-print-directory PART=$* bench-ring-full
 
 ci-part:
 	$(MAKE) ci-flow
@@ -541,6 +544,24 @@ bench-banks:
 		fi; \
 	done
 
+# RING_FULL_CYCLES while a new warp waits for its ID, each case a run at the part's bank
+# count: every ID held by the shader array, and the next ID's grant held at the grant port
+# after the ring has wrapped. A run passes only when its last bench line is BENCH PASS.
+RING_FULL_BENCH_FILES := $(filter-out tb/qdu_tb.sv,$(BENCH_FILES)) tb/qdu_ring_full_tb.sv
+RING_FULL_TESTS := ring_full grant_held
+
+bench-ring-full:
+	@mkdir -p $(RESULTS_DIR)/ring_full_bench
+	for test in $(RING_FULL_TESTS); do \
+		log=$(RESULTS_DIR)/ring_full_bench/$$test.log; \
+		if $(call simulate_top,qdu_ring_full_tb,$(RING_FULL_BENCH_FILES) +test=$$test,$$log) \
+			&& [[ "$$(grep '^BENCH' $$log | tail -1)" == "BENCH PASS" ]]; then \
+			echo "pass $$test $$(grep -h -e 'rise' $$log | sed 's/^BENCH //' | tr '\n' ' ')"; \
+		else \
+			echo "FAIL $$test, see $$log: $$(grep -m 1 '^BENCH FAIL' $$log)"; exit 1; \
+		fi; \
+	done
+
 # Negative runs of the bench, each of which must fail on its own message
 bench-faults:
 	scripts/bench_faults.sh $(RESULTS_DIR)/bench_faults
@@ -579,6 +600,7 @@ signoff-part: gds views picture $(SYNTH_NETLIST) $(GRADE_DESIGN) $(BANKS_DESIGN)
 	if [[ $(PART) != qdu_c ]]; then \
 		scripts/reset_xcheck.sh || failed="$$failed reset_rtl"; \
 		$(MAKE) --no-print-directory clock-gates || failed="$$failed clock_gates"; \
+		$(MAKE) --no-print-directory bench-ring-full || failed="$$failed ring_full"; \
 	fi; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed views"; \
 	scripts/reset_xcheck.sh $(RESULTS_DIR)/6_final.v || failed="$$failed reset_netlist"; \

@@ -28,3 +28,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/stuck_grant_bit.patch"
 fails = "bench"
+
+# RING_FULL_CYCLES counted only when the waiting sub-group is back in S2, which the
+# project's ring full bench must catch
+[[fault]]
+patch = "tests/cases/faults/ring_full_attempts.patch"
+command = "make bench-ring-full"
+says = "RING_FULL_CYCLES rose by"
