@@ -488,6 +488,12 @@ registered pulse in the cycle after the opening, with ``ring_head`` showing
 that ID, and the head increments at the next edge. The ring is full when this
 allocation pointer is 256 ahead of the release unit's tail.
 
+A sub-group that can place only into a new warp and finds the ring full, or
+the next ID's grant waiting at the grant port, waits for that ID. It comes
+back to S2 only with each replay, so the packer keeps the wait in a register
+that each attempt sets or clears. RING_FULL_CYCLES counts every cycle of the
+wait in which the ID is still not free, and STALL_CYCLES the replays.
+
 A free slot keeps loading the core copy of TIMEOUT, so a warp uses the value
 from the cycle before it opened and closes after that many cycles open. A
 warp counts as closed as soon as any younger warp is closed. The oldest
