@@ -10,9 +10,9 @@ from pathlib import Path
 # Each part's released layout, whose final DEF it must keep, and whether it must keep
 # release 2.0's pin order
 PARTS = {
-    "qdu": ("2.0", False),
-    "qdu_c": ("3.0", True),
-    "qdu_s": ("4.0", True),
+    "qdu": ("4.1", False),
+    "qdu_c": ("4.1", True),
+    "qdu_s": ("4.1", True),
 }
 PIN_ORDER = Path("doc/pin_order.txt")
 EDGES = ("west", "east", "north")
@@ -36,36 +36,21 @@ def fingerprint_file(part):
     return Path(f"tests/cases/frozen/{part}_{PARTS[part][0]}_final_def.sha256")
 
 
-# Names of release 4.0
-# The scoreboard's bank wrapper picks its register file by depth inside a generate
-# block, which adds gen_ram to the names of the eight scoreboard banks and of the tie
-# cells and nets named after them, and changes nothing else. The released layouts were
-# hashed with their own names, so these names are read back as they were before hashing.
-# Release 4.0's own layouts are hashed with their names as they are.
-RENAMED_BEFORE = ("2.0", "3.0")
-RENAMED = (re.compile(rb"(u_scoreboard\.gen_bank\\\[\d+\\\]\.u_bank)\.gen_ram\.u_ram"), rb"\1.u_ram")
-
-
 # DEF fingerprint
 # Comment lines that carry a date are left out, so a rebuild on another day matches.
-def fingerprint(def_path, rename):
+def fingerprint(def_path):
     digest = hashlib.sha256()
     kept = 0
     dropped = 0
-    renamed = 0
-    pattern, replacement = RENAMED
     with open(def_path, "rb") as stream:
         for raw in stream:
             line = raw.decode("utf-8", errors="replace")
             if line.lstrip().startswith("#") and DATE.search(line):
                 dropped += 1
                 continue
-            if rename:
-                raw, count = pattern.subn(replacement, raw)
-                renamed += count
             digest.update(raw)
             kept += 1
-    return digest.hexdigest(), kept, dropped, renamed
+    return digest.hexdigest(), kept, dropped
 
 
 def read_fingerprint(path):
@@ -83,7 +68,7 @@ def read_fingerprint(path):
 
 def write_fingerprint(part, def_path, source):
     path = fingerprint_file(part)
-    digest, kept, dropped, _ = fingerprint(def_path, PARTS[part][0] in RENAMED_BEFORE)
+    digest, kept, dropped = fingerprint(def_path)
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(
         f"# Fingerprint of release {PARTS[part][0]}'s final DEF of {part}: sha256 of its lines, less comment\n"
@@ -97,9 +82,8 @@ def write_fingerprint(part, def_path, source):
 def check_layout(part, def_path):
     release = PARTS[part][0]
     expected, expected_lines = read_fingerprint(fingerprint_file(part))
-    digest, kept, dropped, renamed = fingerprint(def_path, release in RENAMED_BEFORE)
-    print(f"info {def_path}: {kept} lines hashed, {dropped} dated comment lines left out, "
-          f"{renamed} scoreboard bank names read as release {release}'s")
+    digest, kept, dropped = fingerprint(def_path)
+    print(f"info {def_path}: {kept} lines hashed, {dropped} dated comment lines left out")
     if digest != expected or kept != expected_lines:
         print(f"FAIL {def_path} is not release {release}'s layout: sha256 {digest} over {kept} lines, "
               f"release {release} {expected} over {expected_lines}")
