@@ -8,29 +8,47 @@ with RVT and LVT cells only. Quads enter from the rasterizer on its west edge,
 warps leave for the shader-core array and completions and grants cross on its
 east edge, and the APB link, clocks, resets and scan sit on its north edge.
 
-Release 2.0 is one layout, closed at 1 GHz and handed over for two speed
-grades. The 800 MHz grade is signed off as ``qdu`` against the
-specification's limits (``signoff/qdu.toml`` with
+As in release 2.0, ``qdu`` is one layout, closed at 1 GHz and handed over
+for two speed grades. The 800 MHz grade goes through sign-off as ``qdu``
+against the specification's limits (``signoff/qdu.toml`` with
 ``constraints/qdu_func.sdc``), and the 1 GHz grade as ``qdu_1g``
-(``signoff/qdu_1g.toml`` with ``constraints/qdu_1g_func.sdc``). Function,
-pins, pin order, outline, macro placement and the spare cell lattice are
-release 1.2's. The STATUS count that release 1.2 made as a metal-only ECO
-now stands in the RTL (section STATUS below), and the ECO level
-``qdu_eco1`` is gone. The power grid is new (section Pins). Release 1.2
-stays buildable from commit ``635a7a7``.
+(``signoff/qdu_1g.toml`` with ``constraints/qdu_1g_func.sdc``). Pins, pin
+order, outline, macro placement and the spare cell lattice are release
+1.2's, and the power grid is release 2.0's (section Pins). The STATUS count
+that release 1.2 made as a metal-only ECO stands in the RTL (section STATUS
+below), so there is no ECO level. Release 1.2 stays buildable from commit
+``635a7a7``.
 
-Release 3.0 adds a second hard block of the same RTL, the compact derivative
-``qdu_c``, for the GPU's cost-down part at 800 MHz. Its function, ports,
-resets, links, registers and latency are those of these notes, and release
-2.0's layout ships unchanged beside it. Its die, pin positions, timing, power
-and views are its own (section Compact derivative).
+Two derivatives of the same RTL ship beside it, the compact ``qdu_c`` for
+the GPU's cost-down part at 800 MHz (from release 3.0) and the sixteen-bank
+``qdu_s`` (from release 4.0). Their function, ports, resets, links,
+registers and latency are those of these notes. Their die, pin positions,
+timing, power and views are their own (sections Compact derivative and
+Sixteen-bank derivative).
 
-Every figure of release 2.0 in these notes comes from run 27, ``make signoff
-SIGNOFF_FLAGS=--record`` on the sources of commit ``05953e0`` (see
-``runs/``), which gave ``SIGNOFF PASS qdu: 29 passed`` and ``SIGNOFF PASS
-qdu_1g: 28 passed`` with every project check passing. The timing, power and
-IR-drop figures rest on the memories' typical-only views, so they are
-estimates wherever a path or a current passes through a memory.
+Release 4.1 changes one counter. RING_FULL_CYCLES (0x028) now counts every
+core cycle in which a new warp waits for its ID, because the ring is full or
+the next ID's grant waits at the grant port. Release 4.0 counted only the
+cycles in which a replay brought the waiting sub-group back to placement,
+one in four, so the same wait now counts about four times as many cycles. STALL_CYCLES is unchanged.
+The Kythira-QDU interface, section Registers, gives the definition. Because
+the RTL changed, every part ships a new layout and new views, built by the
+same flow on the same outline, pins and macro placement as before. The views
+of earlier releases must be replaced, since they describe the old netlist.
+
+Every figure of release 4.1 in these notes comes from run 48, which built
+the three layouts and ran ``make PART=qdu signoff-part
+SIGNOFF_FLAGS=--record``, and the same with ``PART=qdu_c`` and
+``PART=qdu_s`` (see ``runs/``). On ``qdu`` it gave ``SIGNOFF OPEN
+qdu (not signed off): 28 passed; open: goals`` and ``SIGNOFF OPEN qdu_1g
+(not signed off): 27 passed; open: goals``, and every project check passed.
+Run 49, ``make release`` from a clean checkout of the release commit,
+rebuilt the three layouts byte for byte and gave the same figures. The open
+item is release 5.0's goal of 2.1 scattered quads a cycle, which
+the limits carry and ``signoff/pending`` lists against 0.818 on the design's
+bench. Release 4.1 does not take it up, and every other limit is met. The
+timing, power and IR-drop figures rest on the memories' typical-only views,
+so they are estimates wherever a path or a current passes through a memory.
 
 =====================  ==========================================================
 Item                   Value
@@ -40,10 +58,10 @@ Die                    220.536 x 149.040 um (32,869 um2), origin at the
 Core                   216.216 x 144.720 um, 2.16 um inside the die on each side
 Macros                 4 ``fakeram7_64x256``, 8 ``fakeregfile_128x64``, 1
                        ``fakeram_256x128``
-Cells                  50,079 placed standard cells, 792 of them spare cells
-                       in 36 groups, 7,219.5 um2 of cell area, 55.1% of the
+Cells                  49,230 placed standard cells, 792 of them spare cells
+                       in 36 groups, 7,143.8 um2 of cell area, 54.8% of the
                        core with the macros and taps
-Wiring                 629,787 um of signal wire, 0 router violations
+Wiring                 630,570 um of signal wire, 0 router violations
 Supplies               ``VDD`` 0.7 V nominal (0.63 V at SS) and ``VSS``, on M9
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
@@ -119,7 +137,7 @@ edge, and the APB link, clocks, resets and scan sit on the north edge. The
 south edge has no signal pin. The floorplan script writes the full pin
 order, with each pin's layer and position, to ``build/qdu/pin_order.txt``,
 and ``make pin-order`` copies it to ``doc/pin_order.txt``, where the order
-of the signed-off layout is kept. It is unchanged from release 1.2. Each
+of the released layout is kept. It is unchanged from release 1.2. Each
 line gives the edge, the layer, the position in um and the port, with west
 and east positions measured from the south end and north positions from the
 west end. Pins alternate between M4 and M6 on the west and east edges and
@@ -201,12 +219,12 @@ once for each grade. The worst slack in ps, over every path of the mode:
 =======  ======  ================  ================  ================
 Mode     Corner  Setup, 800 MHz    Setup, 1 GHz      Hold, both
 =======  ======  ================  ================  ================
-func     SS      +152.1            +23.4             +28.9
-func     TT      +294.2            +169.2            +18.8
-func     FF      +365.5            +239.7            +7.6
-shift    SS      +6,446.9          +6,446.9          +28.9
-shift    TT      +6,621.2          +6,621.2          +18.8
-shift    FF      +6,717.5          +6,717.5          +7.6
+func     SS      +171.9            +29.2             +29.9
+func     TT      +315.5            +190.5            +18.3
+func     FF      +381.2            +249.3            +8.6
+shift    SS      +6,475.7          +6,475.7          +29.9
+shift    TT      +6,638.8          +6,638.8          +18.3
+shift    FF      +6,731.3          +6,731.3          +8.6
 =======  ======  ================  ================  ================
 
 The functional mode runs ``core_clk`` at the grade's frequency and
@@ -214,27 +232,27 @@ The functional mode runs ``core_clk`` at the grade's frequency and
 shift mode give the same figures at both grades. SS is 0.63 V and 100 C, TT
 0.70 V and 25 C, FF 0.77 V and 0 C. Paths through the memories use their
 typical view with a 10% derate, so they are estimates. The worst setup path
-at 1 GHz runs from ``u_scoreboard.gen_bank[7].hit_1[0]`` to
-``u_scoreboard.s2_full[3]``. The worst hold path, at FF, is a scan path
-from ``u_dispatch.warp_data[252]`` to the SI pin of
-``u_packer.gen_slot[1].cov_q[1][0][1]``, which the functional mode still
+at 1 GHz runs from ``u_scoreboard.gen_bank[7].hit_1[1]`` to
+``u_scoreboard.s2_full[2]``. The worst hold path, at FF, is a scan path
+from the ``scan_in[2]`` input to the SI pin of
+``u_scoreboard.gen_bank[1].value_3[60]``, which the functional mode still
 times.
 
 The sign-off command places the mean core clock arrival at the port
-registers 208.9 ps after the pin at SS and 119.7 ps at FF. It gives 16.6 ps
-of clock skew, 8.1 ps of skew over the port registers and a clock slew of
-27.4 ps. The project's clock report (``scripts/clock_report.tcl``, at SS
+registers 197.3 ps after the pin at SS and 114.6 ps at FF. It gives 13.6 ps
+of clock skew, 7.7 ps of skew over the port registers and a clock slew of
+25.6 ps. The project's clock report (``scripts/clock_report.tcl``, at SS
 with the 1 GHz constraints) reads the flow's own extraction and takes each
 register's latest arrival with the constraints' late derate:
 
 =====  ==============  =========  =========
 Link   Port registers  Mean (ps)  Skew (ps)
 =====  ==============  =========  =========
-quad   518             226.4      13.8
-warp   1,594           227.8      15.2
-cmpl   11              228.0      11.8
-grant  50              226.1      12.4
-apb    85              61.9       2.2
+quad   518             214.5      7.0
+warp   1,594           214.9      8.8
+cmpl   11              214.2      4.6
+grant  50              211.2      6.5
+apb    85              62.3       1.4
 =====  ==============  =========  =========
 
 The cluster balances the partners' registers to those arrivals.
@@ -243,29 +261,29 @@ The cluster balances the partners' registers to those arrivals.
 Threshold voltage and power
 ===========================
 
-Run 27's layout holds 48,717 RVT (97.3%), 1,362 LVT and 0 SLVT standard
+Run 48's layout holds 46,224 RVT (93.9%), 3,006 LVT and 0 SLVT standard
 cells (``scripts/vt_mix.tcl`` on the routed DEF). The count includes the
-spare cells, which are all RVT, and leaves out fill and taps. 471 of the LVT
+spare cells, which are all RVT, and leaves out fill and taps. 493 of the LVT
 cells are the clock tree's buffers and gates. A combinational cell counts
 with the unit whose register, memory or port its output reaches first.
 
 =================================  ======  =====
 Unit                               RVT     LVT
 =================================  ======  =====
-Clock tree                         0       471
-Ports                              1,657   2
-Scan                               533     0
+Clock tree                         0       493
+Ports                              1,581   74
+Scan                               556     0
 Spare cells                        792     0
-``u_apb``                          347     0
-Reset synchronizers                13      0
-``u_csr``                          1,583   0
-``u_dispatch``                     8,729   34
-``u_input``                        7,420   54
-``u_packer``                       5,143   13
-``u_quad_buffer``                  1,042   11
-``u_release``                      7,935   108
-``u_scoreboard``                   13,523  669
-Total                              48,717  1,362
+``u_apb``                          354     0
+Reset synchronizers                12      2
+``u_csr``                          1,548   0
+``u_dispatch``                     8,255   327
+``u_input``                        7,308   134
+``u_packer``                       4,953   34
+``u_quad_buffer``                  824     14
+``u_release``                      7,639   178
+``u_scoreboard``                   12,402  1,750
+Total                              46,224  3,006
 =================================  ======  =====
 
 The power on the workload at TT, in mW, is an estimate at both grades:
@@ -273,14 +291,14 @@ The power on the workload at TT, in mW, is an estimate at both grades:
 =========================  =======  =======
 Figure                     800 MHz  1 GHz
 =========================  =======  =======
-Total                      93.50    107.52
-Memories                   74.91    84.44
-Registers                  9.15     11.38
-Logic                      5.59     6.92
-Clock tree                 3.85     4.79
-Internal, of the total     52.01    64.16
-Switching, of the total    7.81     9.68
-Leakage, of the total      1.684    1.684
+Total                      93.47    107.48
+Memories                   74.91    84.45
+Registers                  9.18     11.40
+Logic                      5.47     6.77
+Clock tree                 3.91     4.86
+Internal, of the total     52.01    64.15
+Switching, of the total    7.78     9.65
+Leakage, of the total      1.685    1.685
 =========================  =======  =======
 
 The workload is ``+test=workload``, four quads a cycle with no overlap, run
@@ -377,15 +395,15 @@ the SPEF's ``*DESIGN`` and the SDC's ``current_design``. For a derivative
 SPEF copies. ``check-views`` holds each copy to the flow's file, which it
 must equal apart from the name.
 
-In run 27 OpenROAD's own timing of the flow's SPEF at SS gave the same
+In run 48 OpenROAD's own timing of the flow's SPEF at SS gave the same
 worst slack from each constraint view as from its constraints:
 
 =====================  ============  =========
 View                   Setup (ps)    Hold (ps)
 =====================  ============  =========
-``qdu_func.sdc``       +147.30       +28.55
-``qdu_1g_func.sdc``    +22.30        +28.55
-``qdu_shift.sdc``      +6,438.69     +28.55
+``qdu_func.sdc``       +169.86       +31.41
+``qdu_1g_func.sdc``    +24.88        +31.41
+``qdu_shift.sdc``      +6,468.50     +31.41
 =====================  ============  =========
 
 The mode views stand alone: they source no other file and name no file
@@ -444,15 +462,15 @@ other RAMs do, fails ``qdu_s``'s runs.
 Compact derivative
 ==================
 
-``qdu_c`` is signed off against its own limits (``signoff/qdu_c.toml`` with
-``constraints/qdu_func.sdc`` and ``constraints/qdu_shift.sdc``), which state
+``qdu_c`` goes through sign-off against its own limits
+(``signoff/qdu_c.toml`` with ``constraints/qdu_func.sdc`` and
+``constraints/qdu_shift.sdc``), which state
 its die in place of the specification's 3:2 shape and 53% utilization and
-keep every other target. Its figures come from run 30, ``make PART=qdu_c
-signoff-part SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS qdu_c: 29
-passed`` with every project check passing. Run 35, ``make release`` from a
-clean checkout of the release commit ``cb04182``, gave ``SIGNOFF PASS qdu_c:
-29 passed`` on the same layout, byte for byte. As for ``qdu``, figures through the memories
-are estimates.
+keep every other target. Its figures come from run 48, ``make PART=qdu_c
+signoff-part SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF OPEN qdu_c (not
+signed off): 27 passed; open: goals`` with every project check passing. The
+open item is release 5.0's scattered goal, as for ``qdu``. As for ``qdu``,
+figures through the memories are estimates.
 
 =====================  ==========================================================
 Item                   Value
@@ -462,10 +480,10 @@ Die                    220.536 x 125.280 um (27,629 um2), origin at the
 Core                   216.216 x 120.960 um, 2.16 um inside the die on each side
 Macros                 the same 13 at release 2.0's x positions; the scoreboard
                        row flush with the new north edge
-Cells                  49,724 placed standard cells, 792 of them spare cells
-                       in 36 groups, 7,159.6 um2 of cell area, 65.6% of the
+Cells                  48,667 placed standard cells, 792 of them spare cells
+                       in 36 groups, 7,114.1 um2 of cell area, 65.4% of the
                        core with the macros and taps
-Wiring                 637,791 um of signal wire, 0 router violations
+Wiring                 629,417 um of signal wire, 0 router violations
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
 
@@ -488,63 +506,66 @@ ps at 800 MHz, over every path of the mode:
 =======  ======  =========  ======
 Mode     Corner  Setup      Hold
 =======  ======  =========  ======
-func     SS      +60.6      +30.6
-func     TT      +218.2     +19.7
-func     FF      +303.1     +7.6
-shift    SS      +6,341.1   +30.6
-shift    TT      +6,547.3   +19.7
-shift    FF      +6,663.6   +7.6
+func     SS      +64.8      +20.4
+func     TT      +248.4     +9.7
+func     FF      +328.8     +2.3
+shift    SS      +6,461.9   +20.4
+shift    TT      +6,623.4   +9.7
+shift    FF      +6,703.8   +2.3
 =======  ======  =========  ======
 
-The worst setup path at SS runs from ``u_scoreboard.gen_bank[0].hit_1[0]``
-to ``u_scoreboard.s2_wait[3]``, the wait flag behind the scoreboard's
-read-modify-write, and the next ones are ``warp_ready`` into the dispatch's
-skid buffer (+63.3 ps) and the event counters' carry (+65.1 ps). The worst
-hold path, at FF, is a scan path from ``u_scoreboard.gen_bank[3].tag_4[7]``
-to the SI pin of ``u_scoreboard.gen_bank[1].row_1[4]``, which the functional
-mode still times.
+The worst setup path at SS is the event counters' carry, from
+``u_csr.grants_count[2]`` to ``u_csr.grants_count[31]``, and the next ones
+are the scoreboard's read-modify-write, from
+``u_scoreboard.gen_bank[0].hit_1[0]`` to ``u_scoreboard.s2_full[2]``
+(+65.2 ps) and into the wait flag ``u_scoreboard.s2_wait[3]`` (+66.0 ps).
+``warp_ready`` into the dispatch's registers has +90.1 ps. The worst hold
+path, at FF, is a scan path from the ``scan_in[0]`` input to the SI pin of
+``u_scoreboard.gen_bank[0].value_3[54]``, which the functional mode still
+times, and the completion and grant inputs into the release unit follow
+at +3.1 to +3.8 ps.
 
 The sign-off command places the mean core clock arrival at the port
-registers 203.5 ps after the pin at SS and 117.2 ps at FF, with a clock
-skew of 16.4 ps over the tree and 6.4 ps at the port registers. The
+registers 212.2 ps after the pin at SS and 122.3 ps at FF, with a clock
+skew of 22.5 ps over the tree and 12.9 ps at the port registers. The
 project's clock report (at SS, with the 800 MHz constraints) gives:
 
 ======  ==============  =========  =========
 Link    Port registers  Mean (ps)  Skew (ps)
 ======  ==============  =========  =========
-quad    518             218.9      5.3
-warp    1,594           219.8      13.9
-cmpl    11              218.9      4.4
-grant   50              218.5      4.5
-apb     85              60.9       1.3
+quad    518             225.3      15.8
+warp    1,594           232.5      23.7
+cmpl    11              234.0      16.6
+grant   50              241.6      16.6
+apb     85              60.7       1.5
 ======  ==============  =========  =========
 
-The layout holds 48,853 RVT (98.25%), 871 LVT and 0 SLVT standard cells
-(``scripts/vt_mix.tcl`` on the routed DEF of run 30), counted as for
+The layout holds 47,898 RVT (98.42%), 769 LVT and 0 SLVT standard cells
+(``scripts/vt_mix.tcl`` on the routed DEF of run 48), counted as for
 ``qdu``. Its synthesis ran against the 800 MHz constraints, and the
 threshold recovery kept 55 ps of setup at the flow's extraction.
 
 ==================================  ======  =====
 Unit                                RVT     LVT
 ==================================  ======  =====
-Clock tree                          0       495
-Port buffers                        1,939   7
-Scan enable tree and scan outputs   539     0
+Clock tree                          0       549
+Port buffers                        1,880   0
+Scan enable tree and scan outputs   538     0
 Spare cells                         792     0
-``u_apb``                           355     0
-Reset synchronizers                 12      0
-``u_csr``                           1,489   105
-``u_dispatch``                      8,210   7
-``u_input``                         7,371   9
-``u_packer``                        5,025   24
-``u_quad_buffer``                   1,134   2
-``u_release``                       8,250   32
-``u_scoreboard``                    13,737  190
-Total                               48,853  871
+``u_apb``                           339     0
+Reset synchronizers                 13      0
+``u_csr``                           1,543   32
+``u_dispatch``                      7,856   6
+``u_input``                         7,463   8
+``u_packer``                        4,984   9
+``u_quad_buffer``                   1,068   0
+``u_release``                       7,841   5
+``u_scoreboard``                    13,581  160
+Total                               47,898  769
 ==================================  ======  =====
 
-On the workload it takes 94.03 mW at TT (memories 74.93, registers 9.10,
-logic 6.10, clock tree 3.89), with 1.683 mW of leakage, an estimate on the
+On the workload it takes 93.60 mW at TT (memories 74.92, registers 9.15,
+logic 5.88, clock tree 3.65), with 1.683 mW of leakage, an estimate on the
 same terms as ``qdu``'s.
 
 The derivative's views stand in ``build/qdu_c/views`` under its own name,
@@ -557,14 +578,14 @@ reads them back as for ``qdu``. The timing models and ``qdu_c.sdc`` come
 from the 800 MHz constraints, and there is no 1 GHz view. A cluster can read
 them beside ``qdu``'s views.
 
-In run 30 OpenROAD's own timing of the flow's SPEF at SS gave the same worst
+In run 48 OpenROAD's own timing of the flow's SPEF at SS gave the same worst
 slack from each constraint view as from its constraints:
 
 =====================  ============  ============
 View                   Setup (ps)    Hold (ps)
 =====================  ============  ============
-``qdu_func.sdc``       +55.51        +30.80
-``qdu_shift.sdc``      +6,328.16     +30.80
+``qdu_c_func.sdc``     +55.43        +24.94
+``qdu_c_shift.sdc``    +6,454.89     +24.96
 =====================  ============  ============
 
 Sixteen-bank derivative
@@ -576,9 +597,9 @@ After a core reset its scoreboard clear takes 128 cycles, as in ``qdu``, so
 ``quad_ready`` rises at the same edge. It signs off as ``signoff/qdu_s.toml``
 with ``constraints/qdu_func.sdc`` and ``constraints/qdu_shift.sdc`` at
 800 MHz, with its own limits, which hold its die between 39,000 and
-40,190 um2. Its figures come from run 45, the sign-off of run 44's layout,
-which ``make release`` reproduced in runs 46 and 47 (the release commit). Those
-through the memories are estimates.
+40,190 um2. Its figures come from run 48, ``make PART=qdu_s signoff-part
+SIGNOFF_FLAGS=--record``, which gave ``SIGNOFF PASS qdu_s: 28 passed`` with
+every project check passing. Those through the memories are estimates.
 
 =====================  ==========================================================
 Item                   Value
@@ -591,9 +612,9 @@ Macros                 21: the quad buffer row (banks mirrored by word) and the
                        warp table at release 2.0's positions, and 16
                        ``fakeregfile_64x64`` in two tiers along the north edge,
                        in place of ``qdu``'s eight ``fakeregfile_128x64``
-Cells                  65,757 placed cells, 792 of them spare cells in 36
-                       groups, 9,281 um2 of cell area
-Wiring                 716,192 um of signal wire, 0 router violations
+Cells                  65,847 placed cells, 792 of them spare cells in 36
+                       groups, 9,288 um2 of cell area
+Wiring                 735,667 um of signal wire, 0 router violations
 Layers                 signals M1 to M7, M8 and M9 supply only
 =====================  ==========================================================
 
@@ -603,44 +624,47 @@ gives each pin's layer and position on the larger outline. The supply pins
 are the M9 straps at release 2.0's pitch over the wider die. The static IR
 drop on the 800 MHz workload is 1.81% (12.7 mV), against 1.25% for ``qdu``,
 and the workload takes 144.6 mW, 121.9 mW of it in the sixteen banks and the
-other memories (93.5 mW and 74.9 mW in ``qdu``, run 37), with 2.72 mW of
+other memories (93.5 mW and 74.9 mW in ``qdu``), with 2.72 mW of
 leakage. The worst slack in ps:
 
 =======  ======  =========  ======
 Mode     Corner  Setup      Hold
 =======  ======  =========  ======
-func     SS      +61.4      +32.2
-func     TT      +229.6     +18.7
-func     FF      +315.2     +7.8
-shift    SS      +6,187.0   +32.2
-shift    TT      +6,448.0   +18.7
-shift    FF      +6,594.9   +7.8
+func     SS      +65.7      +17.0
+func     TT      +231.7     +8.8
+func     FF      +318.4     +1.9
+shift    SS      +6,432.8   +17.0
+shift    TT      +6,606.7   +8.8
+shift    FF      +6,693.4   +1.9
 =======  ======  =========  ======
 
-The worst setup paths at SS run from the ``warp_ready`` input into the
-dispatch's output tag registers (+61.4 to +62.7 ps, within the port's
-budget), and the worst register to register path has +64.3 ps. The worst
-hold paths at FF run from ``cmpl_id`` into the release unit (+7.8 ps) and
-between release unit registers (+9.1 ps). Of the standard cells 96.4% are RVT
-and none SLVT, the scoreboard keeping the most LVT cells (94.2% RVT):
+The worst setup path at SS is the scoreboard's read-modify-write, from
+``u_scoreboard.gen_bank[12].hit_1[0]`` to ``u_scoreboard.s2_full[1]``
+(+65.7 ps), and the worst from the ``warp_ready`` input into the dispatch's
+skid buffer has +73.5 ps, within the port's budget. The worst hold paths at
+FF run from ``cmpl_id`` and ``grant_ready`` into the release unit (+1.9 to
++2.6 ps), and the worst inside the block, from ``u_input.west_data[48]``
+into the write data of quad buffer bank 0, has +8.1 ps. Of the standard
+cells 95.2% are RVT and none SLVT, the scoreboard keeping the most LVT cells
+(92.0% RVT):
 
 ===================  ======  =====  ======
 Unit                 RVT     LVT    RVT %
 ===================  ======  =====  ======
-clock tree           0       595    0.0%
-ports                1,975   18     99.1%
-scan                 578     0      100.0%
+clock tree           0       707    0.0%
+ports                2,001   5      99.8%
+scan                 579     0      100.0%
 spare                792     0      100.0%
-u_apb                287     0      100.0%
+u_apb                313     0      100.0%
 u_apb_reset_sync     6       0      100.0%
-u_core_reset_sync    8       0      100.0%
-u_csr                1,585   9      99.4%
-u_dispatch           9,698   16     99.8%
-u_input              7,497   32     99.6%
-u_packer             4,858   11     99.8%
-u_quad_buffer        1,037   3      99.7%
-u_release            8,177   41     99.5%
-u_scoreboard         26,886  1,648  94.2%
+u_core_reset_sync    6       0      100.0%
+u_csr                1,559   25     98.4%
+u_dispatch           9,103   14     99.8%
+u_input              7,616   46     99.4%
+u_packer             4,916   31     99.4%
+u_quad_buffer        894     11     98.8%
+u_release            8,238   43     99.5%
+u_scoreboard         26,630  2,312  92.0%
 ===================  ======  =====  ======
 
 The hand-off of ``qdu_s`` stands in ``build/qdu_s`` after ``make
@@ -656,8 +680,7 @@ FF), netlist, SPEF             ``qdu_s_ss.lib``, ``qdu_s_tt.lib``,
 Constraint views               ``build/qdu_s/views/qdu_s_func.sdc``,
                                ``qdu_s_shift.sdc``, ``qdu_s.sdc``
 Sign-off timing, worst paths   ``build/signoff/qdu_s/timing/MODE/CORNER/``
-                               (``setup.rpt``, ``hold.rpt``); excerpts in
-                               ``runs/16-release-4.0-closure.rst``
+                               (``setup.rpt``, ``hold.rpt``)
 Vt mix by unit                 the table above, ``scripts/vt_mix.tcl``
 Pin order                      ``doc/qdu_s_pin_order.txt``
 Pictures                       ``doc/qdu_s_layout.png``, ``doc/qdu_s_floorplan.png``,
@@ -672,8 +695,9 @@ of 1.48:1 on a taller and wider rectangle), in its macros (21 in place of
 13, with 48 mW of stated macro power against 32 mW) and in power and IR
 drop. It needs the quad buffer's read data to hold across writes and idle
 cycles (section Quad buffer read data). Its scattered rate is 2.981 quads a
-cycle on the design's bench (2.858 to 3.028 over seeds 1 to 20), against
-0.818 for ``qdu``.
+cycle on the design's bench in run 48, against 0.818 for ``qdu``. Release
+4.0's bank bench gave 2.858 to 3.028 over seeds 1 to 20 (runs 36 to 40),
+which run 48 did not repeat.
 
 STATUS
 ======

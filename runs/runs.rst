@@ -68,6 +68,8 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 45     qdu_s, bench cases, record      PASS       +61     0    +7.8     0         0    9,281 um2
 46     release 4.0 on f2f75c4          PASS (4)   +61     0    +7.6     0         0    9,281 um2
 47     4.0 release commit, release     PASS (4)   +61     0    +7.6     0         0    9,281 um2
+48     4.1 packer, layouts, record     OPEN (3)   +66     0    +1.9     0         0    9,288 um2
+49     4.1 release commit, release     OPEN (3)   +66     0    +1.9     0         0    9,288 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17, 18 and 41 to 44 ran only the sign-off command's slack and electrical checks
@@ -105,6 +107,11 @@ layouts after comments of the margins and the derivative's settings changed;
 both final DEFs were byte for byte the earlier ones, and the row gives
 ``qdu``'s flow figure at 1 GHz. Run 35 is ``make release`` from a clean
 checkout of the new release commit, with run 31's verdicts and figures.
+
+Runs 48 and 49 rebuild all three layouts on release 4.1's RTL. Their rows give
+``qdu_s``'s figures, and the verdict counts the four configurations: ``qdu``,
+``qdu_1g`` and ``qdu_c`` end OPEN on the scattered-rate goal of release 5.0
+alone, and ``qdu_s`` passes.
 
 Records:
 
@@ -159,14 +166,12 @@ Records:
   taken from it, the quad buffer row mirrored by word against the congestion
   stripe, the design's bench with the sixteen-bank cases, the read-hold
   runs, and the release of all four configurations from a clean checkout.
+- ``17-release-4.1.rst``: runs 48 and 49, the count of RING_FULL_CYCLES, its
+  bench, and the three layouts rebuilt on the mended RTL and released.
 
-``signoff.csv`` holds the main figures of ``qdu`` and ``qdu_1g`` from run 27,
+``signoff.csv`` holds the main figures of every configuration from run 48,
 which the sign-off command's ``record`` check compares each later run
-against. It was written by ``make signoff SIGNOFF_FLAGS=--record``, which
-runs ``signoff run signoff/qdu.toml --record`` and then the same for
-``signoff/qdu_1g.toml``; the rows of the retired level ``qdu_eco1`` were
-removed from it by hand. The rows of ``qdu_c`` come from run 30, ``make
-PART=qdu_c signoff-part SIGNOFF_FLAGS=--record``. The rows of ``qdu_s``
-come from run 45, ``make PART=qdu_s signoff-part SIGNOFF_FLAGS=--record``,
-and the 8-bank configurations' scattered rate from ``signoff run
-signoff/CONFIG.toml --only design,bench --record`` on the same bench.
+against. It was written by ``make PART=qdu signoff-part
+SIGNOFF_FLAGS=--record``, which runs ``signoff run signoff/qdu.toml
+--record`` and then the same for ``signoff/qdu_1g.toml``, and by the same
+target with ``PART=qdu_c`` and ``PART=qdu_s``.
