@@ -98,9 +98,10 @@ close to. The hold margin was not changed for this release.
 Mutants and coverage (sign-off command, design's bench alone): 28 of 30 and 18 of 20 on
 ``qdu``, ``qdu_1g`` and ``qdu_c``, 29 of 30 and 18 of 20 on ``qdu_s``; 100% of lines and
 branches on each (926 lines and 344 branches at eight banks, 1,008 and 369 at sixteen).
-The survivors are of the classes that the testbench notes argue: the scan-mode term of
-the reset bypass, bank group 3's gate enable stuck at 1 at eight banks, and the lost
-reset of ``slot_refs``.
+The survivors are numbers 9, 15, 95 and 100 of the eight-bank draw and 8, 96 and 101 of
+the sixteen-bank draw, the same as release 4.0's, which the testbench notes argue: the
+scan-mode term of the reset bypass, bank group 3's gate enable stuck at 1 at eight
+banks, and the lost resets of ``slot_refs`` and ``pending_valid``. Run 49 drew the same.
 
 Run 49: the release from a clean checkout
 -----------------------------------------
