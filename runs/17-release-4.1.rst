@@ -121,6 +121,13 @@ four. Every project check passed on the three layouts, the ring full bench among
 both bank counts. The three final DEFs were byte for byte run 48's, so the fingerprints
 held, and every figure of the four reports equals run 48's.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``df1a0a7`` (the release commit with the documents of this
+record) with an empty home passed in 11 min 27 s (687 s) on this machine, with no other
+job running. Its ring full bench runs passed at both bank counts with the figures above.
+
 What was not run
 ----------------
 
