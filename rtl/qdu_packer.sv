@@ -1,8 +1,8 @@
 // Warp packer. Each cycle the sub-group in S2 is placed, as one half, into an open warp that holds no
 // quad at any of its positions: a held sub-group only into the most recently opened warp, any other
 // into the oldest one that fits, else into a new warp with the next ring ID. A warp closes when its
-// second half is placed, at its timeout, or when a younger warp closes, and closed warps leave for the
-// dispatch queue oldest first.
+// second half is placed, at its timeout, when a younger warp closes, or as the oldest open warp when a
+// sub-group needs a new warp and every slot is taken. Closed warps leave for the dispatch queue oldest first.
 module qdu_packer
   import qdu_pkg::*;
 #(
