@@ -30,11 +30,12 @@ Release 4.1 changes one counter. RING_FULL_CYCLES (0x028) now counts every
 core cycle in which a new warp waits for its ID, because the ring is full or
 the next ID's grant waits at the grant port. Release 4.0 counted only the
 cycles in which a replay brought the waiting sub-group back to placement,
-one in four, so the same wait now counts about four times as many cycles. STALL_CYCLES is unchanged.
-The Kythira-QDU interface, section Registers, gives the definition. Because
-the RTL changed, every part ships a new layout and new views, built by the
-same flow on the same outline, pins and macro placement as before. The views
-of earlier releases must be replaced, since they describe the old netlist.
+one in four, so the same wait now counts about four times as many cycles.
+STALL_CYCLES is unchanged. The Kythira-QDU interface, section Registers,
+gives the definition. Because the RTL changed, every part ships a new layout
+and new views, built by the same flow on the same outline, pins and macro
+placement as before. The views of earlier releases must be replaced, since
+they describe the old netlist.
 
 Every figure of release 4.1 in these notes comes from run 48, which built
 the three layouts and ran ``make PART=qdu signoff-part
@@ -705,10 +706,11 @@ STATUS
 STATUS[24:16] counts every warp ID that has been opened since the last core
 reset and whose grant has not been taken at the grant port, 0 to 256. It
 reads 0 from the end of a core reset until the first warp opens, and an APB
-reset does not touch it. The field follows the ports by a few core cycles
-and is exact at idle, where it equals WARPS_OUT less GRANTS modulo 512.
-Software that waits for the field to reach 0 before it writes TIMEOUT or
-stops the core clock sees the block drained only when no grant waits.
+reset does not touch it. The field lags the ports within the bounds that
+the interface gives under Registers and is exact at idle, where it equals
+WARPS_OUT less GRANTS modulo 512. Software that waits for the field to
+reach 0 before it writes TIMEOUT or stops the core clock sees the block
+drained only when no grant waits.
 Release 1.1 and earlier counted only the IDs from the oldest warp whose
 grant was not decided to the newest opened, so they left out IDs whose
 grants waited at the grant port. The Kythira-QDU interface, section

@@ -183,22 +183,25 @@ array never receives a warp whose ID it still holds, however long it keeps
 grant is taken.
 
 A warp closes when both halves are used, when it has been open for TIMEOUT
-core cycles, or when a younger warp closes. The timeout of a warp is the
-value that the core copy of TIMEOUT held in the cycle before the warp
-opened, that is the cycle in which its first sub-group was placed. For the
-group that fills a warp, with no back-pressure and no warp ahead of it, the
-second beat is in the east register 6 or 7 edges after the group was in the
-west register, against a limit of 8, provided the warp's table write was not
-held back by a completion's table read. It takes 8 edges only when the
-warp's two halves come from groups an even number apart (such as n and n+2)
-and the group in the west register 3 edges after the filling group is an
-even number of groups after it, which needs a pause in the input. A warp
-with a warp ahead of it waits for that warp's reads. The input that fills
-one warp from groups n and n+2 also fills a second from n+1 and n+3, which
-waits behind the first and takes up to 9 edges under one group a cycle, and
-up to 10 with pauses. We count that as contention for the quad-buffer port.
-A warp closed by timeout leaves with the same pipeline delay after it
-closes. With ``warp_ready`` held high the port sends one beat a cycle.
+core cycles, when a younger warp closes, or, when every warp slot is taken
+and a sub-group needs a new warp, as the oldest open warp. A slot stays
+taken until its warp enters the dispatch queue, so a warp that fills in the
+same cycle still holds its slot. The timeout of a warp is the value that the
+core copy of TIMEOUT held in the cycle before the warp opened, that is the
+cycle in which its first sub-group was placed. For the group that fills a
+warp, with no back-pressure and no warp ahead of it, the second beat is in
+the east register 6 or 7 edges after the group was in the west register,
+against a limit of 8, provided the warp's table write was not held back by a
+completion's table read. It takes 8 edges only when the warp's two halves
+come from groups an even number apart (such as n and n+2) and the group in
+the west register 3 edges after the filling group is an even number of
+groups after it, which needs a pause in the input. A warp with a warp ahead
+of it waits for that warp's reads. The input that fills one warp from groups
+n and n+2 also fills a second from n+1 and n+3, which waits behind the first
+and takes up to 9 edges under one group a cycle, and up to 10 with pauses.
+We count that as contention for the quad-buffer port. A warp closed by
+timeout leaves with the same pipeline delay after it closes. With
+``warp_ready`` held high the port sends one beat a cycle.
 
 Completion input
 ================
@@ -281,7 +284,7 @@ the one that takes it and comes before its beat is offered.
    older quads of any tag whose warps have not completed.
 4. May hold. A quad may also be held when two or more older quads cover one
    of its scoreboard pixels and have not had their counts decremented,
-   whatever their tags, or when the only such older quad has been granted
+   whatever their tags, or when the only such older quad has completed
    but its decrement has not yet been applied. A warp's decrements are
    applied after its grant is decided, which may be before the grant is
    taken at the port.
@@ -333,12 +336,25 @@ Offset  Name              Access  Reset       Meaning
 ======  ================  ======  ==========  =================================
 
 Unused bits read 0. The counters are 32 bits wide, wrap, and reset with the
-core domain. STATUS and the counters follow the ports by a few core cycles,
-so a read at idle is exact. A TIMEOUT write changes the core copy in the core
-cycle in which it is performed and applies to every warp that opens after
-it. Warps already open keep their own timeout. Reads of TIMEOUT return the
-core copy. The APB side keeps a master copy, which changes only on a write
-that ends OKAY and is sent to the core after either reset.
+core domain. Each event is registered once and then counted, so the
+counters lag the ports:
+
+- QUADS_IN, WARPS_OUT and GRANTS count a transfer at the second core edge
+  after the edge that makes it.
+- STRAY_CMPL counts a stray completion at the third core edge after the
+  edge that registers its ``cmpl_credit`` pulse.
+- HELD_QUADS counts a held quad no later than the edge at which its beat is
+  first offered.
+- STALL_CYCLES and RING_FULL_CYCLES count a cycle no later than the second
+  core edge after the edge that ends it.
+
+STATUS[0] and STATUS[10:8] show the fill path's and the packer's state up to
+two core edges late, and STATUS[24:16] keeps the bounds given below. A read
+at idle is therefore exact. A TIMEOUT write changes the core copy in the
+core cycle in which it is performed and applies to every warp that opens
+after it. Warps already open keep their own timeout. Reads of TIMEOUT return
+the core copy. The APB side keeps a master copy, which changes only on a
+write that ends OKAY and is sent to the core after either reset.
 
 The IDs in use, STATUS[24:16], are the warps opened since the last core
 reset whose grant has not been taken at the grant port. The block forms the

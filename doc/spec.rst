@@ -38,9 +38,11 @@ writes its own tag.
 The packer keeps ``OPEN_WARPS`` warps open (4 in this build) and places each
 group, or each part of a group, into one half of one open warp. A warp never
 holds two quads at the same scoreboard position. A warp closes when both
-halves are used, when it has been open for the programmed timeout, or when a
-younger warp closes. The dispatch stage then writes the warp's entry into the
-in-flight warp table and sends its two beats east.
+halves are used, when it has been open for the programmed timeout, when a
+younger warp closes, or, as the oldest open warp, when a sub-group needs a
+new warp and all ``OPEN_WARPS`` slots are taken. The dispatch stage then
+writes the warp's entry into the in-flight warp table and sends its two
+beats east.
 
 The shader array shades each warp and accesses its pixels. A quad without
 the wait flag may access them at once, and a held quad only after every
