@@ -341,6 +341,13 @@ latency once every older warp has been granted, and a chain of waiting
 warps is granted one every three cycles. The block takes four quads a cycle
 at both grades.
 
+The table's figures are those of the design's bench (``+test=latency``) in
+run 48, and run 50 gave the same. The 8 and 10 edges with pauses
+were seen only in throwaway builds of the bench (the testbench notes,
+section One-pair fill). The pace of one grant every three cycles follows
+from the release pipeline (the specification, section Release) and is not
+measured by the bench.
+
 Hand-off views
 ==============
 

@@ -70,6 +70,7 @@ Run    Change                          Verdict    Setup   TNS  Hold     Overflow
 47     4.0 release commit, release     PASS (4)   +61     0    +7.6     0         0    9,281 um2
 48     4.1 packer, layouts, record     OPEN (3)   +66     0    +1.9     0         0    9,288 um2
 49     4.1 release commit, release     OPEN (3)   +66     0    +1.9     0         0    9,288 um2
+50     4.1 documents, release          OPEN (3)   +66     0    +1.9     0         0    9,288 um2
 =====  ==============================  =========  ======  ===  =======  ========  ===  ==========
 
 Runs 17, 18 and 41 to 44 ran only the sign-off command's slack and electrical checks
@@ -168,6 +169,9 @@ Records:
   runs, and the release of all four configurations from a clean checkout.
 - ``17-release-4.1.rst``: runs 48 and 49, the count of RING_FULL_CYCLES, its
   bench, and the three layouts rebuilt on the mended RTL and released.
+- ``18-documents-4.1.rst``: run 50, the interface's statements on closing
+  warps, the counters' lag and rule 4, a probe of the counters' lag, and the
+  release repeated from a clean checkout on the present machine.
 
 ``signoff.csv`` holds the main figures of every configuration from run 48,
 which the sign-off command's ``record`` check compares each later run
