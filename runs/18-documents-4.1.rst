@@ -98,7 +98,9 @@ CI
 
 ``.ci/run`` in a fresh clone of ``83fe22a`` with an empty home, and no other job running,
 passed in 1,065 s (17 min 45 s), against 687 s for ``df1a0a7`` on the earlier machine.
-Its ring full bench runs passed at both bank counts.
+Its ring full bench runs passed at both bank counts. The same run on ``a77e30a``, which
+adds this record and the README's and integration notes' changes, passed in 833 s
+(13 min 53 s).
 
 What was not run
 ----------------
